@@ -1,0 +1,269 @@
+Rainfall-HDP specification
+==========================
+
+Rainfall-HDP is the multi-echo histogram decomposer of a scanning lidar SoC. It takes
+one channel's 1,024-bin photon histogram at a time from the histogram builder, finds
+up to four returns in it, and reports the range, intensity and width of each. A
+histogram arrives over the builder's link, is written into one of six SRAM banks,
+waits in a queue, and is then read twice: once in the first pass through the matched
+filter, the ordered-statistic CFAR and peak selection, and once more in the
+subtraction loop, which subtracts the scaled template of each return from the
+residual and refilters that window to find returns hidden under it. A three-point fit
+turns each return into range, intensity and width, and the walk table corrects the
+range. Records leave over a 64-bit valid/ready link.
+
+The block is one flat level, ``rainfall_hdp``, in sky130hd. Ports, packets, records
+and registers are given in ``interface.rst``. This document gives the processing,
+which the reference model ``model/hdp_model.py`` follows bit for bit, and the plan
+of the hardware.
+
+Processing
+----------
+
+In this section ``h[b]`` is bin b of the histogram (12 bits, b = 0 to 1023),
+``T`` is ``TAPS``, ``G`` is ``GUARD``, ``D = floor(T/2)``, and every division or
+shift rounds toward zero. A value outside the histogram (b < 0 or b > 1023) is 0,
+for bins and for filter outputs alike.
+
+Photon count and template choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a histogram is written into its bank, the fill writer sums all its bins into
+the photon count ``P`` (22 bits) and notes whether any bin equals 4095 (``saturated``).
+The template index is the number of thresholds that the count reaches::
+
+    t = (P >= RATE_THR[0]) + (P >= RATE_THR[1]) + (P >= RATE_THR[2])
+
+The histogram uses template ``c[k] = TEMPLATE[t][k]``, k = 0 to T-1, and
+``GAIN[t]``, in its first pass, its subtractions and its refilters alike.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+The filter output of cell i (24 bits, it cannot overflow) is::
+
+    y[i] = sum over k = 0 .. T-1 of c[k] * h[i - D + k]
+
+A return whose pulse starts at bin p gives its largest output at cell p + D.
+
+Ordered-statistic CFAR
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reference cells of cell i are the 16 cells i-G-8 to i-G-1 and i+G+1 to i+G+8.
+The statistic ``Z[i]`` is the (``CFAR_RANK`` + 1)-th largest of their 16 filter
+outputs, counting equal values separately. The threshold is::
+
+    thr[i] = max(MIN_LEVEL, (Z[i] * CFAR_SCALE) >> 4)
+
+Peak selection
+~~~~~~~~~~~~~~
+
+Cell i is a candidate when ``y[i] > y[i-1]``, ``y[i] >= y[i+1]`` and
+``y[i] > thr[i]``. The candidate keeps its three filter outputs
+``(y[i-1], y[i], y[i+1])``.
+
+The first pass tests every cell from 0 to 1023. Its return list holds the four
+candidates with the largest ``y[i]``, in falling order of ``y[i]``, and a lower cell
+first where two are equal. A fifth candidate sets the histogram's ``overflow`` flag.
+
+Subtraction and refilter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The subtraction loop then takes the list entries in order, j = 0, 1, 2, and so on,
+while j is less than the list's length. For entry j, with cell ``i_j`` and filter
+output ``y_j``:
+
+1. The amplitude is ``a_j = min(2^20 - 1, (y_j * GAIN[t]) >> 16)``.
+2. For each m = 0 to T-1, with ``s = min(4095, (a_j * c[m]) >> 8)``, the residual bin
+   ``b = i_j - D + m`` (when 0 <= b <= 1023) becomes ``max(0, r[b] - s)``. Before the
+   first subtraction the residual is the histogram.
+3. The filter outputs, thresholds and candidates are computed again from the
+   residual, for the tested cells ``i_j - T + 1`` to ``i_j + T - 1`` that lie in the
+   histogram. These are the cells whose filter output the subtraction changed.
+4. The window's candidates are taken in rising cell order. A candidate is new when it
+   lies two or more cells away from every entry already in the list. A new candidate
+   is appended, with its three filter outputs from the residual and ``refit`` = 1,
+   while the list holds fewer than four entries; otherwise it sets ``overflow``.
+
+Every entry, appended ones too, is subtracted and refiltered once. The list holds at
+most four entries, so a histogram has at most four refilter windows.
+
+Fit
+~~~
+
+For each list entry, with ``(ym, y0, yp)`` its three filter outputs and ``i`` its
+cell::
+
+    num       = yp - ym                                  (signed)
+    den       = 2 * y0 - ym - yp                         (at least 1)
+    offset    = sign(num) * floor(|num| * 128 / den)     (-128 to 128)
+    width     = min(255, floor(y0 * 16 / den))
+    intensity = min(4095, a >> 4)                        (a as in the subtraction)
+    raw       = min(262143, max(0, i * 256 + offset))
+    range     = max(0, raw - WALK[intensity >> 2])
+
+``|num|`` is at most ``den`` for every candidate, so the offset lies within half a
+bin. Range and offset are in 1/256 bin.
+
+Records
+~~~~~~~
+
+Each entry gives a return record with ``index`` j, in list order, and the histogram
+then gives its summary record (see ``interface.rst``).
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration packet is a barrier. It is applied once the summary record of every
+histogram ahead of it on the link has entered the output FIFO, so no histogram sees
+part of a change, and its echo is queued right then. Every histogram behind the
+packet uses the new values.
+
+Hardware
+--------
+
+Units
+~~~~~
+
+================== =============================================================
+Module             Function
+================== =============================================================
+``rainfall_hdp``   Top level: units, bank crossbar wiring, reset synchronizers
+``hist_link_rx``   Link input register, link FIFO (8 words, Gray pointers),
+                   ``hist_ready``, builder-side reset handling
+``packet_parser``  Framing, histogram and configuration packets, barrier
+``fill_writer``    Writes the 512 words into the filling bank, photon count,
+                   saturation
+``bank_manager``   Six-entry table of role, channel, sequence, photon count,
+                   template index and saturation; hands banks on in order
+``bank_xbar``      Port 0 and port 1 steering, six capture registers, the two
+                   six-to-one read multiplexers, slot arbitration
+``bank_ram``       Wrapper of one ``sky130_sram_2kbyte_1rw1r_32x512_8``, with
+                   its port clock gates
+``first_pass``     Issues the first pass's words to the detection datapath
+``detect_pipe``    ``matched_filter``, ``os_cfar`` and ``peak_select`` for the
+                   stream and window contexts
+``subtract_loop``  Scaled template, read-subtract-write of the residual,
+                   refilter windows, pending-write scoreboard, list update
+``fit_unit``       Three-point fit with ``seq_divider``, walk lookup, records
+``seq_divider``    Radix-2 restoring divider, one quotient bit a cycle
+``walk_ram``       Wrapper of one ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+``config_regs``    Register file, walk-table clear after reset, interrupts,
+                   echoes
+``record_out``     Output FIFO (8 records) and the record port register
+``clock_gate``     Wrapper of ``sky130_fd_sc_hd__sdlclkp``
+``sync_cell``      Two-stage synchronizer
+================== =============================================================
+
+Detection datapath contract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``detect_pipe`` takes at most one word a cycle from the bank crossbar's detection
+input register, with its tag:
+
+=============== ====== ==========================================================
+Signal          Width  Meaning
+=============== ====== ==========================================================
+``in_valid``    1      A word is present
+``in_ctx``      1      0 stream context (first pass), 1 window context (refilter)
+``in_first``    1      First word of a pass or window: the context's delay lines
+                       and CFAR window start from zero
+``in_last``     1      Last word of the pass or window
+``in_index``    10     Word index n; the word carries cells 2n and 2n+1
+``in_bins``     24     Bin 2n in bits 11:0, bin 2n+1 in bits 23:12 (0 for n > 511)
+``in_template`` 2      Template index of the context's bank
+``in_lo``       10     First tested cell (stream: 0)
+``in_hi``       10     Last tested cell (stream: 1023)
+=============== ====== ==========================================================
+
+The filter output of cells 2m and 2m+1 can be formed once word ``m + L`` has
+arrived, with ``L = floor((T - D) / 2)``, and their decision once word ``m + K`` has
+arrived, with ``K = floor((G + T - D + 8) / 2)``. A pass or window therefore runs from
+its first word ``w0`` to word ``mlast + K``, where ``mlast`` is the word of the last
+tested cell, and words above 511 are zero flush words that read no memory. The stream
+context runs from word 0 to word 511 + K. The window of entry j runs from word
+``max(0, floor((i_j - T + 1 - G - 8 - D) / 2))`` to ``floor(min(1023, i_j + T - 1) / 2) + K``,
+which is at most ``floor((3T + 2G + 14) / 2) + 1`` words (24 at T = 8, G = 4; 32 at
+T = 12, G = 6).
+
+Within a context, filter outputs of cells below 0 or above 1023 are forced to 0, and
+words arrive in rising index order without gaps. Words of the two contexts may
+interleave in any pattern. Each context keeps its own delay line, CFAR window and
+peak state; the multipliers, adder tree and rank network are shared, and each word
+selects its coefficients by ``in_template``.
+
+Outputs:
+
+* Stream context: after the decision on cell 1023, a one-cycle ``stream_done`` with
+  the return list (count 0 to 4, and for each entry its cell and three filter
+  outputs, in list order) and the ``overflow`` flag, valid in that cycle only. The
+  receiver registers them.
+* Window context: each candidate among the tested cells, in rising cell order, as a
+  one-cycle ``win_cand`` with its cell and three filter outputs, then a one-cycle
+  ``win_done`` after the decision on the last tested cell.
+
+Cycle budget
+~~~~~~~~~~~~
+
+At 120,000 histograms a second the core has 700 cycles of 11.90 ns for each
+histogram. The detection datapath is the shared resource, so its slots set the
+budget. A histogram with four returns uses:
+
+====================================================== =========================
+Work on the detection datapath                          Core cycles, T = 8, G = 4
+====================================================== =========================
+First pass, two bins a cycle, words 0 to 511 + K        520
+Four refilter windows of 24 words                       96
+Bank hand-off and pipeline restart                      about 24
+Total                                                   about 640
+====================================================== =========================
+
+At T = 12 and G = 6 the windows grow to 32 words and K to 10, which gives about 674
+cycles. The fill of the next bank (512 words at one a cycle), the subtraction's own
+reads and writes, and the fit run beside the detection datapath on other banks and
+units.
+
+Banks and their roles
+~~~~~~~~~~~~~~~~~~~~~
+
+A bank is free, filling, queued (up to three, in arrival order), in the first pass,
+or in the subtraction loop. Port 0 is only written: by the fill writer while the
+bank fills, and by the subtraction loop's write-back. Port 1 is only read: by the
+first pass, or by the subtraction loop and its refilter. The macros give read data
+after the falling edge, so each bank has its own capture register, placed at its
+read pins and clocked on the rising edge; no adder follows it in the same cycle.
+
+A word of the residual is read, reduced and written back within five cycles: the
+read address is launched at edge 0 and latched by the macro at edge 1, the capture
+register takes the data at edge 2, the subtraction loop's input register at edge 3,
+the saturating subtract is registered at edge 4, and port 0 latches the write at
+edge 5. The subtraction's reads (at most ``floor(T/2) + 1`` words) go back to back on
+port 1, and the refilter follows on the same port from the window's first word. A
+six-entry scoreboard of pending writes holds any refilter read of a word whose write
+port 0 has not yet latched.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+============ =========== ========= ==============================================
+Clock        Port        Period    Registers
+============ =========== ========= ==============================================
+Core         clk_core    11.90 ns  Everything but the link receiver
+Builder      clk_hist    10.00 ns  Link input register, FIFO write side and
+                                   storage, ``hist_ready``, its reset synchronizer
+============ =========== ========= ==============================================
+
+The two clocks are asynchronous. The link FIFO passes Gray-coded pointers through
+``sync_cell`` synchronizers. Each reset is asserted asynchronously and released
+through a ``sync_cell`` in its own domain, and a synchronized copy of each reset
+empties the other side of the FIFO. In the ``scan`` mode both clock pins carry the
+25 MHz shift clock and ``scan_mode`` bypasses the reset synchronizers.
+
+Clock gating and test
+~~~~~~~~~~~~~~~~~~~~~
+
+Each unit's idle state and each bank port has a ``clock_gate``, and synthesis infers
+register-level gates as well. The test enable of every gate, inferred ones included,
+is ``scan_en``, so that shift reaches every register. While ``scan_en`` is 1 every
+macro's chip selects are held inactive. The block has nine scan chains: chains 0 to
+7 on ``clk_core`` and chain 8 on ``clk_hist``.
