@@ -186,7 +186,7 @@ Address       Name             Bits  Reset      Meaning
                                                 bits 5:4, k = address bits 3:0. Taps
                                                 k >= T are not stored: writes are
                                                 ignored and reads return 0, without error
-0x040         ``CFAR_RANK``    4     0xB        The statistic is the (value + 1)-th
+0x040         ``CFAR_RANK``    4     0x4        The statistic is the (value + 1)-th
                                                 largest reference value
 0x041         ``CFAR_SCALE``   8     0x30       Threshold scale, unsigned, 4 fraction bits
 0x042         ``MIN_LEVEL``    24    0x000200   Lowest detection threshold
