@@ -1,0 +1,177 @@
+// Histogram link receiver
+
+module hist_link_rx (
+  input clk_hist,
+  input hist_rst_n,
+  input clk_core,
+  input core_rst_n,
+  input scan_mode,
+  input hist_valid,
+  input [31:0] hist_data,
+  output reg hist_ready,
+  output reg beat_valid,
+  output reg [31:0] beat_data,
+  input beat_take,
+  output link_reset
+);
+
+  localparam DEPTH = 8;
+
+  // cross each reset into the other domain
+  wire core_reset_in_hist_n;
+  wire hist_reset_in_core_n;
+  wire write_rst_n;
+  wire read_rst_n;
+
+  sync_cell u_core_reset_to_hist (
+    .clk(clk_hist),
+    .rst_n(core_rst_n),
+    .d(1'b1),
+    .q(core_reset_in_hist_n)
+  );
+
+  sync_cell u_hist_reset_to_core (
+    .clk(clk_core),
+    .rst_n(hist_rst_n),
+    .d(1'b1),
+    .q(hist_reset_in_core_n)
+  );
+
+  assign write_rst_n = hist_rst_n & (scan_mode ? core_rst_n : core_reset_in_hist_n);
+  assign read_rst_n = core_rst_n & (scan_mode ? hist_rst_n : hist_reset_in_core_n);
+  assign link_reset = ~(scan_mode ? hist_rst_n : hist_reset_in_core_n);
+
+  // tell the builder side that the core side is out of reset
+  reg read_alive;
+  wire read_alive_in_hist;
+
+  always @(posedge clk_core or negedge read_rst_n)
+    if (!read_rst_n)
+      read_alive <= 1'b0;
+    else
+      read_alive <= 1'b1;
+
+  sync_cell u_read_alive_sync (
+    .clk(clk_hist),
+    .rst_n(write_rst_n),
+    .d(read_alive),
+    .q(read_alive_in_hist)
+  );
+
+  // FIFO storage, written on the builder clock
+  reg [31:0] storage [0:DEPTH-1];
+  reg [3:0] write_pointer;
+  reg [3:0] write_gray;
+  reg [3:0] read_pointer;
+  reg [3:0] read_gray;
+
+  // input register
+  reg input_valid;
+  reg [31:0] input_data;
+  wire accept = hist_valid & hist_ready;
+
+  always @(posedge clk_hist or negedge write_rst_n)
+    if (!write_rst_n)
+      input_valid <= 1'b0;
+    else
+      input_valid <= accept;
+
+  always @(posedge clk_hist)
+    if (accept)
+      input_data <= hist_data;
+
+  // write the input register into the FIFO
+  wire [3:0] write_pointer_next = write_pointer + {3'b000, input_valid};
+
+  always @(posedge clk_hist)
+    if (input_valid)
+      storage[write_pointer[2:0]] <= input_data;
+
+  always @(posedge clk_hist or negedge write_rst_n)
+    if (!write_rst_n) begin
+      write_pointer <= 4'd0;
+      write_gray <= 4'd0;
+    end else begin
+      write_pointer <= write_pointer_next;
+      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+
+  // bring the read pointer over
+  wire [3:0] read_gray_in_hist;
+  wire [3:0] read_pointer_in_hist;
+
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_read_sync
+      sync_cell u_sync (
+        .clk(clk_hist),
+        .rst_n(write_rst_n),
+        .d(read_gray[bit_index]),
+        .q(read_gray_in_hist[bit_index])
+      );
+    end
+  endgenerate
+
+  assign read_pointer_in_hist[3] = read_gray_in_hist[3];
+  assign read_pointer_in_hist[2] = read_pointer_in_hist[3] ^ read_gray_in_hist[2];
+  assign read_pointer_in_hist[1] = read_pointer_in_hist[2] ^ read_gray_in_hist[1];
+  assign read_pointer_in_hist[0] = read_pointer_in_hist[1] ^ read_gray_in_hist[0];
+
+  // Count the beat taken at this edge and the one in the input register, and keep room for two more.
+  wire [3:0] occupancy_next = write_pointer_next - read_pointer_in_hist + {3'b000, accept};
+
+  always @(posedge clk_hist or negedge write_rst_n)
+    if (!write_rst_n)
+      hist_ready <= 1'b0;
+    else
+      hist_ready <= read_alive_in_hist & (occupancy_next <= DEPTH - 2);
+
+  // bring the write pointer over
+  wire [3:0] write_gray_in_core;
+  wire [3:0] write_pointer_in_core;
+
+  generate
+    for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_write_sync
+      sync_cell u_sync (
+        .clk(clk_core),
+        .rst_n(read_rst_n),
+        .d(write_gray[bit_index]),
+        .q(write_gray_in_core[bit_index])
+      );
+    end
+  endgenerate
+
+  assign write_pointer_in_core[3] = write_gray_in_core[3];
+  assign write_pointer_in_core[2] = write_pointer_in_core[3] ^ write_gray_in_core[2];
+  assign write_pointer_in_core[1] = write_pointer_in_core[2] ^ write_gray_in_core[1];
+  assign write_pointer_in_core[0] = write_pointer_in_core[1] ^ write_gray_in_core[0];
+
+  // load the output register
+  wire fifo_filled = write_pointer_in_core != read_pointer;
+  wire load = fifo_filled & (~beat_valid | beat_take);
+  wire [3:0] read_pointer_next = read_pointer + {3'b000, load};
+
+  always @(posedge clk_core or negedge read_rst_n)
+    if (!read_rst_n) begin
+      read_pointer <= 4'd0;
+      read_gray <= 4'd0;
+      beat_valid <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer_next;
+      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      if (load)
+        beat_valid <= 1'b1;
+      else if (beat_take)
+        beat_valid <= 1'b0;
+    end
+
+  always @(posedge clk_core)
+    if (load)
+      beat_data <= storage[read_pointer[2:0]];
+
+  // check the FIFO never overflows
+  always @(posedge clk_hist)
+    if (write_rst_n)
+      assert (!(input_valid && (write_pointer - read_pointer_in_hist) == DEPTH));
+
+endmodule

@@ -1,0 +1,168 @@
+// Link packet parser
+
+module packet_parser (
+  input clk,
+  input rst_n,
+  input scan_en,
+  input link_reset,
+  input hold,
+  input beat_valid,
+  input [31:0] beat_data,
+  output beat_take,
+  input fill_ready,
+  output reg fill_start,
+  output reg [3:0] fill_channel,
+  output reg [7:0] fill_sequence,
+  output reg fill_valid,
+  output reg [8:0] fill_index,
+  output reg [23:0] fill_bins,
+  output reg fill_abort,
+  output config_request,
+  output reg config_write,
+  output reg [11:0] config_address,
+  output reg [23:0] config_value,
+  output reg [3:0] config_channel,
+  output reg [7:0] config_sequence,
+  input config_done,
+  output reg packet_error
+);
+
+  localparam HUNT = 3'd0;
+  localparam IDLE = 3'd1;
+  localparam HISTOGRAM = 3'd2;
+  localparam CONFIG_DATA = 3'd3;
+  localparam CONFIG_HOLD = 3'd4;
+
+  localparam KIND_HISTOGRAM = 2'd0;
+  localparam KIND_WRITE = 2'd1;
+  localparam KIND_READ = 2'd2;
+
+  reg [2:0] state;
+  reg [8:0] beat_count;
+
+  // decode the beat
+  wire header = beat_data[31];
+  wire [1:0] kind = beat_data[30:29];
+  wire waiting_for_header = (state == HUNT) | (state == IDLE);
+  wire histogram_header = header & (kind == KIND_HISTOGRAM);
+
+  // Leave a header that ends a packet early in the FIFO, so that it starts the next packet.
+  assign beat_take = beat_valid & ~hold & ~link_reset & (
+    (waiting_for_header & (~histogram_header | fill_ready)) |
+    (state == HISTOGRAM & ~header) |
+    (state == CONFIG_DATA & ~header));
+
+  assign config_request = state == CONFIG_HOLD;
+
+  // clock the parser only with work
+  wire unit_clk;
+
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(beat_valid | link_reset | config_done | fill_start | fill_valid | fill_abort | packet_error),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  // step the framing state
+  always @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      state <= HUNT;
+      beat_count <= 9'd0;
+      fill_start <= 1'b0;
+      fill_valid <= 1'b0;
+      fill_abort <= 1'b0;
+      packet_error <= 1'b0;
+    end else begin
+      fill_start <= 1'b0;
+      fill_valid <= 1'b0;
+      fill_abort <= 1'b0;
+      packet_error <= 1'b0;
+
+      if (link_reset) begin
+        if (state == HISTOGRAM)
+          fill_abort <= 1'b1;
+        if (state != CONFIG_HOLD)
+          state <= HUNT;
+      end else begin
+        case (state)
+          HUNT,
+          IDLE: begin
+            if (beat_take) begin
+              if (header) begin
+                case (kind)
+                  KIND_HISTOGRAM: begin
+                    fill_start <= 1'b1;
+                    beat_count <= 9'd0;
+                    state <= HISTOGRAM;
+                  end
+                  KIND_WRITE: begin
+                    state <= CONFIG_DATA;
+                  end
+                  KIND_READ: begin
+                    state <= CONFIG_HOLD;
+                  end
+                  default: begin
+                    packet_error <= 1'b1;
+                    state <= HUNT;
+                  end
+                endcase
+              end else if (state == IDLE) begin
+                packet_error <= 1'b1;
+                state <= HUNT;
+              end
+            end
+          end
+
+          HISTOGRAM: begin
+            if (beat_valid & header & ~hold) begin
+              fill_abort <= 1'b1;
+              packet_error <= 1'b1;
+              state <= IDLE;
+            end else if (beat_take) begin
+              fill_valid <= 1'b1;
+              beat_count <= beat_count + 9'd1;
+              if (beat_count == 9'd511)
+                state <= IDLE;
+            end
+          end
+
+          CONFIG_DATA: begin
+            if (beat_valid & header & ~hold) begin
+              packet_error <= 1'b1;
+              state <= IDLE;
+            end else if (beat_take) begin
+              state <= CONFIG_HOLD;
+            end
+          end
+
+          CONFIG_HOLD: begin
+            if (config_done)
+              state <= IDLE;
+          end
+
+          default: begin
+            state <= HUNT;
+          end
+        endcase
+      end
+    end
+
+  // latch packet fields
+  always @(posedge unit_clk) begin
+    if (beat_take & header) begin
+      fill_channel <= beat_data[28:25];
+      fill_sequence <= beat_data[24:17];
+      config_channel <= beat_data[28:25];
+      config_sequence <= beat_data[24:17];
+      config_address <= beat_data[11:0];
+      config_write <= kind == KIND_WRITE;
+    end
+    if (beat_take & ~header) begin
+      fill_index <= beat_count;
+      fill_bins <= beat_data[23:0];
+      config_value <= beat_data[23:0];
+    end
+  end
+
+endmodule
