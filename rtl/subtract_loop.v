@@ -1,0 +1,491 @@
+// Subtraction loop and refilter
+
+module subtract_loop #(
+  parameter TAPS = 8,
+  parameter GUARD = 4
+) (
+  input clk,
+  input rst_n,
+  input scan_en,
+  input stream_done,
+  input [2:0] stream_count,
+  input stream_overflow,
+  input [4*10-1:0] stream_cells,
+  input [4*72-1:0] stream_outputs,
+  input win_cand,
+  input [9:0] win_cell,
+  input [71:0] win_outputs,
+  input win_done,
+  input [1:0] pass_template,
+  input [3:0] pass_channel,
+  input [7:0] pass_sequence,
+  input [21:0] pass_photons,
+  input pass_saturated,
+  output reg handoff_full,
+  output reg sub_start,
+  output reg sub_done,
+  input [4*TAPS*8-1:0] coefficients,
+  input [4*20-1:0] gains,
+  output reg read_valid,
+  output reg window_valid,
+  output reg [9:0] address,
+  output reg window_first,
+  output reg window_last,
+  output window_claim,
+  output reg [9:0] window_lo,
+  output reg [9:0] window_hi,
+  output reg write_valid,
+  output reg [8:0] write_address,
+  output reg [23:0] write_data,
+  input [23:0] read_data,
+  output list_active,
+  output list_final,
+  output reg [2:0] list_count,
+  output reg list_overflow,
+  output reg [3:0] amplitude_ready,
+  output [4*10-1:0] list_cells,
+  output [4*72-1:0] list_outputs,
+  output [4*20-1:0] list_amplitudes,
+  output [3:0] list_refit,
+  output reg [3:0] list_channel,
+  output reg [7:0] list_sequence,
+  output reg [21:0] list_photons,
+  output reg list_saturated,
+  output reg [1:0] list_template,
+  input fit_done
+);
+
+  localparam HALF = TAPS / 2;
+  localparam DECISION_LAG = (GUARD + TAPS - HALF + 8) / 2;
+  localparam WINDOW_REACH = TAPS - 1 + GUARD + 8 + HALF;
+
+  localparam IDLE = 4'd0;
+  localparam PREPARE = 4'd1;
+  localparam GAIN = 4'd2;
+  localparam AMPLITUDE = 4'd3;
+  localparam SCALE = 4'd4;
+  localparam READ = 4'd5;
+  localparam WINDOW = 4'd6;
+  localparam WAIT_WINDOW = 4'd7;
+  localparam FINISH = 4'd8;
+
+  reg [3:0] state;
+  reg [1:0] entry;
+  reg [4:0] step;
+
+  // stream list hand-off register
+  reg [2:0] handoff_count;
+  reg handoff_overflow;
+  reg [4*10-1:0] handoff_cells;
+  reg [4*72-1:0] handoff_outputs;
+
+  // working list
+  reg [9:0] entry_cell [0:3];
+  reg [71:0] entry_outputs [0:3];
+  reg [19:0] entry_amplitude [0:3];
+  reg [3:0] entry_refit;
+
+  genvar list_index;
+  generate
+    for (list_index = 0; list_index < 4; list_index = list_index + 1) begin : g_list
+      assign list_cells[list_index*10 +: 10] = entry_cell[list_index];
+      assign list_outputs[list_index*72 +: 72] = entry_outputs[list_index];
+      assign list_amplitudes[list_index*20 +: 20] = entry_amplitude[list_index];
+    end
+  endgenerate
+
+  assign list_refit = entry_refit;
+  assign list_active = state != IDLE;
+  assign list_final = state == FINISH;
+
+  // registered window results
+  reg candidate_valid;
+  reg [9:0] candidate_cell;
+  reg [71:0] candidate_outputs;
+  reg window_finished;
+
+  // current entry and its window
+  reg [9:0] peak_cell;
+  reg [23:0] peak;
+  reg [43:0] product;
+  reg [19:0] amplitude;
+  reg [8:0] first_word;
+  reg [8:0] last_word;
+  reg [9:0] window_start;
+  reg [9:0] window_end;
+  reg [10:0] tap_base;
+  reg [9:0] window_word;
+  reg [8:0] read_word;
+
+  // scaled template
+  reg [11:0] scaled [0:TAPS-1];
+  reg [3:0] scale_tap;
+  reg [7:0] coefficient;
+  reg [3:0] coefficient_tap;
+  reg coefficient_valid;
+  reg [17:0] partial_high;
+  reg [9:0] partial_low;
+  reg [3:0] partial_tap;
+  reg partial_valid;
+
+  // pending writes, one stage a cycle from read to write
+  reg pending_valid_1;
+  reg pending_valid_2;
+  reg pending_valid_3;
+  reg [8:0] pending_word_1;
+  reg [8:0] pending_word_2;
+  reg [8:0] pending_word_3;
+  reg [23:0] pending_data_3;
+  reg [11:0] remove_low;
+  reg [11:0] remove_high;
+
+  wire subtract_read_0 = read_valid & ~window_valid;
+
+  // Hold a refilter read until port 0 has latched the word's write at or before the read's own latch edge.
+  wire window_reads_memory = ~window_word[9];
+  wire window_hit = window_reads_memory & (
+    (subtract_read_0 & (address[8:0] == window_word[8:0])) |
+    (pending_valid_1 & (pending_word_1 == window_word[8:0])) |
+    (pending_valid_2 & (pending_word_2 == window_word[8:0])) |
+    (pending_valid_3 & (pending_word_3 == window_word[8:0])));
+
+  assign window_claim = (state == WINDOW) & ~window_hit;
+
+  // clock the unit only while it holds a list
+  wire unit_clk;
+
+  clock_gate u_gate (
+    .clk(clk),
+    .enable((state != IDLE) | stream_done | handoff_full | sub_start | sub_done),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  // take the stream list
+  always @(posedge unit_clk or negedge rst_n)
+    if (!rst_n)
+      handoff_full <= 1'b0;
+    else if (stream_done)
+      handoff_full <= 1'b1;
+    else if (state == IDLE)
+      handoff_full <= 1'b0;
+
+  always @(posedge unit_clk)
+    if (stream_done) begin
+      handoff_count <= stream_count;
+      handoff_overflow <= stream_overflow;
+      handoff_cells <= stream_cells;
+      handoff_outputs <= stream_outputs;
+    end
+
+  // register window results on arrival
+  always @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      window_finished <= 1'b0;
+    end else begin
+      candidate_valid <= win_cand;
+      window_finished <= win_done;
+    end
+
+  always @(posedge unit_clk)
+    if (win_cand) begin
+      candidate_cell <= win_cell;
+      candidate_outputs <= win_outputs;
+    end
+
+  // test a window candidate against the list
+  reg candidate_new;
+  integer near_index;
+
+  always @(*) begin
+    candidate_new = 1'b1;
+    for (near_index = 0; near_index < 4; near_index = near_index + 1)
+      if (near_index < {29'd0, list_count})
+        if ((entry_cell[near_index] == candidate_cell) |
+            (entry_cell[near_index] + 10'd1 == candidate_cell) |
+            (entry_cell[near_index] == candidate_cell + 10'd1))
+          candidate_new = 1'b0;
+  end
+
+  wire append = candidate_valid & candidate_new & (list_count != 3'd4);
+  wire [2:0] count_after = list_count + {2'b00, append};
+  wire [2:0] next_entry = {1'b0, entry} + 3'd1;
+
+  // step through the list
+  always @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      state <= IDLE;
+      entry <= 2'd0;
+      step <= 5'd0;
+      scale_tap <= 4'd0;
+      sub_start <= 1'b0;
+      sub_done <= 1'b0;
+      list_count <= 3'd0;
+      list_overflow <= 1'b0;
+      amplitude_ready <= 4'd0;
+      entry_refit <= 4'd0;
+      read_valid <= 1'b0;
+      window_valid <= 1'b0;
+    end else begin
+      sub_start <= 1'b0;
+      sub_done <= 1'b0;
+      read_valid <= 1'b0;
+      window_valid <= 1'b0;
+
+      // append or count new window candidates
+      if (candidate_valid & candidate_new) begin
+        if (list_count == 3'd4) begin
+          list_overflow <= 1'b1;
+        end else begin
+          entry_refit[list_count[1:0]] <= 1'b1;
+          list_count <= list_count + 3'd1;
+        end
+      end
+
+      case (state)
+        IDLE: begin
+          if (handoff_full) begin
+            list_count <= handoff_count;
+            list_overflow <= handoff_overflow;
+            entry_refit <= 4'd0;
+            amplitude_ready <= 4'd0;
+            entry <= 2'd0;
+            sub_start <= 1'b1;
+            state <= (handoff_count == 3'd0) ? FINISH : PREPARE;
+          end
+        end
+
+        PREPARE: begin
+          step <= 5'd0;
+          state <= GAIN;
+        end
+
+        GAIN: begin
+          step <= step + 5'd1;
+          if (step == 5'd19)
+            state <= AMPLITUDE;
+        end
+
+        AMPLITUDE: begin
+          amplitude_ready[entry] <= 1'b1;
+          scale_tap <= 4'd0;
+          state <= SCALE;
+        end
+
+        SCALE: begin
+          scale_tap <= scale_tap + 4'd1;
+          if (scale_tap == TAPS + 1)
+            state <= READ;
+        end
+
+        READ: begin
+          read_valid <= 1'b1;
+          if (read_word == last_word)
+            state <= WINDOW;
+        end
+
+        WINDOW: begin
+          if (window_claim) begin
+            read_valid <= window_reads_memory;
+            window_valid <= 1'b1;
+            if (window_word == window_end)
+              state <= WAIT_WINDOW;
+          end
+        end
+
+        WAIT_WINDOW: begin
+          if (window_finished) begin
+            if (next_entry < count_after) begin
+              entry <= next_entry[1:0];
+              state <= PREPARE;
+            end else begin
+              sub_done <= 1'b1;
+              state <= FINISH;
+            end
+          end
+        end
+
+        FINISH: begin
+          if (sub_start)
+            sub_done <= 1'b1;
+          if (fit_done)
+            state <= IDLE;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+
+  // load list entries
+  integer load_index;
+
+  always @(posedge unit_clk) begin
+    if (state == IDLE && handoff_full) begin
+      for (load_index = 0; load_index < 4; load_index = load_index + 1) begin
+        entry_cell[load_index] <= handoff_cells[load_index*10 +: 10];
+        entry_outputs[load_index] <= handoff_outputs[load_index*72 +: 72];
+      end
+      list_channel <= pass_channel;
+      list_sequence <= pass_sequence;
+      list_photons <= pass_photons;
+      list_saturated <= pass_saturated;
+      list_template <= pass_template;
+    end
+
+    if (append) begin
+      entry_cell[list_count[1:0]] <= candidate_cell;
+      entry_outputs[list_count[1:0]] <= candidate_outputs;
+    end
+
+    if (state == AMPLITUDE)
+      entry_amplitude[entry] <= saturated_amplitude;
+  end
+
+  // multiply the peak by the gain, one bit a cycle
+  wire [24:0] product_sum = {1'b0, product[43:20]} + (product[0] ? {1'b0, peak} : 25'd0);
+  wire [19:0] saturated_amplitude = (product[43:36] != 8'd0) ? 20'hfffff : product[35:16];
+
+  always @(posedge unit_clk) begin
+    if (state == PREPARE) begin
+      peak_cell <= entry_cell[entry];
+      peak <= entry_outputs[entry][47:24];
+      product <= {24'd0, gains[list_template*20 +: 20]};
+    end else if (state == GAIN) begin
+      product <= {product_sum, product[19:1]};
+    end
+
+    if (state == AMPLITUDE)
+      amplitude <= saturated_amplitude;
+  end
+
+  // place the entry's words and window
+  wire [9:0] cell_less_half = peak_cell - HALF;
+  wire [10:0] subtract_top = {1'b0, peak_cell} - HALF + TAPS - 1;
+  wire [10:0] reach_top = {1'b0, peak_cell} + TAPS - 1;
+  wire [11:0] reach_bottom = {2'b00, peak_cell} - WINDOW_REACH;
+
+  always @(posedge unit_clk)
+    if (state == GAIN && step == 5'd0) begin
+      first_word <= (peak_cell < HALF) ? 9'd0 : cell_less_half[9:1];
+      last_word <= subtract_top[10] ? 9'd511 : subtract_top[9:1];
+      window_start <= reach_bottom[11] ? 10'd0 : {1'b0, reach_bottom[9:1]};
+      window_end <= {1'b0, reach_top[10] ? 9'd511 : reach_top[9:1]} + DECISION_LAG;
+      window_lo <= (peak_cell < TAPS - 1) ? 10'd0 : peak_cell - (TAPS - 1);
+      window_hi <= reach_top[10] ? 10'd1023 : reach_top[9:0];
+      tap_base <= HALF - {1'b0, peak_cell};
+    end
+
+  // scale the template by the amplitude
+  integer tap;
+  wire scale_issue = (state == SCALE) & (scale_tap < TAPS);
+  wire [17:0] low_product = amplitude[9:0] * coefficient;
+  wire [20:0] scale_sum = {1'b0, partial_high, 2'b00} + {11'd0, partial_low};
+
+  always @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      coefficient_valid <= 1'b0;
+      partial_valid <= 1'b0;
+    end else begin
+      coefficient_valid <= scale_issue;
+      partial_valid <= coefficient_valid;
+    end
+
+  always @(posedge unit_clk) begin
+    if (scale_issue) begin
+      coefficient <= coefficients[({30'd0, list_template} * TAPS + {28'd0, scale_tap}) * 8 +: 8];
+      coefficient_tap <= scale_tap;
+    end
+
+    if (coefficient_valid) begin
+      partial_high <= amplitude[19:10] * coefficient;
+      partial_low <= low_product[17:8];
+      partial_tap <= coefficient_tap;
+    end
+
+    for (tap = 0; tap < TAPS; tap = tap + 1)
+      if (partial_valid && partial_tap == tap[3:0])
+        scaled[tap] <= (scale_sum[20:12] != 9'd0) ? 12'hfff : scale_sum[11:0];
+  end
+
+  // issue subtraction reads and then the window
+  always @(posedge unit_clk) begin
+    if (state == SCALE)
+      read_word <= first_word;
+    else if (state == READ)
+      read_word <= read_word + 9'd1;
+
+    if (state == READ)
+      address <= {1'b0, read_word};
+    else if (window_claim)
+      address <= window_word;
+
+    if (state == READ)
+      window_word <= window_start;
+    else if (window_claim)
+      window_word <= window_word + 10'd1;
+
+    if (window_claim) begin
+      window_first <= window_word == window_start;
+      window_last <= window_word == window_end;
+    end
+  end
+
+  // select the scaled taps under each word
+  wire signed [11:0] tap_index_low = $signed({2'b00, pending_word_2, 1'b0}) + $signed({tap_base[10], tap_base});
+  wire signed [11:0] tap_index_high = tap_index_low + 12'sd1;
+
+  reg [11:0] select_low;
+  reg [11:0] select_high;
+
+  always @(*) begin
+    select_low = 12'd0;
+    select_high = 12'd0;
+    for (tap = 0; tap < TAPS; tap = tap + 1) begin
+      if (tap_index_low == tap[11:0])
+        select_low = scaled[tap];
+      if (tap_index_high == tap[11:0])
+        select_high = scaled[tap];
+    end
+  end
+
+  // read, subtract and write back
+  always @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      pending_valid_1 <= 1'b0;
+      pending_valid_2 <= 1'b0;
+      pending_valid_3 <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      pending_valid_1 <= subtract_read_0;
+      pending_valid_2 <= pending_valid_1;
+      pending_valid_3 <= pending_valid_2;
+      write_valid <= pending_valid_3;
+    end
+
+  always @(posedge unit_clk) begin
+    pending_word_1 <= address[8:0];
+    pending_word_2 <= pending_word_1;
+    pending_word_3 <= pending_word_2;
+    pending_data_3 <= read_data;
+    remove_low <= select_low;
+    remove_high <= select_high;
+    write_address <= pending_word_3;
+    write_data[11:0] <= (pending_data_3[11:0] > remove_low) ? pending_data_3[11:0] - remove_low : 12'd0;
+    write_data[23:12] <= (pending_data_3[23:12] > remove_high) ? pending_data_3[23:12] - remove_high : 12'd0;
+  end
+
+  // check the refilter never reads a word ahead of its write
+  always @(posedge clk)
+    if (rst_n) begin
+      assert (!(window_valid && read_valid && (
+        (pending_valid_1 && pending_word_1 == address[8:0]) ||
+        (pending_valid_2 && pending_word_2 == address[8:0]) ||
+        (pending_valid_3 && pending_word_3 == address[8:0]) ||
+        (write_valid && write_address == address[8:0]))));
+      assert (!(stream_done && handoff_full));
+    end
+
+endmodule
