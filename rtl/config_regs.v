@@ -1,0 +1,261 @@
+// Configuration registers
+
+module config_regs #(
+  parameter TAPS = 8,
+  parameter GUARD = 4
+) (
+  input clk,
+  input rst_n,
+  input scan_en,
+  input request,
+  input request_write,
+  input [11:0] request_address,
+  input [23:0] request_value,
+  input [3:0] request_channel,
+  input [7:0] request_sequence,
+  output request_done,
+  input histogram_accepted,
+  input summary,
+  input [63:0] summary_record,
+  input packet_error,
+  input record_full,
+  output echo_push,
+  output [63:0] echo_record,
+  output reg clear_busy,
+  input fit_walk_read,
+  input [9:0] fit_walk_address,
+  output walk_read_enable,
+  output [9:0] walk_read_address,
+  input [7:0] walk_read_data,
+  output reg walk_write_enable,
+  output reg [9:0] walk_write_address,
+  output reg [7:0] walk_write_data,
+  output reg [4*TAPS*8-1:0] coefficients,
+  output reg [3:0] cfar_rank,
+  output reg [7:0] cfar_scale,
+  output reg [23:0] min_level,
+  output reg [3*22-1:0] rate_thresholds,
+  output reg [4*20-1:0] gains,
+  output reg [3:0] irq
+);
+
+  localparam [23:0] INFO = {8'h01, TAPS[7:0], GUARD[7:0]};
+
+  localparam IDLE = 3'd0;
+  localparam APPLY = 3'd1;
+  localparam WALK_LATCH = 3'd2;
+  localparam WALK_CAPTURE = 3'd3;
+  localparam ECHO = 3'd4;
+
+  reg [2:0] state;
+  reg [3:0] in_flight;
+  reg [9:0] clear_address;
+  reg [3:0] column_last;
+  reg [3:0] irq_enable;
+  reg [3:0] irq_status;
+  reg walk_read;
+  reg echo_error;
+  reg [23:0] echo_value;
+
+  // decode the address
+  wire [1:0] template_index = request_address[5:4];
+  wire [3:0] tap = request_address[3:0];
+  wire is_template = request_address[11:6] == 6'd0;
+  wire tap_stored = tap < TAPS;
+  wire is_rank = request_address == 12'h040;
+  wire is_scale = request_address == 12'h041;
+  wire is_min_level = request_address == 12'h042;
+  wire is_rate = (request_address[11:2] == 10'h011) & (request_address[1:0] != 2'd3);
+  wire is_gain = request_address[11:2] == 10'h012;
+  wire is_column_last = request_address == 12'h04c;
+  wire is_irq_enable = request_address == 12'h050;
+  wire is_irq_status = request_address == 12'h051;
+  wire is_info = request_address == 12'h052;
+  wire is_walk = request_address[11:10] == 2'b01;
+  wire mapped = is_template | is_rank | is_scale | is_min_level | is_rate | is_gain |
+                is_column_last | is_irq_enable | is_irq_status | is_info | is_walk;
+
+  wire apply = state == APPLY;
+  wire write_now = apply & request_write;
+
+  // set interrupt status from events
+  wire [3:0] events = {
+    summary & summary_record[45],
+    summary & summary_record[46],
+    packet_error,
+    summary & (summary_record[61:58] == column_last)
+  };
+  wire [3:0] cleared = (write_now & is_irq_status) ? request_value[3:0] : 4'd0;
+  wire [3:0] irq_status_next = (irq_status & ~cleared) | events;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      irq_status <= 4'd0;
+      irq <= 4'd0;
+    end else begin
+      irq_status <= irq_status_next;
+      irq <= irq_status & irq_enable;
+    end
+
+  // count histograms ahead of a configuration packet
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      in_flight <= 4'd0;
+    else
+      in_flight <= in_flight + {3'd0, histogram_accepted} - {3'd0, summary};
+
+  // clear the walk table after reset
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      clear_busy <= 1'b1;
+      clear_address <= 10'd0;
+      walk_write_enable <= 1'b0;
+    end else begin
+      walk_write_enable <= clear_busy | (write_now & is_walk);
+      if (clear_busy) begin
+        clear_address <= clear_address + 10'd1;
+        if (clear_address == 10'd1023)
+          clear_busy <= 1'b0;
+      end
+    end
+
+  always @(posedge clk)
+    if (clear_busy) begin
+      walk_write_address <= clear_address;
+      walk_write_data <= 8'd0;
+    end else if (write_now & is_walk) begin
+      walk_write_address <= request_address[9:0];
+      walk_write_data <= request_value[7:0];
+    end
+
+  // share the walk read port with the fit
+  assign walk_read_enable = walk_read | fit_walk_read;
+  assign walk_read_address = walk_read ? request_address[9:0] : fit_walk_address;
+
+  // apply a packet once no histogram is ahead of it
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state <= IDLE;
+      walk_read <= 1'b0;
+    end else begin
+      walk_read <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (request && in_flight == 4'd0 && !clear_busy)
+            state <= APPLY;
+        end
+        APPLY: begin
+          if (is_walk && !request_write) begin
+            walk_read <= 1'b1;
+            state <= WALK_LATCH;
+          end else begin
+            state <= ECHO;
+          end
+        end
+        WALK_LATCH: begin
+          state <= WALK_CAPTURE;
+        end
+        WALK_CAPTURE: begin
+          state <= ECHO;
+        end
+        ECHO: begin
+          if (!record_full)
+            state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+
+  // clock the register file only when a packet is applied
+  wire file_clk;
+
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(write_now),
+    .scan_en(scan_en),
+    .gated_clk(file_clk)
+  );
+
+  always @(posedge file_clk or negedge rst_n)
+    if (!rst_n) begin
+      coefficients <= {4*TAPS{8'h10}};
+      cfar_rank <= 4'h4;
+      cfar_scale <= 8'h30;
+      min_level <= 24'h000200;
+      rate_thresholds <= {22'h010000, 22'h004000, 22'h001000};
+      gains <= {4{20'h02000}};
+      column_last <= 4'hb;
+      irq_enable <= 4'hf;
+    end else begin
+      if (is_template && tap_stored)
+        coefficients[({30'd0, template_index} * TAPS + {28'd0, tap}) * 8 +: 8] <= request_value[7:0];
+      if (is_rank)
+        cfar_rank <= request_value[3:0];
+      if (is_scale)
+        cfar_scale <= request_value[7:0];
+      if (is_min_level)
+        min_level <= request_value;
+      if (is_rate)
+        rate_thresholds[request_address[1:0]*22 +: 22] <= request_value[21:0];
+      if (is_gain)
+        gains[request_address[1:0]*20 +: 20] <= request_value[19:0];
+      if (is_column_last)
+        column_last <= request_value[3:0];
+      if (is_irq_enable)
+        irq_enable <= request_value[3:0];
+    end
+
+  // read back the value after the access
+  wire [3:0] safe_tap = tap_stored ? tap : 4'd0;
+  reg [23:0] read_value;
+
+  always @(*) begin
+    read_value = 24'd0;
+    if (is_template && tap_stored)
+      read_value = {16'd0, coefficients[({30'd0, template_index} * TAPS + {28'd0, safe_tap}) * 8 +: 8]};
+    if (is_rank)
+      read_value = {20'd0, cfar_rank};
+    if (is_scale)
+      read_value = {16'd0, cfar_scale};
+    if (is_min_level)
+      read_value = min_level;
+    if (is_rate)
+      read_value = {2'd0, rate_thresholds[request_address[1:0]*22 +: 22]};
+    if (is_gain)
+      read_value = {4'd0, gains[request_address[1:0]*20 +: 20]};
+    if (is_column_last)
+      read_value = {20'd0, column_last};
+    if (is_irq_enable)
+      read_value = {20'd0, irq_enable};
+    if (is_irq_status)
+      read_value = {20'd0, irq_status};
+    if (is_info)
+      read_value = INFO;
+  end
+
+  // hold the walk value for the echo
+  always @(posedge clk) begin
+    if (state == APPLY) begin
+      echo_error <= ~mapped;
+      echo_value <= {16'd0, request_value[7:0]};
+    end
+    if (state == WALK_CAPTURE)
+      echo_value <= {16'd0, walk_read_data};
+  end
+
+  // Read the registers back in ECHO, a cycle after the write, so that a status clear shows.
+  wire [23:0] echo_field = echo_error ? 24'd0 : (is_walk ? echo_value : read_value);
+
+  assign echo_push = (state == ECHO) & ~record_full;
+  assign request_done = echo_push;
+  assign echo_record = {2'b11, request_channel, request_sequence, request_write, echo_error,
+                        request_address, echo_field, 12'd0};
+
+  // check the walk read port is never shared
+  always @(posedge clk)
+    if (rst_n)
+      assert (!(walk_read && fit_walk_read));
+
+endmodule
