@@ -67,12 +67,13 @@ module bank_manager (
       end
   end
 
-  // clock the table only on events
   wire unit_clk;
 
+  // clock the table only on events
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
   clock_gate u_gate (
     .clk(clk),
-    .enable(fill_done | pass_start | sub_start | sub_done | (~fill_bank_ready & free_found)),
+    .enable(~rst_n | fill_done | pass_start | sub_start | sub_done | (~fill_bank_ready & free_found)),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );

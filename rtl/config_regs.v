@@ -168,12 +168,13 @@ module config_regs #(
       endcase
     end
 
-  // clock the register file only when a packet is applied
   wire file_clk;
 
+  // clock the register file only when a packet is applied
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
   clock_gate u_gate (
     .clk(clk),
-    .enable(write_now),
+    .enable(~rst_n | write_now),
     .scan_en(scan_en),
     .gated_clk(file_clk)
   );
@@ -188,7 +189,7 @@ module config_regs #(
       gains <= {4{20'h02000}};
       column_last <= 4'hb;
       irq_enable <= 4'hf;
-    end else begin
+    end else if (write_now) begin
       if (is_template && tap_stored)
         coefficients[({30'd0, template_index} * TAPS + {28'd0, tap}) * 8 +: 8] <= request_value[7:0];
       if (is_rank)

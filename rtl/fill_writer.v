@@ -37,12 +37,13 @@ module fill_writer (
 
   assign ready = bank_ready & ~busy & ~done;
 
-  // clock the unit only while a histogram is in flight
   wire unit_clk;
 
+  // clock the unit only while a histogram is in flight
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
   clock_gate u_gate (
     .clk(clk),
-    .enable(busy | fill_start | write_enable | done),
+    .enable(~rst_n | busy | fill_start | write_enable | done),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );

@@ -30,12 +30,13 @@ module first_pass #(
 
   wire issue_next = (state == RUN) & ~window_claim;
 
-  // clock the unit only during a pass
   wire unit_clk;
 
+  // clock the unit only during a pass
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
   clock_gate u_gate (
     .clk(clk),
-    .enable((state != IDLE) | queue_valid | issue | pass_start),
+    .enable(~rst_n | (state != IDLE) | queue_valid | issue | pass_start),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );

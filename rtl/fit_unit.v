@@ -63,12 +63,13 @@ module fit_unit (
 
   wire entry_ready = ~fit_index[2] & (fit_index < list_count) & amplitude_ready[fit_index[1:0]];
 
-  // clock the unit only while a list is open
   wire unit_clk;
 
+  // clock the unit only while a list is open
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
   clock_gate u_gate (
     .clk(clk),
-    .enable(list_active | (state != IDLE) | walk_read | walk_pending),
+    .enable(~rst_n | list_active | (state != IDLE) | walk_read | walk_pending),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );

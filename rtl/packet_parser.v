@@ -54,12 +54,13 @@ module packet_parser (
 
   assign config_request = state == CONFIG_HOLD;
 
-  // clock the parser only with work
   wire unit_clk;
 
+  // clock the parser only with work
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
   clock_gate u_gate (
     .clk(clk),
-    .enable(beat_valid | link_reset | config_done | fill_start | fill_valid | fill_abort | packet_error),
+    .enable(~rst_n | beat_valid | link_reset | config_done | fill_start | fill_valid | fill_abort | packet_error),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );

@@ -30,12 +30,13 @@ module record_out (
 
   assign full = count == DEPTH;
 
-  // clock the unit only with records in hand
   wire unit_clk;
 
+  // clock the unit only with records in hand
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
   clock_gate u_gate (
     .clk(clk),
-    .enable(push | rec_valid | (count != 4'd0)),
+    .enable(~rst_n | push | rec_valid | (count != 4'd0)),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );

@@ -151,12 +151,13 @@ module subtract_loop #(
 
   assign window_claim = (state == WINDOW) & ~window_hit;
 
-  // clock the unit only while it holds a list
   wire unit_clk;
 
+  // clock the unit only while it holds a list
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
   clock_gate u_gate (
     .clk(clk),
-    .enable((state != IDLE) | stream_done | handoff_full | sub_start | sub_done),
+    .enable(~rst_n | (state != IDLE) | stream_done | handoff_full | sub_start | sub_done),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
