@@ -46,11 +46,34 @@ module bank_manager (
   assign queue_valid = queue_count != 3'd0;
 
   // look up the bank in the first pass
-  assign pass_template = template_index[pass_bank];
-  assign pass_channel = channel[pass_bank];
-  assign pass_sequence = sequence_number[pass_bank];
-  assign pass_photons = photons[pass_bank];
-  assign pass_saturated = saturated[pass_bank];
+  reg [1:0] pass_template_value;
+  reg [3:0] pass_channel_value;
+  reg [7:0] pass_sequence_value;
+  reg [21:0] pass_photons_value;
+  reg pass_saturated_value;
+  integer lookup_index;
+
+  always @(*) begin
+    pass_template_value = 2'd0;
+    pass_channel_value = 4'd0;
+    pass_sequence_value = 8'd0;
+    pass_photons_value = 22'd0;
+    pass_saturated_value = 1'b0;
+    for (lookup_index = 0; lookup_index < BANKS; lookup_index = lookup_index + 1)
+      if (pass_bank == lookup_index[2:0]) begin
+        pass_template_value = template_index[lookup_index];
+        pass_channel_value = channel[lookup_index];
+        pass_sequence_value = sequence_number[lookup_index];
+        pass_photons_value = photons[lookup_index];
+        pass_saturated_value = saturated[lookup_index];
+      end
+  end
+
+  assign pass_template = pass_template_value;
+  assign pass_channel = pass_channel_value;
+  assign pass_sequence = pass_sequence_value;
+  assign pass_photons = pass_photons_value;
+  assign pass_saturated = pass_saturated_value;
 
   // find the lowest free bank
   reg free_found;

@@ -121,8 +121,24 @@ module bank_xbar (
     slot_index_2 <= slot_index_1;
   end
 
-  // load the detection input register
+  // select a capture register by bank
   wire [2:0] slot_bank = slot_ctx_2 ? sub_bank : pass_bank;
+  reg [23:0] slot_data;
+  reg [23:0] sub_capture;
+  integer select_index;
+
+  always @(*) begin
+    slot_data = 24'd0;
+    sub_capture = 24'd0;
+    for (select_index = 0; select_index < BANKS; select_index = select_index + 1) begin
+      if (slot_bank == select_index[2:0])
+        slot_data = capture[select_index];
+      if (sub_bank == select_index[2:0])
+        sub_capture = capture[select_index];
+    end
+  end
+
+  // load the detection input register
 
   always @(posedge clk)
     if (slot_valid_2) begin
@@ -130,14 +146,13 @@ module bank_xbar (
       det_first <= slot_first_2;
       det_last <= slot_last_2;
       det_index <= slot_index_2;
-      det_bins <= slot_index_2[9] ? 24'd0 : capture[slot_bank];
+      det_bins <= slot_index_2[9] ? 24'd0 : slot_data;
       det_template <= slot_ctx_2 ? window_template : pass_template;
       det_lo <= slot_ctx_2 ? window_lo : 10'd0;
       det_hi <= slot_ctx_2 ? window_hi : 10'd1023;
     end
 
-  // select the subtraction bank
-  assign sub_data = capture[sub_bank];
+  assign sub_data = sub_capture;
 
   // check the window has the slot to itself
   always @(posedge clk)

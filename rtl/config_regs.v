@@ -209,13 +209,32 @@ module config_regs #(
     end
 
   // read back the value after the access
-  wire [3:0] safe_tap = tap_stored ? tap : 4'd0;
+  reg [7:0] tap_value;
+  reg [21:0] rate_value;
+  integer template_choice;
+  integer tap_choice;
+
+  always @(*) begin
+    tap_value = 8'd0;
+    for (template_choice = 0; template_choice < 4; template_choice = template_choice + 1)
+      for (tap_choice = 0; tap_choice < TAPS; tap_choice = tap_choice + 1)
+        if (template_index == template_choice[1:0] && tap == tap_choice[3:0])
+          tap_value = coefficients[(template_choice * TAPS + tap_choice) * 8 +: 8];
+  end
+
+  always @(*)
+    case (request_address[1:0])
+      2'd0: rate_value = rate_thresholds[21:0];
+      2'd1: rate_value = rate_thresholds[43:22];
+      default: rate_value = rate_thresholds[65:44];
+    endcase
+
   reg [23:0] read_value;
 
   always @(*) begin
     read_value = 24'd0;
-    if (is_template && tap_stored)
-      read_value = {16'd0, coefficients[({30'd0, template_index} * TAPS + {28'd0, safe_tap}) * 8 +: 8]};
+    if (is_template)
+      read_value = {16'd0, tap_value};
     if (is_rank)
       read_value = {20'd0, cfar_rank};
     if (is_scale)
@@ -223,7 +242,7 @@ module config_regs #(
     if (is_min_level)
       read_value = min_level;
     if (is_rate)
-      read_value = {2'd0, rate_thresholds[request_address[1:0]*22 +: 22]};
+      read_value = {2'd0, rate_value};
     if (is_gain)
       read_value = {4'd0, gains[request_address[1:0]*20 +: 20]};
     if (is_column_last)

@@ -320,6 +320,10 @@ module subtract_loop #(
       endcase
     end
 
+  // saturate the amplitude
+  wire [24:0] product_sum = {1'b0, product[43:20]} + (product[0] ? {1'b0, peak} : 25'd0);
+  wire [19:0] saturated_amplitude = (product[43:36] != 8'd0) ? 20'hfffff : product[35:16];
+
   // load list entries
   integer load_index;
 
@@ -346,8 +350,6 @@ module subtract_loop #(
   end
 
   // multiply the peak by the gain, one bit a cycle
-  wire [24:0] product_sum = {1'b0, product[43:20]} + (product[0] ? {1'b0, peak} : 25'd0);
-  wire [19:0] saturated_amplitude = (product[43:36] != 8'd0) ? 20'hfffff : product[35:16];
 
   always @(posedge unit_clk) begin
     if (state == PREPARE) begin
@@ -381,6 +383,17 @@ module subtract_loop #(
 
   // scale the template by the amplitude
   integer tap;
+  integer template_choice;
+  reg [7:0] tap_coefficient;
+
+  always @(*) begin
+    tap_coefficient = 8'd0;
+    for (template_choice = 0; template_choice < 4; template_choice = template_choice + 1)
+      for (tap = 0; tap < TAPS; tap = tap + 1)
+        if (list_template == template_choice[1:0] && scale_tap == tap[3:0])
+          tap_coefficient = coefficients[(template_choice * TAPS + tap) * 8 +: 8];
+  end
+
   wire scale_issue = (state == SCALE) & (scale_tap < TAPS);
   wire [17:0] low_product = amplitude[9:0] * coefficient;
   wire [20:0] scale_sum = {1'b0, partial_high, 2'b00} + {11'd0, partial_low};
@@ -396,7 +409,7 @@ module subtract_loop #(
 
   always @(posedge unit_clk) begin
     if (scale_issue) begin
-      coefficient <= coefficients[({30'd0, list_template} * TAPS + {28'd0, scale_tap}) * 8 +: 8];
+      coefficient <= tap_coefficient;
       coefficient_tap <= scale_tap;
     end
 
