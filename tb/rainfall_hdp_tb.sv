@@ -60,8 +60,8 @@ module rainfall_hdp_tb;
   // Design under test
   logic clk_core = 1'b0;
   logic clk_hist = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_hist_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_hist_n = 1'b1;
   logic hist_valid = 1'b0;
   logic [31:0] hist_data = 32'h0;
   logic hist_ready;
@@ -867,9 +867,15 @@ module rainfall_hdp_tb;
       fail($sformatf("rec_valid = %b, irq = %b %s", rec_valid, irq, when));
   endfunction
 
-  // Assert both resets from time 0 and release them
+  // Assert both resets and release them
+  // The resets start high and fall at 0.5 ns, so that every asynchronous reset sees an
+  // edge in four-state simulation as well.
   task automatic power_up();
-    #1.0;
+    #0.5;
+    reset_assert_time = $realtime;
+    rst_core_n = 1'b0;
+    rst_hist_n = 1'b0;
+    #0.5;
     checks_armed = 1'b1;
     check_reset_outputs(1'b1, "during the power-up reset");
     repeat (4) @(posedge clk_core);
