@@ -55,7 +55,7 @@ module config_regs #(
   reg [3:0] irq_status;
   reg walk_read;
   reg echo_error;
-  reg [23:0] echo_value;
+  reg [7:0] echo_value;
 
   // decode the address
   wire [1:0] template_index = request_address[5:4];
@@ -259,14 +259,14 @@ module config_regs #(
   always @(posedge clk) begin
     if (state == APPLY) begin
       echo_error <= ~mapped;
-      echo_value <= {16'd0, request_value[7:0]};
+      echo_value <= request_value[7:0];
     end
     if (state == WALK_CAPTURE)
-      echo_value <= {16'd0, walk_read_data};
+      echo_value <= walk_read_data;
   end
 
   // Read the registers back in ECHO, a cycle after the write, so that a status clear shows.
-  wire [23:0] echo_field = echo_error ? 24'd0 : (is_walk ? echo_value : read_value);
+  wire [23:0] echo_field = echo_error ? 24'd0 : (is_walk ? {16'd0, echo_value} : read_value);
 
   assign echo_push = (state == ECHO) & ~record_full;
   assign request_done = echo_push;

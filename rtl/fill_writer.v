@@ -31,7 +31,6 @@ module fill_writer (
   reg last_written;
   reg last_summed;
   reg [12:0] pair_sum;
-  reg pair_valid;
   reg [21:0] photons;
   reg saturated;
 
@@ -66,7 +65,6 @@ module fill_writer (
   always @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
       busy <= 1'b0;
-      pair_valid <= 1'b0;
       last_written <= 1'b0;
       last_summed <= 1'b0;
       done <= 1'b0;
@@ -74,13 +72,11 @@ module fill_writer (
       done <= 1'b0;
       if (fill_abort) begin
         busy <= 1'b0;
-        pair_valid <= 1'b0;
         last_written <= 1'b0;
         last_summed <= 1'b0;
       end else begin
         if (fill_start)
           busy <= 1'b1;
-        pair_valid <= fill_valid;
         last_written <= fill_valid & (fill_index == 9'd511);
         last_summed <= last_written;
         if (last_summed) begin
@@ -100,7 +96,7 @@ module fill_writer (
       done_channel <= fill_channel;
       done_sequence <= fill_sequence;
     end else begin
-      if (pair_valid)
+      if (write_enable)
         photons <= photons + {9'd0, pair_sum};
       if (fill_valid & ((fill_bins[11:0] == 12'hfff) | (fill_bins[23:12] == 12'hfff)))
         saturated <= 1'b1;

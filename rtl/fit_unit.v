@@ -11,7 +11,7 @@ module fit_unit (
   input [3:0] amplitude_ready,
   input [4*10-1:0] list_cells,
   input [4*72-1:0] list_outputs,
-  input [4*20-1:0] list_amplitudes,
+  input [4*16-1:0] list_amplitudes,
   input [3:0] list_refit,
   input [3:0] list_channel,
   input [7:0] list_sequence,
@@ -77,7 +77,7 @@ module fit_unit (
   // divide for offset and width in turn
   reg divide_start;
   wire [24:0] dividend_high = (state == OFFSET) ? {2'b00, magnitude[23:1]} : {5'd0, centre[23:4]};
-  wire [7:0] dividend_low = (state == OFFSET) ? {magnitude[0], 7'd0} : {centre[3:0], 4'd0};
+  wire [3:0] dividend_low = (state == OFFSET) ? {magnitude[0], 3'd0} : centre[3:0];
   wire divide_done;
   wire [7:0] quotient;
   wire quotient_saturated;
@@ -172,7 +172,7 @@ module fit_unit (
     end
 
   // compute one entry
-  wire [19:0] amplitude = list_amplitudes[fit_index[1:0]*20 +: 20];
+  wire [15:0] amplitude = list_amplitudes[fit_index[1:0]*16 +: 16];
   wire [71:0] outputs = list_outputs[fit_index[1:0]*72 +: 72];
   wire [8:0] offset = negative ? -{1'b0, offset_quotient} : {1'b0, offset_quotient};
   wire [18:0] position_sum = {1'b0, peak_cell, 8'd0} + {{10{offset[8]}}, offset};
@@ -184,7 +184,7 @@ module fit_unit (
       centre <= outputs[47:24];
       above <= outputs[71:48];
       refit <= list_refit[fit_index[1:0]];
-      intensity <= (amplitude[19:16] != 4'd0) ? 12'hfff : amplitude[15:4];
+      intensity <= (amplitude[15:12] != 4'd0) ? 12'hfff : amplitude[11:0];
     end
 
     if (state == SPLIT) begin

@@ -61,9 +61,9 @@ module hist_link_rx (
   // FIFO storage, written on the builder clock
   reg [31:0] storage [0:DEPTH-1];
   reg [3:0] write_pointer;
-  reg [3:0] write_gray;
+  reg [2:0] write_gray;
   reg [3:0] read_pointer;
-  reg [3:0] read_gray;
+  reg [2:0] read_gray;
 
   // input register
   reg input_valid;
@@ -90,11 +90,15 @@ module hist_link_rx (
   always @(posedge clk_hist or negedge write_rst_n)
     if (!write_rst_n) begin
       write_pointer <= 4'd0;
-      write_gray <= 4'd0;
+      write_gray <= 3'd0;
     end else begin
       write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      write_gray <= write_pointer_next[2:0] ^ write_pointer_next[3:1];
     end
+
+  // The Gray code's top bit equals the binary one, so the pointer's own flop sends it.
+  wire [3:0] write_code = {write_pointer[3], write_gray};
+  wire [3:0] read_code = {read_pointer[3], read_gray};
 
   // bring the read pointer over
   wire [3:0] read_gray_in_hist;
@@ -106,7 +110,7 @@ module hist_link_rx (
       sync_cell u_sync (
         .clk(clk_hist),
         .rst_n(write_rst_n),
-        .d(read_gray[bit_index]),
+        .d(read_code[bit_index]),
         .q(read_gray_in_hist[bit_index])
       );
     end
@@ -135,7 +139,7 @@ module hist_link_rx (
       sync_cell u_sync (
         .clk(clk_core),
         .rst_n(read_rst_n),
-        .d(write_gray[bit_index]),
+        .d(write_code[bit_index]),
         .q(write_gray_in_core[bit_index])
       );
     end
@@ -154,11 +158,11 @@ module hist_link_rx (
   always @(posedge clk_core or negedge read_rst_n)
     if (!read_rst_n) begin
       read_pointer <= 4'd0;
-      read_gray <= 4'd0;
+      read_gray <= 3'd0;
       beat_valid <= 1'b0;
     end else begin
       read_pointer <= read_pointer_next;
-      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      read_gray <= read_pointer_next[2:0] ^ read_pointer_next[3:1];
       if (load)
         beat_valid <= 1'b1;
       else if (beat_take)

@@ -11,18 +11,18 @@ module packet_parser (
   output beat_take,
   input fill_ready,
   output reg fill_start,
-  output reg [3:0] fill_channel,
-  output reg [7:0] fill_sequence,
+  output [3:0] fill_channel,
+  output [7:0] fill_sequence,
   output reg fill_valid,
   output reg [8:0] fill_index,
-  output reg [23:0] fill_bins,
+  output [23:0] fill_bins,
   output reg fill_abort,
   output config_request,
   output reg config_write,
   output reg [11:0] config_address,
-  output reg [23:0] config_value,
-  output reg [3:0] config_channel,
-  output reg [7:0] config_sequence,
+  output [23:0] config_value,
+  output [3:0] config_channel,
+  output [7:0] config_sequence,
   input config_done,
   output reg packet_error
 );
@@ -150,20 +150,28 @@ module packet_parser (
     end
 
   // latch packet fields
+  reg [3:0] channel;
+  reg [7:0] sequence_number;
+  reg [23:0] value;
+
   always @(posedge unit_clk) begin
     if (beat_take & header) begin
-      fill_channel <= beat_data[28:25];
-      fill_sequence <= beat_data[24:17];
-      config_channel <= beat_data[28:25];
-      config_sequence <= beat_data[24:17];
+      channel <= beat_data[28:25];
+      sequence_number <= beat_data[24:17];
       config_address <= beat_data[11:0];
       config_write <= kind == KIND_WRITE;
     end
     if (beat_take & ~header) begin
       fill_index <= beat_count;
-      fill_bins <= beat_data[23:0];
-      config_value <= beat_data[23:0];
+      value <= beat_data[23:0];
     end
   end
+
+  assign fill_channel = channel;
+  assign fill_sequence = sequence_number;
+  assign fill_bins = value;
+  assign config_channel = channel;
+  assign config_sequence = sequence_number;
+  assign config_value = value;
 
 endmodule

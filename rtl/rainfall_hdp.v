@@ -249,7 +249,7 @@ module rainfall_hdp #(
   wire [3:0] amplitude_ready;
   wire [4*10-1:0] list_cells;
   wire [4*72-1:0] list_outputs;
-  wire [4*20-1:0] list_amplitudes;
+  wire [4*16-1:0] list_amplitudes;
   wire [3:0] list_refit;
   wire [3:0] list_channel;
   wire [7:0] list_sequence;

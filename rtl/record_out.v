@@ -16,7 +16,8 @@ module record_out (
 
   localparam DEPTH = 8;
 
-  reg [63:0] storage [0:DEPTH-1];
+  // Bits 8:0 are 0 in every record type, so the FIFO leaves them out.
+  reg [63:9] storage [0:DEPTH-1];
   reg [2:0] write_pointer;
   reg [2:0] read_pointer;
   reg [3:0] count;
@@ -60,9 +61,9 @@ module record_out (
 
   always @(posedge unit_clk) begin
     if (push)
-      storage[write_pointer] <= push_record;
+      storage[write_pointer] <= push_record[63:9];
     if (pop)
-      rec_data <= storage[read_pointer];
+      rec_data <= {storage[read_pointer], 9'd0};
   end
 
   // check producers never meet or overfill the FIFO

@@ -7,7 +7,7 @@ module seq_divider #(
   input rst_n,
   input start,
   input [WIDTH-1:0] dividend_high,
-  input [7:0] dividend_low,
+  input [3:0] dividend_low,
   input [WIDTH-1:0] divisor,
   output reg done,
   output reg [7:0] quotient,
@@ -17,11 +17,11 @@ module seq_divider #(
   reg busy;
   reg [3:0] count;
   reg [WIDTH-1:0] remainder;
-  reg [7:0] low_bits;
+  reg [3:0] low_bits;
   reg [WIDTH-1:0] divisor_held;
 
-  // trial subtract of one quotient bit
-  wire [WIDTH:0] trial = {remainder, low_bits[7]};
+  // Shift in the four given low dividend bits, then zeros.
+  wire [WIDTH:0] trial = {remainder, low_bits[3]};
   wire [WIDTH+1:0] difference = {1'b0, trial} - {2'b00, divisor_held};
   wire fits = ~difference[WIDTH+1];
 
@@ -53,7 +53,7 @@ module seq_divider #(
       saturated <= dividend_high >= divisor;
     end else if (busy) begin
       remainder <= fits ? difference[WIDTH-1:0] : trial[WIDTH-1:0];
-      low_bits <= {low_bits[6:0], 1'b0};
+      low_bits <= {low_bits[2:0], 1'b0};
       quotient <= {quotient[6:0], fits};
     end
 

@@ -45,7 +45,7 @@ module subtract_loop #(
   output reg [3:0] amplitude_ready,
   output [4*10-1:0] list_cells,
   output [4*72-1:0] list_outputs,
-  output [4*20-1:0] list_amplitudes,
+  output [4*16-1:0] list_amplitudes,
   output [3:0] list_refit,
   output reg [3:0] list_channel,
   output reg [7:0] list_sequence,
@@ -82,7 +82,7 @@ module subtract_loop #(
   // working list
   reg [9:0] entry_cell [0:3];
   reg [71:0] entry_outputs [0:3];
-  reg [19:0] entry_amplitude [0:3];
+  reg [15:0] entry_amplitude [0:3];
   reg [3:0] entry_refit;
 
   genvar list_index;
@@ -90,7 +90,7 @@ module subtract_loop #(
     for (list_index = 0; list_index < 4; list_index = list_index + 1) begin : g_list
       assign list_cells[list_index*10 +: 10] = entry_cell[list_index];
       assign list_outputs[list_index*72 +: 72] = entry_outputs[list_index];
-      assign list_amplitudes[list_index*20 +: 20] = entry_amplitude[list_index];
+      assign list_amplitudes[list_index*16 +: 16] = entry_amplitude[list_index];
     end
   endgenerate
 
@@ -346,7 +346,7 @@ module subtract_loop #(
     end
 
     if (state == AMPLITUDE)
-      entry_amplitude[entry] <= saturated_amplitude;
+      entry_amplitude[entry] <= saturated_amplitude[19:4];
   end
 
   // multiply the peak by the gain, one bit a cycle
