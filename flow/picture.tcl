@@ -1,0 +1,14 @@
+# Placed layout picture
+
+# Load the layout
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(STAGE_DEF)
+
+# Hide straps and taps
+set hidden {}
+foreach control {Nets/Power Nets/Ground Instances/Physical/*} {
+  lappend hidden -display_option [list $control false]
+}
+save_image -resolution 2 {*}$hidden $::env(PICTURE)

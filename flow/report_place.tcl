@@ -1,0 +1,21 @@
+# Placement timing at the slow corner
+
+# Load the slow corner
+read_liberty $::env(SLOW_CELL_LIB)
+foreach lib $::env(ADDITIONAL_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Report timing
+puts "Timing after detailed placement, slow corner, outline $::env(OUTLINE)"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_wns -digits 3
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -group_path_count 1 -through [get_pins -hierarchical */SCD] -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,4 @@
+# Stage database to DEF
+
+read_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
