@@ -878,7 +878,20 @@ module rainfall_hdp_tb;
     #0.5;
     checks_armed = 1'b1;
     check_reset_outputs(1'b1, "during the power-up reset");
-    repeat (4) @(posedge clk_core);
+
+    // Raise the test inputs for two cycles while both resets are asserted
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (2) @(posedge clk_core);
+    #(core_period * 0.3);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    check_reset_outputs(1'b1, "after scan_mode and scan_en were raised during the power-up reset");
+
+    // Release the link reset, then the core reset
+    repeat (2) @(posedge clk_core);
     @(posedge clk_hist);
     #(hist_period * 0.3);
     rst_hist_n = 1'b1;
