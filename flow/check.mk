@@ -32,6 +32,6 @@ check-floorplan-bad:
 	@if $(CHECK) --def $(PLACED_DEF) --settings $(FLOW_ROOT)/flow/settings.mk \
 	--config $(FLOW_ROOT)/tests/cases/floorplan_bad_layers.mk > $(BAD_LOG)/layers.log 2>&1; \
 	then cat $(BAD_LOG)/layers.log; echo "the check passed routing on met6"; exit 1; fi
-	@grep -A2 "FAIL routing layers" $(BAD_LOG)/layers.log
-	@grep -q "^7 passed, 1 failed" $(BAD_LOG)/layers.log || { cat $(BAD_LOG)/layers.log; exit 1; }
+	@grep -A1 "FAIL routing layers" $(BAD_LOG)/layers.log | grep "MAX_ROUTING_LAYER is met6" \
+	|| { cat $(BAD_LOG)/layers.log; exit 1; }
 	@echo "both bad cases failed as they must"

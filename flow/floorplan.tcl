@@ -29,9 +29,9 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set master_name [$master getName]
-  if { $master_name eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [regexp {u_bank([0-5])$} $name -> index] } {
+  if { $master_name eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [regexp {(?:^|[./])u_bank([0-5])(?:[./]|$)} $name -> index] } {
     set role bank$index
-  } elseif { $master_name eq "sky130_sram_1kbyte_1rw1r_8x1024_8" && [regexp {u_walk$} $name] } {
+  } elseif { $master_name eq "sky130_sram_1kbyte_1rw1r_8x1024_8" && [regexp {(?:^|[./])u_walk(?:[./]|$)} $name] } {
     set role walk
   } else {
     utl::error FLW 921 "Macro $name ($master_name) has no place in the floorplan."
@@ -123,6 +123,74 @@ set reach [ord::microns_to_dbu $halo]
 dict for {role inst} $macros {
   $inst setHalo $reach $reach $reach $reach
 }
+
+# Collect the registers behind a read pin, with any buffers on the way
+proc read_loads {net} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set inst [$load getInst]
+    if { [$inst findITerm CLK] != "NULL" } {
+      lappend loads $inst
+      continue
+    }
+    set outputs {}
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend outputs [$iterm getNet]
+      } elseif { [$iterm isInputSignal] } {
+        incr inputs
+      }
+    }
+    if { [llength $outputs] == 1 && $inputs == 1 } {
+      lappend loads $inst {*}[read_loads [lindex $outputs 0]]
+    }
+  }
+  return $loads
+}
+
+# Fence the read registers
+# The SRAMs drive at most 27.6 fF after the falling edge, so every register that takes read data sits in
+# a region along the read pins, no further from them than the pin rows reach.
+set reach $::env(MACRO_PIN_ROWS)
+set fenced 0
+dict for {role inst} $macros {
+  set registers {}
+  set pin_xs {}
+  foreach iterm [$inst getITerms] {
+    if { ![string match "dout1*" [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    lappend pin_xs [$pin_box xMin] [$pin_box xMax]
+    lappend registers {*}[read_loads [$iterm getNet]]
+  }
+  if { [llength $registers] == 0 } {
+    utl::error FLW 926 "No register takes the read data of $role."
+  }
+  set box [$inst getBBox]
+  set low_x [ord::dbu_to_microns [tcl::mathfunc::min {*}$pin_xs]]
+  set high_x [ord::dbu_to_microns [tcl::mathfunc::max {*}$pin_xs]]
+  if { [$pin_box yMax] == [$box yMax] } {
+    set face [ord::dbu_to_microns [$box yMax]]
+    set region_box [list $low_x [expr {$face + $halo}] $high_x [expr {$face + $reach}]]
+  } else {
+    set face [ord::dbu_to_microns [$box yMin]]
+    set region_box [list $low_x [expr {$face - $reach}] $high_x [expr {$face - $halo}]]
+  }
+  set region [odb::dbRegion_create $block read_$role]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $region_box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region read_$role]
+  foreach register [lsort -unique $registers] {
+    $group addInst $register
+    incr fenced
+  }
+}
+puts "Fenced $fenced read registers by the SRAM read pins"
 
 # Block the notch and the core margin beside it on every routing layer, because the grid generator
 # otherwise runs straps past the core edge there, up to the die edge. The block stops a row short of the

@@ -28,6 +28,41 @@ proc net_driver {net} {
   return ""
 }
 
+# Remove a net that drives nothing, with the ties and buffers that fed only it
+proc prune_net {net} {
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] == "NULL" } {
+        continue
+      }
+      if { [$iterm isOutputSignal] } {
+        set used 1
+      } elseif { [$iterm isInputSignal] } {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if { !$used } {
+      odb::dbInst_destroy $inst
+      foreach input $inputs {
+        prune_net $input
+      }
+    }
+  }
+}
+
 # Trace a clock to its port
 proc clock_port {inst} {
   set iterm [$inst findITerm CLK]
@@ -166,6 +201,7 @@ foreach chain $chains {
     set last [lindex $members $end]
     lset members $end [lindex $members $i]
     lset members $i $last
+    puts "Scan chain $k: moved [[lindex $last 0] getName] off the end"
   }
 
   # Link the registers
@@ -195,34 +231,11 @@ foreach chain $chains {
   }
 
   # Drive the scan output
-  # The tie cell that held it low goes once nothing else uses it.
   set out_port [$block findBTerm "scan_out\[$k\]"]
   set tied [$out_port getNet]
   if { $tied != "NULL" } {
     $out_port disconnect
-    if { [llength [$tied getBTerms]] == 0 } {
-      set loads 0
-      foreach iterm [$tied getITerms] {
-        if { [$iterm isInputSignal] } {
-          incr loads
-        }
-      }
-      if { $loads == 0 } {
-        set ties [lmap iterm [$tied getITerms] { $iterm getInst }]
-        odb::dbNet_destroy $tied
-        foreach tie $ties {
-          set used 0
-          foreach iterm [$tie getITerms] {
-            if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-              set used 1
-            }
-          }
-          if { !$used && [llength [signal_inputs $tie]] == 0 } {
-            odb::dbInst_destroy $tie
-          }
-        }
-      }
-    }
+    prune_net $tied
   }
   $out_port connect $previous
   puts [format "Scan chain %d on %s: %d registers, %.0f um" $k $clock [llength $members] $length]

@@ -20,13 +20,13 @@ DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": 
 
 # Stated placement of each macro
 MACRO_ROLES = [
-    ("bank0", "sky130_sram_2kbyte_1rw1r_32x512_8", r"u_bank0$", "FS"),
-    ("bank1", "sky130_sram_2kbyte_1rw1r_32x512_8", r"u_bank1$", "FS"),
-    ("bank2", "sky130_sram_2kbyte_1rw1r_32x512_8", r"u_bank2$", "FS"),
-    ("bank3", "sky130_sram_2kbyte_1rw1r_32x512_8", r"u_bank3$", "N"),
-    ("bank4", "sky130_sram_2kbyte_1rw1r_32x512_8", r"u_bank4$", "N"),
-    ("bank5", "sky130_sram_2kbyte_1rw1r_32x512_8", r"u_bank5$", "N"),
-    ("walk", "sky130_sram_1kbyte_1rw1r_8x1024_8", r"u_walk$", "N"),
+    ("bank0", "sky130_sram_2kbyte_1rw1r_32x512_8", r"(^|[./])u_bank0([./]|$)", "FS"),
+    ("bank1", "sky130_sram_2kbyte_1rw1r_32x512_8", r"(^|[./])u_bank1([./]|$)", "FS"),
+    ("bank2", "sky130_sram_2kbyte_1rw1r_32x512_8", r"(^|[./])u_bank2([./]|$)", "FS"),
+    ("bank3", "sky130_sram_2kbyte_1rw1r_32x512_8", r"(^|[./])u_bank3([./]|$)", "N"),
+    ("bank4", "sky130_sram_2kbyte_1rw1r_32x512_8", r"(^|[./])u_bank4([./]|$)", "N"),
+    ("bank5", "sky130_sram_2kbyte_1rw1r_32x512_8", r"(^|[./])u_bank5([./]|$)", "N"),
+    ("walk", "sky130_sram_1kbyte_1rw1r_8x1024_8", r"(^|[./])u_walk([./]|$)", "N"),
 ]
 CHAIN_CLOCKS = ["clk_core"] * 8 + ["clk_hist"]
 
@@ -552,7 +552,19 @@ def find_macros(design, macros):
     return found, faults
 
 
-def check_macros(report, design, macros, outline, settings, found, find_faults, legalized):
+def place_rect(rect, size, place):
+    """Absolute box of a macro pin shape, for upright and mirrored macros."""
+    x1, y1, x2, y2 = rect
+    width, height = size
+    x, y, orient = place[0], place[1], place[2]
+    if orient in ("FN", "S"):
+        x1, x2 = width - x2, width - x1
+    if orient in ("FS", "S"):
+        y1, y2 = height - y2, height - y1
+    return (x + x1, y + y1, x + x2, y + y2)
+
+
+def check_macros(report, design, macros, outline, settings, found, find_faults, legalized, netlist):
     halo = settings["MACRO_HALO"]
     rows = settings["MACRO_PIN_ROWS"]
     orientation_faults = list(find_faults)
@@ -590,6 +602,7 @@ def check_macros(report, design, macros, outline, settings, found, find_faults, 
 
     # Each face with pins keeps rows beyond its halo, inside the core and below the band
     faces_checked = 0
+    registers = 0
     for role, box in boxes.items():
         name = found[role]
         master, place = design["components"][name]
@@ -624,10 +637,35 @@ def check_macros(report, design, macros, outline, settings, found, find_faults, 
                     keepout_faults.append("%s %s face rows run into %s" % (role, face, other))
         if box[3] + halo + rows > outline.band_bottom + EPS:
             keepout_faults.append("%s top is within %.0f um of the band" % (role, halo + rows))
+
+        # Read registers by the read pins
+        pins = [pin for pin in macros[master]["pins"] if pin.startswith("dout1")]
+        read_boxes = []
+        for pin in pins:
+            for x1, y1, x2, y2 in macros[master]["pins"][pin]["rects"]:
+                read_boxes.append(place_rect((x1, y1, x2, y2), (width, height), place))
+        low_x = min(b[0] for b in read_boxes)
+        high_x = max(b[2] for b in read_boxes)
+        face_y = box[3] if max(b[3] for b in read_boxes) > box[3] - EPS else box[1]
+        for pin in pins:
+            net = netlist.net_of.get((name, pin))
+            if net is None:
+                continue
+            for owner, load_pin in netlist.loads_through_buffers(net):
+                if owner == "PIN" or "CLK" not in macros[design["components"][owner][0]]["pins"]:
+                    continue
+                registers += 1
+                register_place = design["components"][owner][1]
+                register = placed_box(macros[design["components"][owner][0]]["size"], register_place)
+                distance = max(register[1] - face_y, face_y - register[3])
+                if register[0] < low_x - EPS or register[2] > high_x + EPS or distance > rows + EPS:
+                    keepout_faults.append("read register %s of %s stands %.0f um from the read pins"
+                                          % (owner, role, distance))
     report.result("macro keep-outs", keepout_faults,
-                  "%.0f um halos clear of rows%s, %d pin faces keep %.0f um of rows, nothing within %.0f um of the band"
+                  "%.0f um halos clear of rows%s, %d pin faces keep %.0f um of rows, nothing within %.0f um of the band, "
+                  "%d read registers within %.0f um of their read pins"
                   % (halo, " and cells" if legalized else " (cells not legalized yet)", faces_checked, rows,
-                     halo + rows))
+                     halo + rows, registers, rows))
 
 
 def check_pins(report, design, outline, table):
@@ -824,7 +862,7 @@ def main():
     check_outline(report, design, outline, check_rows(design, outline))
     check_utilization(report, design, macros, outline, settings)
     found, find_faults = find_macros(design, macros)
-    check_macros(report, design, macros, outline, settings, found, find_faults, args.stage == "detailed")
+    check_macros(report, design, macros, outline, settings, found, find_faults, args.stage == "detailed", netlist)
     check_pins(report, design, outline, table)
     check_layers(report, config, design)
     check_scan(report, design, netlist)
