@@ -10,12 +10,20 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Report timing
+# Report the totals
 puts "Timing after detailed placement, slow corner, outline $::env(OUTLINE)"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_wns -digits 3
+
+# Report the worst paths of each group
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
-report_checks -path_delay max -group_path_count 1 -through [get_pins -hierarchical */SCD] -digits 3
+
+# Report the worst paths between registers
+puts "Worst paths between registers"
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 3 -digits 3
+
+# Report the limits
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -162,14 +162,45 @@ foreach inst [$block getInsts] {
 
 # Split the chains by clock
 set chains {}
-set registers [lsort -real -index 2 [dict get $domains clk_core]]
-set count [llength $registers]
-for {set k 0} {$k < 8} {incr k} {
-  set first [expr {$k * $count / 8}]
-  set last [expr {($k + 1) * $count / 8 - 1}]
-  lappend chains [list clk_core [serpentine [lrange $registers $first $last]]]
+if { $::env(OUTLINE) eq "a" } {
+  set registers [lsort -real -index 2 [dict get $domains clk_core]]
+  set count [llength $registers]
+  for {set k 0} {$k < 8} {incr k} {
+    set first [expr {$k * $count / 8}]
+    set last [expr {($k + 1) * $count / 8 - 1}]
+    lappend chains [list clk_core [serpentine [lrange $registers $first $last]]]
+  }
+  lappend chains [list clk_hist [serpentine [dict get $domains clk_hist]]]
+} else {
+  # Outline b takes the chains of outline a, so that both outlines hold one netlist.
+  set by_name [dict create]
+  dict for {clock members} $domains {
+    foreach member $members {
+      dict set by_name [[lindex $member 0] getName] $member
+    }
+  }
+  set source [file join [file dirname $::env(RESULTS_DIR)] outline_a scan_chains.tsv]
+  if { ![file exists $source] } {
+    utl::error FLW 946 "Outline b takes its chains from $source, which is missing."
+  }
+  set table [open $source]
+  gets $table
+  while { [gets $table line] >= 0 } {
+    lassign [split $line "\t"] k position name clock
+    if { ![dict exists $by_name $name] } {
+      utl::error FLW 947 "Chain $k of outline a holds $name, which is no scan register here."
+    }
+    if { [llength $chains] <= $k } {
+      lappend chains [list $clock {}]
+    }
+    lset chains $k 1 end+1 [dict get $by_name $name]
+    dict unset by_name $name
+  }
+  close $table
+  if { [dict size $by_name] > 0 } {
+    utl::error FLW 948 "[dict size $by_name] scan registers are on no chain of outline a."
+  }
 }
-lappend chains [list clk_hist [serpentine [dict get $domains clk_hist]]]
 
 # Stitch each chain
 set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
