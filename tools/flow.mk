@@ -27,7 +27,8 @@ FLOW_SESSION = OUTLINE=$(OUTLINE) $(LAYPNR) -threads 8 -no_splash -exit
 FLOW_SYNTH_INPUTS = $(FLOW_NETLIST) $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(FLOW_ROOT)/scripts/sram_views.py
 FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,settings.mk outline.tcl die.tcl \
 	scan_swap.tcl pins.tcl pins.csv floorplan.tcl tapcell.tcl pdn.tcl)
-FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl detail_place.tcl)
+FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl detail_place.tcl) \
+	$(if $(filter b,$(OUTLINE)),$(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_a/scan_chains.tsv)
 
 .PHONY: flow-gpl flow-place flow-picture flow-clean FORCE
 FORCE:
