@@ -6,9 +6,9 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(STAGE_DEF)
 
-# Hide straps and taps
+# Hide straps, taps and the notch's routing block
 set hidden {}
-foreach control {Nets/Power Nets/Ground Instances/Physical/*} {
+foreach control {Nets/Power Nets/Ground Instances/Physical/* Blockages/Routing} {
   lappend hidden -display_option [list $control false]
 }
 save_image -resolution 2 {*}$hidden $::env(PICTURE)
