@@ -36,7 +36,6 @@ $(SYN_DIR)/inputs.sha256: FORCE
 
 # Netlist, then the count by unit from a run that keeps the hierarchy
 $(SYN_DIR)/$(DESIGN_TOP).v: $(SYN_DIR)/inputs.sha256 $(SYN_VIEWS)
-	@rm -f $@
 	@echo "synthesis: $(DESIGN_TOP), log in $(SYN_DIR)/synth.log"
 	@gatesyn tools/synth.tcl -top $(DESIGN_TOP) -out $(SYN_DIR) -threads $(SYN_THREADS) -views $(SYN_DIR)/views \
 	  -sdc constraints/flow.sdc $(SYN_READ_ARGS) $(DESIGN_RTL) > $(SYN_DIR)/synth.log 2>&1 \

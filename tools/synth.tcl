@@ -128,7 +128,8 @@ foreach {all body} [regexp -all -inline {sky130_fd_sc_hd__sdlclkp_\d+\s+\S+\s+\(
   if {$net ne "scan_en" || $inverted} { incr open }
 }
 if {$open} { error "synth.tcl: $open of $gates clock gates do not take scan_en" }
-set channel [open $out/$top.v w]
+set channel [open $out/$top.v.new w]
 puts -nonewline $channel $text
 close $channel
+file rename -force $out/$top.v.new $out/$top.v
 puts "synth: $gates clock gates, all with scan_en as test enable; netlist in $out/$top.v"
