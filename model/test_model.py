@@ -1,0 +1,423 @@
+#!/usr/bin/env python3
+# Reference model checks
+
+import copy
+import sys
+import traceback
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import hdp_model as hdp
+import make_cases
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASES = REPOSITORY / "tests" / "cases"
+SCRATCH = REPOSITORY / "build" / "model" / "check"
+PULSE = [1, 3, 6, 8, 8, 6, 3, 1]
+KNOWN_MISSES = {"test_finding_1_hidden_return"}
+
+
+def echo(model, beats):
+    records = model.run(beats)
+    assert len(records) == 1, records
+    fields = hdp.decode_record(records[0])
+    assert fields["type"] == hdp.RECORD_ECHO
+    return fields
+
+
+def read(model, address):
+    fields = echo(model, hdp.read_packet(15, 1, address))
+    return fields["error"], fields["value"]
+
+
+def write(model, address, value):
+    fields = echo(model, hdp.write_packet(15, 2, address, value))
+    return fields["error"], fields["value"]
+
+
+def detection(taps=8, coefficients=PULSE, gain=76260, rank=4, scale=0x30, min_level=0x200):
+    return hdp.Detection(taps, 4, list(coefficients), gain, rank, scale, min_level)
+
+
+def pulse_model():
+    model = hdp.HdpModel(8, 4)
+    for t in range(4):
+        for k, c in enumerate(PULSE):
+            model.write_register(hdp.template_address(t, k), c)
+        model.write_register(hdp.gain_address(t), 76260)
+    return model
+
+
+def flat(level=20):
+    return [level] * hdp.BINS
+
+
+def add_return(bins, peak, cell, pulse=PULSE):
+    for k, c in enumerate(pulse):
+        bins[cell - len(pulse) // 2 + k] += round(peak * c / max(pulse))
+    return bins
+
+
+# Registers
+
+def test_reset_values():
+    model = hdp.HdpModel(8, 4)
+    expected = {
+        0x000: 0x10, 0x007: 0x10, 0x008: 0, 0x00F: 0, 0x037: 0x10,
+        0x040: 0x4, 0x041: 0x30, 0x042: 0x000200,
+        0x044: 0x001000, 0x045: 0x004000, 0x046: 0x010000,
+        0x048: 0x02000, 0x04B: 0x02000, 0x04C: 0xB,
+        0x050: 0xF, 0x051: 0x0, 0x052: 0x010804,
+        0x400: 0, 0x7FF: 0,
+    }
+    for address, value in expected.items():
+        assert read(model, address) == (0, value), hex(address)
+    for address in (0x043, 0x047, 0x04D, 0x04F, 0x053, 0x3FF, 0x800, 0xFFF):
+        assert read(model, address) == (1, 0), hex(address)
+
+
+def test_info_follows_parameters():
+    for taps, guard, value in ((6, 0, 0x010600), (12, 6, 0x010C06)):
+        model = hdp.HdpModel(taps, guard)
+        assert read(model, 0x052) == (0, value)
+        assert read(model, taps - 1) == (0, 0x10)
+        assert read(model, taps) == (0, 0)
+
+
+def test_register_widths():
+    model = hdp.HdpModel(8, 4)
+    expected = {
+        0x012: 0xFF, 0x040: 0xF, 0x041: 0xFF, 0x042: 0xFFFFFF, 0x045: 0x3FFFFF,
+        0x049: 0xFFFFF, 0x04C: 0xF, 0x050: 0xF, 0x4AB: 0xFF,
+    }
+    for address, value in expected.items():
+        assert write(model, address, 0xFFFFFF) == (0, value), hex(address)
+        assert read(model, address) == (0, value), hex(address)
+
+
+def test_ignored_and_unmapped_writes():
+    model = hdp.HdpModel(8, 4)
+    assert write(model, 0x008, 0x55) == (0, 0)
+    assert model.template[0] == [0x10] * 8
+    assert write(model, 0x052, 0x123456) == (0, 0x010804)
+    before = copy.deepcopy(vars(model))
+    assert write(model, 0x043, 0x1) == (1, 0)
+    assert write(model, 0x900, 0x1) == (1, 0)
+    assert vars(model) == before
+
+
+def test_data_beat_upper_bits_ignored():
+    model = hdp.HdpModel(8, 4)
+    records = model.run([hdp.header_beat(hdp.KIND_WRITE, 1, 1, 0x041), 0x7F000021])
+    assert hdp.decode_record(records[0])["value"] == 0x21
+
+
+def test_irq_status_clear():
+    model = hdp.HdpModel(8, 4)
+    model.irq_status = 0xF
+    assert write(model, 0x051, 0x5) == (0, 0xA)
+    assert write(model, 0x050, 0x3) == (0, 0x3)
+    assert model.irq() == 0x2
+
+
+# Processing
+
+def test_filter_output_positions():
+    bins = [0] * hdp.BINS
+    bins[100] = 10
+    outputs = hdp.filter_outputs(bins, detection(), 90, 110)
+    assert [outputs[i] for i in range(97, 105)] == [10 * c for c in reversed(PULSE)]
+    assert outputs[96] == 0 and outputs[105] == 0
+
+    # Pulse starting at bin p peaks at cell p + D
+    bins = [0] * hdp.BINS
+    for k, c in enumerate(PULSE):
+        bins[200 + k] = c
+    outputs = hdp.filter_outputs(bins, detection(), 190, 220)
+    assert max(outputs, key=outputs.get) == 204 and outputs[204] == 220
+
+
+def test_filter_edges():
+    bins = flat(1)
+    outputs = hdp.filter_outputs(bins, detection(), -2, 1025)
+    assert outputs[-1] == 0 and outputs[1024] == 0
+    assert outputs[0] == 8 + 6 + 3 + 1
+    assert outputs[1023] == 1 + 3 + 6 + 8 + 8
+
+
+def test_cfar_threshold():
+    outputs = {i: 0 for i in range(-20, 40)}
+    reference = [50, 40, 40, 30, 20, 10, 5, 5] + [70, 60, 40, 1, 1, 1, 1, 1]
+    cells = list(range(0, 8)) + list(range(17, 25))
+    for cell, value in zip(cells, reference):
+        outputs[cell] = value
+    outputs[12] = 10**6
+    settings = detection(rank=0, scale=0x10, min_level=0)
+    assert hdp.threshold(outputs, 12, settings) == 70
+    settings.cfar_rank = 4
+    assert hdp.threshold(outputs, 12, settings) == 40
+    settings.cfar_rank = 5
+    assert hdp.threshold(outputs, 12, settings) == 40
+    settings.cfar_scale = 0x18
+    assert hdp.threshold(outputs, 12, settings) == 60
+    settings.min_level = 61
+    assert hdp.threshold(outputs, 12, settings) == 61
+
+
+def test_plateau_takes_first_cell():
+    bins = [0] * hdp.BINS
+    bins[500] = 1000
+    _, _, ranked, _ = hdp.decompose(bins, detection(coefficients=[1] * 8, gain=0x2000))
+    assert [entry.cell for entry in ranked] == [497]
+
+
+def test_equal_returns_order():
+    bins = add_return(add_return(flat(), 400, 300), 400, 600)
+    entries, overflow, _, _ = hdp.decompose(bins, detection())
+    assert [(entry.cell, entry.refit) for entry in entries] == [(300, 0), (600, 0)]
+    assert entries[0].centre == entries[1].centre and not overflow
+
+
+def test_first_pass_overflow():
+    bins = flat()
+    for n, cell in enumerate((100, 250, 400, 550, 700, 850)):
+        add_return(bins, 200 + 40 * n, cell)
+    entries, overflow, ranked, _ = hdp.decompose(bins, detection())
+    assert [entry.cell for entry in entries] == [850, 700, 550, 400]
+    assert len(ranked) == 6 and overflow == 1
+
+
+def test_refilter_finds_hidden_return():
+    bins = add_return(add_return(flat(), 400, 500), 160, 505)
+    settings = detection(rank=6, scale=0x20, min_level=0x600)
+    entries, overflow, ranked, _ = hdp.decompose(bins, settings)
+    assert [entry.cell for entry in ranked] == [500]
+    assert [(entry.cell, entry.refit) for entry in entries] == [(500, 0), (505, 1)]
+    assert not overflow
+
+
+def test_refilter_overflow():
+    bins = add_return(add_return(flat(), 400, 500), 160, 505)
+    for cell in (100, 250, 800):
+        add_return(bins, 600, cell)
+    settings = detection(rank=6, scale=0x20, min_level=0x600)
+    entries, overflow, ranked, _ = hdp.decompose(bins, settings)
+    assert len(ranked) == 4 and len(entries) == 4
+    assert not any(entry.refit for entry in entries) and overflow == 1
+
+
+def test_subtraction_clamps():
+    settings = detection(gain=0xFFFFF)
+    entry = hdp.Entry(10, 0, 1 << 20, 0, 0)
+    entry.amplitude = hdp.amplitude(entry, settings)
+    assert entry.amplitude == (1 << 20) - 1
+    residual = [5000 if b < 20 else 0 for b in range(hdp.BINS)]
+    residual[7] = 100
+    hdp.subtract(residual, entry, settings)
+    assert residual[6] == 5000 - 4095 and residual[7] == 0 and residual[13] == 5000 - 4095
+    assert residual[5] == 5000 and residual[14] == 5000
+
+
+def test_fit_hand_figures():
+    walk = [0] * hdp.BINS
+    walk[0x123] = 7
+    entry = hdp.Entry(10, 60, 100, 80, 0, amplitude=0x48C0)
+    assert hdp.fit(entry, walk) == (2560 + 42 - 7, 0x48C, 26)
+    entry = hdp.Entry(10, 80, 100, 60, 0, amplitude=0x48C0)
+    assert hdp.fit(entry, walk) == (2560 - 42 - 7, 0x48C, 26)
+    entry = hdp.Entry(1023, 90, 100, 0, 0, amplitude=0x123456)
+    assert hdp.fit(entry, walk) == (1023 * 256 - 104, 4095, 14)
+    entry = hdp.Entry(0, 0, 100, 100, 0, amplitude=0x48C0)
+    assert hdp.fit(entry, walk) == (128 - 7, 0x48C, 16)
+    walk[0x123] = 200
+    assert hdp.fit(entry, walk) == (0, 0x48C, 16)
+
+
+def test_template_choice():
+    model = hdp.HdpModel(8, 4)
+    for photons, template in ((0, 0), (0x0FFF, 0), (0x1000, 1), (0x3FFF, 1), (0x4000, 2), (0x10000, 3)):
+        bins = []
+        remaining = photons
+        for _ in range(hdp.BINS):
+            bins.append(min(remaining, 4000))
+            remaining -= bins[-1]
+        assert sum(bins) == photons
+        records = model.run(hdp.histogram_packet(1, 1, bins))
+        summary = hdp.decode_record(records[-1])
+        assert (summary["template"], summary["photons"]) == (template, photons)
+
+
+# Records
+
+def test_record_layout():
+    record = hdp.return_record(0xA, 0x5C, 2, 1, 0x2ABCD, 0xFED, 0x9A)
+    assert record >> 62 == 1 and (record >> 58) & 0xF == 0xA and (record >> 50) & 0xFF == 0x5C
+    assert (record >> 48) & 3 == 2 and (record >> 47) & 1 == 1
+    assert (record >> 29) & 0x3FFFF == 0x2ABCD and (record >> 17) & 0xFFF == 0xFED
+    assert (record >> 9) & 0xFF == 0x9A and record & 0x1FF == 0
+    assert hdp.summary_record(1, 2, 4, 1, 1, 3, 0x3FFFFF) == 0x840A_7FFF_FFE0_0000
+    assert hdp.echo_record(15, 255, 1, 0, 0x7FF, 0xABCDEF) == 0xFFFE_7FFA_BCDE_F000
+
+
+def test_histogram_records():
+    model = pulse_model()
+    bins = add_return(flat(), 400, 300)
+    records = model.run(hdp.histogram_packet(3, 0x21, bins))
+    fields = [hdp.decode_record(record) for record in records]
+    assert [f["type"] for f in fields] == [1, 2]
+    assert fields[0]["channel"] == 3 and fields[0]["sequence"] == 0x21 and fields[0]["index"] == 0
+    assert fields[1]["count"] == 1 and fields[1]["photons"] == sum(bins)
+
+
+# Framing, order and resets
+
+def test_malformed_packets():
+    bins = add_return(flat(), 400, 300)
+    histogram = hdp.histogram_packet(1, 1, bins)
+    cases = {
+        "reserved kind": [hdp.header_beat(hdp.KIND_RESERVED, 0, 0), 1, 2, 3],
+        "short histogram": histogram[:100],
+        "write without data": hdp.write_packet(0, 0, 0x041, 0x12)[:1],
+        "stray data beat": [0x00000123],
+    }
+    for name, beats in cases.items():
+        model = pulse_model()
+        model.run(hdp.read_packet(0, 0, 0x052))
+        records = model.run(beats + histogram)
+        assert [hdp.decode_record(record)["sequence"] for record in records] == [1, 1], name
+        assert model.irq_status == hdp.IRQ_PACKET_ERROR, name
+        assert model.cfar_scale == 0x30, name
+
+
+def test_hunting_drops_data_silently():
+    model = hdp.HdpModel(8, 4)
+    assert model.run([1, 2, 3]) == [] and model.irq_status == 0
+    model.run([hdp.header_beat(hdp.KIND_RESERVED, 0, 0), 1, 2])
+    assert model.irq_status == hdp.IRQ_PACKET_ERROR
+    model.irq_status = 0
+    assert model.run([5]) == [] and model.irq_status == 0
+
+
+def test_echo_order():
+    model = pulse_model()
+    beats = hdp.histogram_packet(2, 1, add_return(flat(), 400, 300)) + hdp.read_packet(15, 2, 0x040)
+    beats += hdp.write_packet(15, 3, 0x048, 0x1234) + hdp.histogram_packet(4, 4, flat())
+    types = [hdp.decode_record(record)["type"] for record in model.run(beats)]
+    assert types == [1, 2, 3, 3, 2]
+
+
+def test_interrupt_events():
+    model = hdp.HdpModel(8, 4)
+    model.run(hdp.histogram_packet(11, 1, flat()))
+    assert model.irq_status == hdp.IRQ_COLUMN_DONE
+    bins = flat()
+    for cell in (100, 250, 400, 550, 700):
+        add_return(bins, 400, cell)
+    bins[900] = 4095
+    model.run(hdp.histogram_packet(1, 2, bins))
+    assert model.irq_status == hdp.IRQ_COLUMN_DONE | hdp.IRQ_OVERFLOW | hdp.IRQ_SATURATION
+
+
+def test_core_reset():
+    model = hdp.HdpModel(8, 4)
+    model.run(hdp.write_packet(0, 1, 0x040, 0x9) + hdp.write_packet(0, 2, 0x455, 0x77))
+    model.run([hdp.header_beat(hdp.KIND_RESERVED, 0, 0)])
+    model.run(hdp.histogram_packet(1, 3, flat())[:200])
+    model.run([hdp.RESET_CORE])
+    assert model.irq_status == 0
+    assert model.run([7, 8]) == [] and model.irq_status == 0
+    assert read(model, 0x040) == (0, 0x4) and read(model, 0x455) == (0, 0)
+    assert len(model.run(hdp.histogram_packet(1, 4, flat()))) == 1
+
+
+def test_hist_reset():
+    model = hdp.HdpModel(8, 4)
+    model.run(hdp.write_packet(0, 1, 0x040, 0x9) + hdp.write_packet(0, 2, 0x455, 0x77))
+    model.run(hdp.histogram_packet(11, 3, flat()))
+    model.run(hdp.histogram_packet(1, 4, flat())[:200])
+    model.run([hdp.RESET_HIST])
+    assert model.irq_status == hdp.IRQ_COLUMN_DONE
+    assert model.run([7, 8]) == [] and model.irq_status == hdp.IRQ_COLUMN_DONE
+    assert read(model, 0x040) == (0, 0x9) and read(model, 0x455) == (0, 0x77)
+
+
+# Design review finding 1
+
+def test_finding_1_hidden_return():
+    bins = add_return(add_return(flat(20), 400, 300), 150, 303)
+    settings = detection(rank=make_cases.CFAR_RANK, scale=make_cases.CFAR_SCALE,
+                         min_level=make_cases.MIN_LEVEL)
+    entries, _, ranked, _ = hdp.decompose(bins, settings)
+    cells = [entry.cell for entry in entries]
+    found = any(abs(cell - 300) <= 1 for cell in cells) and any(abs(cell - 303) <= 1 for cell in cells)
+    assert found, (f"known miss: returns at 300 and 303 give first-pass cells {[e.cell for e in ranked]}"
+                   f" and list cells {cells}")
+
+
+# Case files
+
+def read_hex(path, digits):
+    lines = path.read_text().splitlines()
+    assert lines[0] == make_cases.HEADER, path
+    values = [int(line, 16) for line in lines[1:]]
+    assert all(len(line) == digits for line in lines[1:]), path
+    assert values[0] == len(values) - 1, path
+    return values[1:]
+
+
+def test_case_files_current():
+    make_cases.generate(SCRATCH, quiet=True)
+    expected = sorted(path.relative_to(SCRATCH) for path in SCRATCH.rglob("*.hex"))
+    present = sorted(path.relative_to(CASES) for path in CASES.rglob("*.hex"))
+    assert expected and present == expected, "case files missing or extra"
+    for name in expected:
+        assert (CASES / name).read_bytes() == (SCRATCH / name).read_bytes(), f"{name} is stale"
+
+
+def test_case_file_format():
+    beats_files = sorted(CASES.rglob("*.beats.hex"))
+    assert len(beats_files) == 3 * 14, len(beats_files)
+    for path in beats_files:
+        beats = read_hex(path, 8)
+        assert beats and beats[0] >> 31, path
+        read_hex(path.with_name(path.name.replace(".beats.", ".records.")), 16)
+
+
+def test_workload_records():
+    for taps in make_cases.TAPS_LIST:
+        records = [hdp.decode_record(r) for r in read_hex(CASES / f"t{taps}" / "workload.records.hex", 16)]
+        summaries = [r for r in records if r["type"] == hdp.RECORD_SUMMARY]
+        returns = [r for r in records if r["type"] == hdp.RECORD_RETURN]
+        assert len(summaries) == 36 and len(returns) == 144, taps
+        assert all(s["count"] == 4 and not s["overflow"] and not s["saturated"] for s in summaries), taps
+        assert sorted({s["template"] for s in summaries}) == [0, 1, 2, 3], taps
+        assert [r["index"] for r in returns if r["refit"]] == [3] * 36, taps
+
+
+# Runner
+
+def main():
+    tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]
+    passed = failed = missed = 0
+    for name, test in tests:
+        print(f"{name} ...", end=" ", flush=True)
+        try:
+            test()
+        except Exception as error:
+            if name in KNOWN_MISSES and isinstance(error, AssertionError):
+                missed += 1
+                print(f"KNOWN MISS: {error}")
+            else:
+                failed += 1
+                print("FAIL")
+                traceback.print_exc()
+            continue
+        passed += 1
+        print("ok")
+    verdict = "PASS" if failed == missed == 0 else "FAIL"
+    print(f"test_model: {verdict}, {passed} passed, {failed} failed, {missed} known miss")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
