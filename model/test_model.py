@@ -58,7 +58,7 @@ def add_return(bins, peak, cell, pulse=PULSE):
     return bins
 
 
-# Registers
+# Check registers
 
 def test_reset_values():
     model = hdp.HdpModel(8, 4)
@@ -120,7 +120,7 @@ def test_irq_status_clear():
     assert model.irq() == 0x2
 
 
-# Processing
+# Check the processing
 
 def test_filter_output_positions():
     bins = [0] * hdp.BINS
@@ -129,7 +129,7 @@ def test_filter_output_positions():
     assert [outputs[i] for i in range(97, 105)] == [10 * c for c in reversed(PULSE)]
     assert outputs[96] == 0 and outputs[105] == 0
 
-    # Pulse starting at bin p peaks at cell p + D
+    # Check that a pulse starting at bin p peaks at cell p + D
     bins = [0] * hdp.BINS
     for k, c in enumerate(PULSE):
         bins[200 + k] = c
@@ -247,7 +247,7 @@ def test_template_choice():
         assert (summary["template"], summary["photons"]) == (template, photons)
 
 
-# Records
+# Check records
 
 def test_record_layout():
     record = hdp.return_record(0xA, 0x5C, 2, 1, 0x2ABCD, 0xFED, 0x9A)
@@ -269,7 +269,7 @@ def test_histogram_records():
     assert fields[1]["count"] == 1 and fields[1]["photons"] == sum(bins)
 
 
-# Framing, order and resets
+# Check framing, order and resets
 
 def test_malformed_packets():
     bins = add_return(flat(), 400, 300)
@@ -341,7 +341,7 @@ def test_hist_reset():
     assert read(model, 0x040) == (0, 0x9) and read(model, 0x455) == (0, 0x77)
 
 
-# Design review finding 1
+# Check the hidden-return case
 
 def test_finding_1_hidden_return():
     bins = add_return(add_return(flat(20), 400, 300), 150, 303)
@@ -354,7 +354,7 @@ def test_finding_1_hidden_return():
                    f" and list cells {cells}")
 
 
-# Case files
+# Check the case files
 
 def read_hex(path, digits):
     lines = path.read_text().splitlines()
@@ -394,7 +394,7 @@ def test_workload_records():
         assert [r["index"] for r in returns if r["refit"]] == [3] * 36, taps
 
 
-# Runner
+# Run every check
 
 def main():
     tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]
