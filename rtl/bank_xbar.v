@@ -3,6 +3,7 @@
 module bank_xbar (
   input clk,
   input rst_n,
+  input scan_en,
   input fill_write,
   input [2:0] fill_bank,
   input [8:0] fill_address,
@@ -71,25 +72,37 @@ module bank_xbar (
     end
   endgenerate
 
-  // capture each bank's read data at its pins
   reg [BANKS-1:0] read_latched;
+  reg slot_valid_1;
+  reg slot_valid_2;
+
+  // clock the unit only while reads or slots are in flight
+  wire unit_clk;
+
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(~rst_n | (|bank_read_enable) | (|read_latched) | pass_issue | sub_window | slot_valid_1 | slot_valid_2 | det_valid),
+    .scan_en(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  // capture each bank's read data at its pins
   reg [23:0] capture [0:BANKS-1];
   integer capture_index;
 
-  always @(posedge clk or negedge rst_n)
+  always @(posedge unit_clk or negedge rst_n)
     if (!rst_n)
       read_latched <= {BANKS{1'b0}};
     else
       read_latched <= bank_read_enable;
 
-  always @(posedge clk)
+  always @(posedge unit_clk)
     for (capture_index = 0; capture_index < BANKS; capture_index = capture_index + 1)
       if (read_latched[capture_index])
         capture[capture_index] <= bank_read_data[capture_index*24 +: 24];
 
   // follow each detection slot to its data
-  reg slot_valid_1;
-  reg slot_valid_2;
   reg slot_ctx_1;
   reg slot_ctx_2;
   reg slot_first_1;
@@ -99,7 +112,7 @@ module bank_xbar (
   reg [9:0] slot_index_1;
   reg [9:0] slot_index_2;
 
-  always @(posedge clk or negedge rst_n)
+  always @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
       slot_valid_1 <= 1'b0;
       slot_valid_2 <= 1'b0;
@@ -110,7 +123,7 @@ module bank_xbar (
       det_valid <= slot_valid_2;
     end
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     slot_ctx_1 <= sub_window;
     slot_first_1 <= sub_window ? sub_first : pass_first;
     slot_last_1 <= sub_window ? sub_last : pass_last;
@@ -140,7 +153,7 @@ module bank_xbar (
 
   // load the detection input register
 
-  always @(posedge clk)
+  always @(posedge unit_clk)
     if (slot_valid_2) begin
       det_ctx <= slot_ctx_2;
       det_first <= slot_first_2;

@@ -6,6 +6,7 @@ module hist_link_rx (
   input clk_core,
   input core_rst_n,
   input scan_mode,
+  input scan_en,
   input hist_valid,
   input [31:0] hist_data,
   output reg hist_ready,
@@ -44,8 +45,20 @@ module hist_link_rx (
   // tell the builder side that the core side is out of reset
   reg read_alive;
   wire read_alive_in_hist;
+  wire fifo_filled;
 
-  always @(posedge clk_core or negedge read_rst_n)
+  // clock the core side only while beats wait
+  wire read_clk;
+
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
+  clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(~read_rst_n | ~read_alive | fifo_filled | beat_valid),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always @(posedge read_clk or negedge read_rst_n)
     if (!read_rst_n)
       read_alive <= 1'b0;
     else
@@ -69,25 +82,37 @@ module hist_link_rx (
   reg input_valid;
   reg [31:0] input_data;
   wire accept = hist_valid & hist_ready;
+  wire ready_next;
 
-  always @(posedge clk_hist or negedge write_rst_n)
+  // clock the builder side only while beats move or ready must change
+  wire write_clk;
+
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
+  clock_gate u_write_gate (
+    .clk(clk_hist),
+    .enable(~write_rst_n | hist_valid | input_valid | (ready_next != hist_ready)),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n)
       input_valid <= 1'b0;
     else
       input_valid <= accept;
 
-  always @(posedge clk_hist)
+  always @(posedge write_clk)
     if (accept)
       input_data <= hist_data;
 
   // write the input register into the FIFO
   wire [3:0] write_pointer_next = write_pointer + {3'b000, input_valid};
 
-  always @(posedge clk_hist)
+  always @(posedge write_clk)
     if (input_valid)
       storage[write_pointer[2:0]] <= input_data;
 
-  always @(posedge clk_hist or negedge write_rst_n)
+  always @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n) begin
       write_pointer <= 4'd0;
       write_gray <= 3'd0;
@@ -124,11 +149,13 @@ module hist_link_rx (
   // Count the beat taken at this edge and the one in the input register, and keep room for two more.
   wire [3:0] occupancy_next = write_pointer_next - read_pointer_in_hist + {3'b000, accept};
 
-  always @(posedge clk_hist or negedge write_rst_n)
+  assign ready_next = read_alive_in_hist & (occupancy_next <= DEPTH - 2);
+
+  always @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n)
       hist_ready <= 1'b0;
     else
-      hist_ready <= read_alive_in_hist & (occupancy_next <= DEPTH - 2);
+      hist_ready <= ready_next;
 
   // bring the write pointer over
   wire [3:0] write_gray_in_core;
@@ -151,11 +178,11 @@ module hist_link_rx (
   assign write_pointer_in_core[0] = write_pointer_in_core[1] ^ write_gray_in_core[0];
 
   // load the output register
-  wire fifo_filled = write_pointer_in_core != read_pointer;
+  assign fifo_filled = write_pointer_in_core != read_pointer;
   wire load = fifo_filled & (~beat_valid | beat_take);
   wire [3:0] read_pointer_next = read_pointer + {3'b000, load};
 
-  always @(posedge clk_core or negedge read_rst_n)
+  always @(posedge read_clk or negedge read_rst_n)
     if (!read_rst_n) begin
       read_pointer <= 4'd0;
       read_gray <= 3'd0;
@@ -169,7 +196,7 @@ module hist_link_rx (
         beat_valid <= 1'b0;
     end
 
-  always @(posedge clk_core)
+  always @(posedge read_clk)
     if (load)
       beat_data <= storage[read_pointer[2:0]];
 

@@ -59,6 +59,7 @@ module rainfall_hdp #(
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .hist_valid(hist_valid),
     .hist_data(hist_data),
     .hist_ready(hist_ready),
@@ -338,6 +339,7 @@ module rainfall_hdp #(
   bank_xbar u_xbar (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .fill_write(fill_write),
     .fill_bank(fill_write_bank),
     .fill_address(fill_write_address),
