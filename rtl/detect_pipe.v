@@ -35,7 +35,10 @@ module detect_pipe #(
   // The word n decides cells 2n-OFFSET and 2n-OFFSET+1.
   localparam integer OFFSET_CELLS = (TAPS - 1 - TAPS / 2) + GUARD + 8;
   localparam [11:0] OFFSET = OFFSET_CELLS[11:0];
-  localparam TAG_WIDTH = 15;
+  localparam TAG_WIDTH = 14;
+
+  // Filter outputs need 23 bits up to 8 taps (8 x 4095 x 255) and 24 above.
+  localparam WIDTH = TAPS <= 8 ? 23 : 24;
 
   wire                     gated_clk;
   wire                     filter_active;
@@ -74,11 +77,12 @@ module detect_pipe #(
 
   wire [TAG_WIDTH-1:0]     filter_tag;
   wire                     filter_valid;
-  wire [23:0]              filter_lower;
-  wire [23:0]              filter_upper;
+  wire [WIDTH-1:0]         filter_lower;
+  wire [WIDTH-1:0]         filter_upper;
 
   matched_filter #(
     .TAPS(TAPS),
+    .WIDTH(WIDTH),
     .TAG_WIDTH(TAG_WIDTH)
   ) u_filter (
     .clk(gated_clk),
@@ -90,7 +94,7 @@ module detect_pipe #(
     .in_index(in_index),
     .in_bins(in_bins),
     .in_template(in_template),
-    .in_tag({upper_tested, lower_tested, in_index, in_last, in_first, in_ctx}),
+    .in_tag({upper_tested, lower_tested, in_index[8:0], in_last, in_first, in_ctx}),
     .out_valid(filter_valid),
     .out_tag(filter_tag),
     .out_lower(filter_lower),
@@ -106,11 +110,12 @@ module detect_pipe #(
   wire                     decision_last;
   wire                     decision_candidate;
   wire [9:0]               decision_cell;
-  wire [71:0]              decision_outputs;
+  wire [3*WIDTH-1:0]       decision_outputs;
 
   os_cfar #(
     .TAPS(TAPS),
-    .GUARD(GUARD)
+    .GUARD(GUARD),
+    .WIDTH(WIDTH)
   ) u_cfar (
     .clk(gated_clk),
     .rst_n(rst_n),
@@ -121,8 +126,8 @@ module detect_pipe #(
     .in_ctx(filter_tag[0]),
     .in_first(filter_tag[1]),
     .in_last(filter_tag[2]),
-    .in_index(filter_tag[12:3]),
-    .in_tested(filter_tag[14:13]),
+    .in_index(filter_tag[11:3]),
+    .in_tested(filter_tag[13:12]),
     .in_lower(filter_lower),
     .in_upper(filter_upper),
     .out_valid(decision_valid),
@@ -137,7 +142,12 @@ module detect_pipe #(
 
   // Select the peaks
 
-  peak_select u_select (
+  wire [12*WIDTH-1:0]      list_outputs;
+  wire [3*WIDTH-1:0]       candidate_outputs;
+
+  peak_select #(
+    .WIDTH(WIDTH)
+  ) u_select (
     .clk(gated_clk),
     .rst_n(rst_n),
     .in_valid(decision_valid),
@@ -151,13 +161,31 @@ module detect_pipe #(
     .stream_count(stream_count),
     .stream_overflow(stream_overflow),
     .stream_cells(stream_cells),
-    .stream_outputs(stream_outputs),
+    .stream_outputs(list_outputs),
     .win_cand(win_cand),
     .win_cell(win_cell),
-    .win_outputs(win_outputs),
+    .win_outputs(candidate_outputs),
     .win_done(win_done),
     .active(select_active)
   );
+
+  // Widen the outputs to 24 bits
+
+  genvar value;
+
+  generate
+    for (value = 0; value < 12; value = value + 1) begin : list_value
+      wire [WIDTH+23:0] wide = {24'd0, list_outputs[value*WIDTH +: WIDTH]};
+
+      assign stream_outputs[value*24 +: 24] = wide[23:0];
+    end
+
+    for (value = 0; value < 3; value = value + 1) begin : candidate_value
+      wire [WIDTH+23:0] wide = {24'd0, candidate_outputs[value*WIDTH +: WIDTH]};
+
+      assign win_outputs[value*24 +: 24] = wide[23:0];
+    end
+  endgenerate
 
   assign busy = busy_flag;
 

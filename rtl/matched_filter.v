@@ -2,7 +2,8 @@
 
 module matched_filter #(
   parameter TAPS      = 8,
-  parameter TAG_WIDTH = 15
+  parameter WIDTH     = 23,
+  parameter TAG_WIDTH = 14
 ) (
   input                    clk,
   input                    rst_n,
@@ -16,8 +17,8 @@ module matched_filter #(
   input  [TAG_WIDTH-1:0]   in_tag,
   output                   out_valid,
   output [TAG_WIDTH-1:0]   out_tag,
-  output [23:0]            out_lower,
-  output [23:0]            out_upper,
+  output [WIDTH-1:0]       out_lower,
+  output [WIDTH-1:0]       out_upper,
   output                   active
 );
 
@@ -26,36 +27,12 @@ module matched_filter #(
   localparam [11:0] FIRST_CELL = LAG[11:0];
   localparam [11:0] LAST_CELL = 12'd1023 + FIRST_CELL;
   localparam HISTORY = TAPS - 1;
-  localparam LEVELS = tree_levels(TAPS);
-  localparam STAGES = LEVELS + 2;
-  localparam LINE = TAG_WIDTH + 2;
+  localparam PAIRS = (TAPS + 1) / 2;
 
-  function integer level_count;
-    input integer level;
-    integer i;
-    begin
-      level_count = TAPS;
-      for (i = 0; i < level; i = i + 1)
-        level_count = (level_count + 1) / 2;
-    end
-  endfunction
-
-  function integer tree_levels;
-    input integer width;
-    integer count;
-    begin
-      tree_levels = 0;
-      count = width;
-      while (count > 1) begin
-        count = (count + 1) / 2;
-        tree_levels = tree_levels + 1;
-      end
-    end
-  endfunction
+  // With an even LAG both cells of a word leave the histogram together.
+  localparam FLAGS = LAG % 2 == 0 ? 1 : 2;
 
   genvar k;
-  genvar level;
-  genvar j;
 
   // Select history and coefficients
 
@@ -79,108 +56,104 @@ module matched_filter #(
   wire [11:0]              twice_next = twice_index + 12'd1;
   wire                     lower_outside = twice_index < FIRST_CELL || twice_index > LAST_CELL;
   wire                     upper_outside = twice_next < FIRST_CELL || twice_next > LAST_CELL;
+  wire [1:0]               outside = {upper_outside, lower_outside};
 
   // Register operands
 
   reg  [(TAPS+1)*12-1:0]   operand_stage;
   reg  [TAPS*8-1:0]        coefficient_stage;
+  reg  [FLAGS-1:0]         outside_stage;
+  reg  [FLAGS-1:0]         outside_pairs;
 
   always @(posedge clk) begin
     operand_stage <= operands;
     coefficient_stage <= coefficient_set;
+    outside_stage <= outside[FLAGS-1:0];
+    outside_pairs <= outside_stage;
   end
 
   // Carry tags beside the data
 
-  reg  [STAGES-1:0]        valid_line;
-  reg  [STAGES*LINE-1:0]   tag_line;
+  reg  [2:0]               valid_line;
+  reg  [3*TAG_WIDTH-1:0]   tag_line;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      valid_line <= {STAGES{1'b0}};
+      valid_line <= 3'd0;
     else
-      valid_line <= {valid_line[STAGES-2:0], in_valid};
+      valid_line <= {valid_line[1:0], in_valid};
 
   always @(posedge clk)
-    tag_line <= {tag_line[(STAGES-1)*LINE-1:0], upper_outside, lower_outside, in_tag};
+    tag_line <= {tag_line[2*TAG_WIDTH-1:0], in_tag};
 
-  // Multiply every tap for both cells
+  // Multiply and add the taps in pairs
 
-  wire [(LEVELS+1)*TAPS*24-1:0] lower_nodes;
-  wire [(LEVELS+1)*TAPS*24-1:0] upper_nodes;
-
-  generate
-    for (k = 0; k < TAPS; k = k + 1) begin : tap
-      reg [19:0] lower_product;
-      reg [19:0] upper_product;
-
-      always @(posedge clk) begin
-        lower_product <= coefficient_stage[k*8 +: 8] * operand_stage[k*12 +: 12];
-        upper_product <= coefficient_stage[k*8 +: 8] * operand_stage[(k+1)*12 +: 12];
-      end
-
-      assign lower_nodes[k*24 +: 24] = {4'd0, lower_product};
-      assign upper_nodes[k*24 +: 24] = {4'd0, upper_product};
-    end
-  endgenerate
-
-  // Add in a registered tree
-
-  wire [1:0]               outside_last = tag_line[(STAGES-2)*LINE+TAG_WIDTH +: 2];
+  wire [PAIRS*21-1:0]      lower_pairs;
+  wire [PAIRS*21-1:0]      upper_pairs;
 
   generate
-    for (level = 1; level <= LEVELS; level = level + 1) begin : tree
-      for (j = 0; j < TAPS; j = j + 1) begin : node
-        localparam BELOW = ((level - 1) * TAPS + 2 * j) * 24;
-        localparam HERE = (level * TAPS + j) * 24;
+    for (k = 0; k < PAIRS; k = k + 1) begin : pair
+      wire [7:0]  near = coefficient_stage[2*k*8 +: 8];
+      wire [11:0] lower_near = operand_stage[2*k*12 +: 12];
+      wire [11:0] upper_near = operand_stage[(2*k+1)*12 +: 12];
 
-        if (j < level_count(level)) begin : sum
-          reg  [19+level:0] lower_sum;
-          reg  [19+level:0] upper_sum;
-          wire [19+level:0] lower_left = lower_nodes[BELOW +: 20+level];
-          wire [19+level:0] upper_left = upper_nodes[BELOW +: 20+level];
-          wire [19+level:0] lower_right;
-          wire [19+level:0] upper_right;
+      if (2 * k + 1 < TAPS) begin : both
+        reg  [20:0] lower_sum;
+        reg  [20:0] upper_sum;
+        wire [7:0]  far = coefficient_stage[(2*k+1)*8 +: 8];
+        wire [11:0] lower_far = operand_stage[(2*k+1)*12 +: 12];
+        wire [11:0] upper_far = operand_stage[(2*k+2)*12 +: 12];
 
-          if (2 * j + 1 < level_count(level - 1)) begin : pair
-            assign lower_right = lower_nodes[BELOW+24 +: 20+level];
-            assign upper_right = upper_nodes[BELOW+24 +: 20+level];
-          end else begin : single
-            assign lower_right = {(20+level){1'b0}};
-            assign upper_right = {(20+level){1'b0}};
-          end
-
-          if (level == LEVELS) begin : last
-            always @(posedge clk) begin
-              lower_sum <= outside_last[0] ? {(20+level){1'b0}} : lower_left + lower_right;
-              upper_sum <= outside_last[1] ? {(20+level){1'b0}} : upper_left + upper_right;
-            end
-          end else begin : inner
-            always @(posedge clk) begin
-              lower_sum <= lower_left + lower_right;
-              upper_sum <= upper_left + upper_right;
-            end
-          end
-
-          wire [47:0] lower_wide = {{(28-level){1'b0}}, lower_sum};
-          wire [47:0] upper_wide = {{(28-level){1'b0}}, upper_sum};
-
-          assign lower_nodes[HERE +: 24] = lower_wide[23:0];
-          assign upper_nodes[HERE +: 24] = upper_wide[23:0];
-        end else begin : unused
-          assign lower_nodes[HERE +: 24] = 24'd0;
-          assign upper_nodes[HERE +: 24] = 24'd0;
+        always @(posedge clk) begin
+          lower_sum <= {13'd0, near} * {9'd0, lower_near} + {13'd0, far} * {9'd0, lower_far};
+          upper_sum <= {13'd0, near} * {9'd0, upper_near} + {13'd0, far} * {9'd0, upper_far};
         end
+
+        assign lower_pairs[k*21 +: 21] = lower_sum;
+        assign upper_pairs[k*21 +: 21] = upper_sum;
+      end else begin : single
+        reg  [19:0] lower_product;
+        reg  [19:0] upper_product;
+
+        always @(posedge clk) begin
+          lower_product <= {12'd0, near} * {8'd0, lower_near};
+          upper_product <= {12'd0, near} * {8'd0, upper_near};
+        end
+
+        assign lower_pairs[k*21 +: 21] = {1'b0, lower_product};
+        assign upper_pairs[k*21 +: 21] = {1'b0, upper_product};
       end
     end
   endgenerate
+
+  // Add the pairs
+
+  reg  [WIDTH-1:0]         lower_total;
+  reg  [WIDTH-1:0]         upper_total;
+  reg  [WIDTH-1:0]         lower_output;
+  reg  [WIDTH-1:0]         upper_output;
+  integer                  pair_index;
+
+  always @* begin
+    lower_total = {WIDTH{1'b0}};
+    upper_total = {WIDTH{1'b0}};
+    for (pair_index = 0; pair_index < PAIRS; pair_index = pair_index + 1) begin
+      lower_total = lower_total + {{(WIDTH-21){1'b0}}, lower_pairs[pair_index*21 +: 21]};
+      upper_total = upper_total + {{(WIDTH-21){1'b0}}, upper_pairs[pair_index*21 +: 21]};
+    end
+  end
+
+  always @(posedge clk) begin
+    lower_output <= outside_pairs[0] ? {WIDTH{1'b0}} : lower_total;
+    upper_output <= outside_pairs[FLAGS-1] ? {WIDTH{1'b0}} : upper_total;
+  end
 
   // Drive outputs
 
-  assign out_valid = valid_line[STAGES-1];
-  assign out_tag = tag_line[(STAGES-1)*LINE +: TAG_WIDTH];
-  assign out_lower = lower_nodes[LEVELS*TAPS*24 +: 24];
-  assign out_upper = upper_nodes[LEVELS*TAPS*24 +: 24];
+  assign out_valid = valid_line[2];
+  assign out_tag = tag_line[2*TAG_WIDTH +: TAG_WIDTH];
+  assign out_lower = lower_output;
+  assign out_upper = upper_output;
   assign active = |valid_line;
 
 endmodule

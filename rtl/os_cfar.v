@@ -2,7 +2,8 @@
 
 module os_cfar #(
   parameter TAPS  = 8,
-  parameter GUARD = 4
+  parameter GUARD = 4,
+  parameter WIDTH = 23
 ) (
   input              clk,
   input              rst_n,
@@ -13,17 +14,17 @@ module os_cfar #(
   input              in_ctx,
   input              in_first,
   input              in_last,
-  input  [9:0]       in_index,
+  input  [8:0]       in_index,
   input  [1:0]       in_tested,
-  input  [23:0]      in_lower,
-  input  [23:0]      in_upper,
+  input  [WIDTH-1:0] in_lower,
+  input  [WIDTH-1:0] in_upper,
   output             out_valid,
   output             out_ctx,
   output             out_first,
   output             out_last,
   output             out_candidate,
   output [9:0]       out_cell,
-  output [71:0]      out_outputs,
+  output [3*WIDTH-1:0] out_outputs,
   output             active
 );
 
@@ -36,7 +37,7 @@ module os_cfar #(
   localparam LOWER = GUARD + 9;
   localparam UPPER = GUARD + 8;
   localparam integer OFFSET_CELLS = (TAPS - 1 - TAPS / 2) + GUARD + 8;
-  localparam [11:0] OFFSET = OFFSET_CELLS[11:0];
+  localparam [9:0] OFFSET = OFFSET_CELLS[9:0];
 
   function lower_reference;
     input integer position;
@@ -131,47 +132,47 @@ module os_cfar #(
 
   // Shift the new pair into the context's window
 
-  wire [SPAN*24-1:0]    base_value;
-  wire [SPAN*24-1:0]    new_value;
+  wire [SPAN*WIDTH-1:0]    base_value;
+  wire [SPAN*WIDTH-1:0]    new_value;
   wire [SPAN*REACH-1:0] base_order;
   wire [SPAN*REACH-1:0] new_order;
-  wire [SPAN*24-1:0]    held_value;
+  wire [SPAN*WIDTH-1:0]    held_value;
   wire [SPAN*REACH-1:0] held_order;
 
-  assign new_value[23:0] = in_upper;
-  assign new_value[47:24] = in_lower;
+  assign new_value[WIDTH-1:0] = in_upper;
+  assign new_value[2*WIDTH-1:WIDTH] = in_lower;
 
   generate
     for (p = 0; p < SPAN; p = p + 1) begin : position
       if (p >= 2) begin : shifted
-        assign new_value[p*24 +: 24] = base_value[(p-2)*24 +: 24];
+        assign new_value[p*WIDTH +: WIDTH] = base_value[(p-2)*WIDTH +: WIDTH];
       end
 
       if (kept_value_needed(p)) begin : kept
-        reg [23:0] stream_value;
-        reg [23:0] window_value;
+        reg [WIDTH-1:0] stream_value;
+        reg [WIDTH-1:0] window_value;
 
         always @(posedge clk) begin
           if (in_valid && !in_ctx)
-            stream_value <= new_value[p*24 +: 24];
+            stream_value <= new_value[p*WIDTH +: WIDTH];
           if (in_valid && in_ctx)
-            window_value <= new_value[p*24 +: 24];
+            window_value <= new_value[p*WIDTH +: WIDTH];
         end
 
-        assign base_value[p*24 +: 24] = in_first ? 24'd0 : (in_ctx ? window_value : stream_value);
+        assign base_value[p*WIDTH +: WIDTH] = in_first ? {WIDTH{1'b0}} : (in_ctx ? window_value : stream_value);
       end else begin : dropped
-        assign base_value[p*24 +: 24] = 24'd0;
+        assign base_value[p*WIDTH +: WIDTH] = {WIDTH{1'b0}};
       end
 
       if (held_value_needed(p)) begin : held
-        reg [23:0] snapshot;
+        reg [WIDTH-1:0] snapshot;
 
         always @(posedge clk)
-          snapshot <= new_value[p*24 +: 24];
+          snapshot <= new_value[p*WIDTH +: WIDTH];
 
-        assign held_value[p*24 +: 24] = snapshot;
+        assign held_value[p*WIDTH +: WIDTH] = snapshot;
       end else begin : skipped
-        assign held_value[p*24 +: 24] = 24'd0;
+        assign held_value[p*WIDTH +: WIDTH] = {WIDTH{1'b0}};
       end
 
       for (d = 1; d <= REACH; d = d + 1) begin : order
@@ -179,7 +180,7 @@ module os_cfar #(
 
         // Compare each new cell with the older cells it will be ranked against
         if (p < 2 && compare_needed(p, d)) begin : compared
-          assign new_order[BIT] = new_value[p*24 +: 24] > new_value[(p+d)*24 +: 24];
+          assign new_order[BIT] = new_value[p*WIDTH +: WIDTH] > new_value[(p+d)*WIDTH +: WIDTH];
         end else if (p < 2) begin : ignored
           assign new_order[BIT] = 1'b0;
         end else begin : shifted
@@ -222,7 +223,7 @@ module os_cfar #(
   reg                held_ctx;
   reg                held_first;
   reg                held_last;
-  reg  [9:0]         held_index;
+  reg  [8:0]         held_index;
   reg  [1:0]         held_tested;
 
   always @(posedge clk or negedge rst_n)
@@ -302,29 +303,29 @@ module os_cfar #(
     end
   endgenerate
 
-  reg  [23:0]        statistic;
+  reg  [WIDTH-1:0]        statistic;
   integer            select;
 
   always @* begin
-    statistic = 24'd0;
+    statistic = {WIDTH{1'b0}};
     for (select = 0; select < SPAN; select = select + 1)
-      statistic = statistic | ({24{hit[select]}} & held_value[select*24 +: 24]);
+      statistic = statistic | ({WIDTH{hit[select]}} & held_value[select*WIDTH +: WIDTH]);
   end
 
   // Keep the three outputs around the chosen cell
 
-  wire [71:0]        lower_outputs = {held_value[UPPER*24 +: 24], held_value[LOWER*24 +: 24], held_value[(LOWER+1)*24 +: 24]};
-  wire [71:0]        upper_outputs = {held_value[(UPPER-1)*24 +: 24], held_value[UPPER*24 +: 24], held_value[LOWER*24 +: 24]};
+  wire [3*WIDTH-1:0] lower_outputs = {held_value[UPPER*WIDTH +: WIDTH], held_value[LOWER*WIDTH +: WIDTH], held_value[(LOWER+1)*WIDTH +: WIDTH]};
+  wire [3*WIDTH-1:0] upper_outputs = {held_value[(UPPER-1)*WIDTH +: WIDTH], held_value[UPPER*WIDTH +: WIDTH], held_value[LOWER*WIDTH +: WIDTH]};
 
   reg                rank_valid;
   reg                rank_ctx;
   reg                rank_first;
   reg                rank_last;
-  reg  [9:0]         rank_index;
+  reg  [8:0]         rank_index;
   reg                rank_possible;
   reg                rank_lower;
-  reg  [23:0]        rank_statistic;
-  reg  [71:0]        rank_outputs;
+  reg  [WIDTH-1:0]        rank_statistic;
+  reg  [3*WIDTH-1:0] rank_outputs;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -343,18 +344,21 @@ module os_cfar #(
     rank_outputs <= use_lower ? lower_outputs : upper_outputs;
   end
 
-  // Scale the statistic
+  // Scale the statistic and drop the four fraction bits, as the threshold does
+
+  wire [WIDTH+7:0]   scaled = {8'd0, rank_statistic} * {{WIDTH{1'b0}}, cfar_scale};
+  wire [WIDTH+23:0]  peak_level = {24'd0, rank_outputs[WIDTH +: WIDTH]};
 
   reg                scale_valid;
   reg                scale_ctx;
   reg                scale_first;
   reg                scale_last;
-  reg  [9:0]         scale_index;
+  reg  [8:0]         scale_index;
   reg                scale_possible;
   reg                scale_lower;
   reg                scale_above_min;
-  reg  [31:0]        scale_product;
-  reg  [71:0]        scale_outputs;
+  reg  [WIDTH+3:0]   scale_product;
+  reg  [3*WIDTH-1:0] scale_outputs;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -369,15 +373,15 @@ module os_cfar #(
     scale_index <= rank_index;
     scale_possible <= rank_possible;
     scale_lower <= rank_lower;
-    scale_above_min <= rank_outputs[47:24] > min_level;
-    scale_product <= rank_statistic * cfar_scale;
+    scale_above_min <= peak_level[23:0] > min_level;
+    scale_product <= scaled[WIDTH+7:4];
     scale_outputs <= rank_outputs;
   end
 
   // Test against the threshold
 
-  wire               above_scaled = scale_product[31:4] < {4'd0, scale_outputs[47:24]};
-  wire [11:0]        lower_cell = {1'b0, scale_index, 1'b0} - OFFSET;
+  wire               above_scaled = scale_product < {4'd0, scale_outputs[WIDTH +: WIDTH]};
+  wire [9:0]         lower_cell = {scale_index, 1'b0} - OFFSET;
 
   reg                decision_valid;
   reg                decision_ctx;
@@ -385,7 +389,7 @@ module os_cfar #(
   reg                decision_last;
   reg                decision_candidate;
   reg  [9:0]         decision_cell;
-  reg  [71:0]        decision_outputs;
+  reg  [3*WIDTH-1:0] decision_outputs;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -398,7 +402,7 @@ module os_cfar #(
     decision_first <= scale_first;
     decision_last <= scale_last;
     decision_candidate <= scale_possible && scale_above_min && above_scaled;
-    decision_cell <= lower_cell[9:0] + {9'd0, !scale_lower};
+    decision_cell <= lower_cell + {9'd0, !scale_lower};
     decision_outputs <= scale_outputs;
   end
 

@@ -1,6 +1,8 @@
 // Peak selection
 
-module peak_select (
+module peak_select #(
+  parameter WIDTH = 23
+) (
   input              clk,
   input              rst_n,
   input              in_valid,
@@ -9,15 +11,15 @@ module peak_select (
   input              in_last,
   input              in_candidate,
   input  [9:0]       in_cell,
-  input  [71:0]      in_outputs,
+  input  [3*WIDTH-1:0] in_outputs,
   output             stream_done,
   output [2:0]       stream_count,
   output             stream_overflow,
   output [4*10-1:0]  stream_cells,
-  output [4*72-1:0]  stream_outputs,
+  output [12*WIDTH-1:0] stream_outputs,
   output             win_cand,
   output [9:0]       win_cell,
-  output [71:0]      win_outputs,
+  output [3*WIDTH-1:0] win_outputs,
   output             win_done,
   output             active
 );
@@ -33,7 +35,7 @@ module peak_select (
   reg  [2:0]         list_count;
   reg                list_overflow;
   reg  [4*10-1:0]    list_cells;
-  reg  [4*72-1:0]    list_outputs;
+  reg  [12*WIDTH-1:0] list_outputs;
 
   wire [2:0]         base_count = in_first ? 3'd0 : list_count;
   wire               base_overflow = in_first ? 1'b0 : list_overflow;
@@ -44,18 +46,18 @@ module peak_select (
 
   always @*
     for (e = 0; e < 4; e = e + 1)
-      stays[e] = e < base_count && list_outputs[e*72+24 +: 24] >= in_outputs[47:24];
+      stays[e] = e < base_count && list_outputs[(e*3+1)*WIDTH +: WIDTH] >= in_outputs[WIDTH +: WIDTH];
 
   wire [3:0]         ahead = {stays[2:0], 1'b1};
   wire [4*10-1:0]    moved_cells = {list_cells[3*10-1:0], 10'd0};
-  wire [4*72-1:0]    moved_outputs = {list_outputs[3*72-1:0], 72'd0};
+  wire [12*WIDTH-1:0] moved_outputs = {list_outputs[9*WIDTH-1:0], {3*WIDTH{1'b0}}};
 
   // Insert behind the entries that are at least as large
 
   reg  [2:0]         next_count;
   reg                next_overflow;
   reg  [4*10-1:0]    next_cells;
-  reg  [4*72-1:0]    next_outputs;
+  reg  [12*WIDTH-1:0] next_outputs;
 
   always @* begin
     next_count = base_count;
@@ -72,10 +74,10 @@ module peak_select (
       for (entry = 0; entry < 4; entry = entry + 1) begin
         if (!stays[entry] && ahead[entry]) begin
           next_cells[entry*10 +: 10] = in_cell;
-          next_outputs[entry*72 +: 72] = in_outputs;
+          next_outputs[entry*3*WIDTH +: 3*WIDTH] = in_outputs;
         end else if (!stays[entry]) begin
           next_cells[entry*10 +: 10] = moved_cells[entry*10 +: 10];
-          next_outputs[entry*72 +: 72] = moved_outputs[entry*72 +: 72];
+          next_outputs[entry*3*WIDTH +: 3*WIDTH] = moved_outputs[entry*3*WIDTH +: 3*WIDTH];
         end
       end
     end
@@ -90,7 +92,7 @@ module peak_select (
       list_count <= 3'd0;
       list_overflow <= 1'b0;
       list_cells <= {4*10{1'b0}};
-      list_outputs <= {4*72{1'b0}};
+      list_outputs <= {12*WIDTH{1'b0}};
       done <= 1'b0;
     end else begin
       if (stream_word) begin
@@ -106,7 +108,7 @@ module peak_select (
 
   reg                candidate;
   reg  [9:0]         candidate_cell;
-  reg  [71:0]        candidate_outputs;
+  reg  [3*WIDTH-1:0] candidate_outputs;
   reg                window_ending;
   reg                window_done;
 
@@ -114,7 +116,7 @@ module peak_select (
     if (!rst_n) begin
       candidate <= 1'b0;
       candidate_cell <= 10'd0;
-      candidate_outputs <= 72'd0;
+      candidate_outputs <= {3*WIDTH{1'b0}};
       window_ending <= 1'b0;
       window_done <= 1'b0;
     end else begin
