@@ -195,7 +195,7 @@ module subtract_loop #(
       candidate_outputs <= win_outputs;
     end
 
-  // test a window candidate against the list
+  // Test a window candidate against the list in 11 bits, so that cells 0 and 1023 are not neighbours.
   reg candidate_new;
   integer near_index;
 
@@ -203,9 +203,9 @@ module subtract_loop #(
     candidate_new = 1'b1;
     for (near_index = 0; near_index < 4; near_index = near_index + 1)
       if (near_index < {29'd0, list_count})
-        if ((entry_cell[near_index] == candidate_cell) |
-            (entry_cell[near_index] + 10'd1 == candidate_cell) |
-            (entry_cell[near_index] == candidate_cell + 10'd1))
+        if (({1'b0, entry_cell[near_index]} == {1'b0, candidate_cell}) |
+            ({1'b0, entry_cell[near_index]} + 11'd1 == {1'b0, candidate_cell}) |
+            ({1'b0, entry_cell[near_index]} == {1'b0, candidate_cell} + 11'd1))
           candidate_new = 1'b0;
   end
 
