@@ -5,27 +5,27 @@ module os_cfar #(
   parameter GUARD = 4,
   parameter WIDTH = 23
 ) (
-  input              clk,
-  input              rst_n,
-  input  [3:0]       cfar_rank,
-  input  [7:0]       cfar_scale,
-  input  [23:0]      min_level,
-  input              in_valid,
-  input              in_ctx,
-  input              in_first,
-  input              in_last,
-  input  [8:0]       in_index,
-  input  [1:0]       in_tested,
-  input  [WIDTH-1:0] in_lower,
-  input  [WIDTH-1:0] in_upper,
-  output             out_valid,
-  output             out_ctx,
-  output             out_first,
-  output             out_last,
-  output             out_candidate,
-  output [9:0]       out_cell,
-  output [3*WIDTH-1:0] out_outputs,
-  output             active
+  input                 clk,
+  input                 rst_n,
+  input  [3:0]          cfar_rank,
+  input  [7:0]          cfar_scale,
+  input  [23:0]         min_level,
+  input                 in_valid,
+  input                 in_ctx,
+  input                 in_first,
+  input                 in_last,
+  input  [8:0]          in_index,
+  input  [1:0]          in_tested,
+  input  [WIDTH-1:0]    in_lower,
+  input  [WIDTH-1:0]    in_upper,
+  output                out_valid,
+  output                out_ctx,
+  output                out_first,
+  output                out_last,
+  output                out_candidate,
+  output [9:0]          out_cell,
+  output [3*WIDTH-1:0]  out_outputs,
+  output                active
 );
 
   // Window position p holds the output of cell c+1-p, where c is the lower
@@ -132,11 +132,11 @@ module os_cfar #(
 
   // Shift the new pair into the context's window
 
-  wire [SPAN*WIDTH-1:0]    base_value;
-  wire [SPAN*WIDTH-1:0]    new_value;
+  wire [SPAN*WIDTH-1:0] base_value;
+  wire [SPAN*WIDTH-1:0] new_value;
   wire [SPAN*REACH-1:0] base_order;
   wire [SPAN*REACH-1:0] new_order;
-  wire [SPAN*WIDTH-1:0]    held_value;
+  wire [SPAN*WIDTH-1:0] held_value;
   wire [SPAN*REACH-1:0] held_order;
 
   assign new_value[WIDTH-1:0] = in_upper;
@@ -219,12 +219,12 @@ module os_cfar #(
 
   // Register the snapshot tags
 
-  reg                held_valid;
-  reg                held_ctx;
-  reg                held_first;
-  reg                held_last;
-  reg  [8:0]         held_index;
-  reg  [1:0]         held_tested;
+  reg                   held_valid;
+  reg                   held_ctx;
+  reg                   held_first;
+  reg                   held_last;
+  reg  [8:0]            held_index;
+  reg  [1:0]            held_tested;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -242,18 +242,18 @@ module os_cfar #(
 
   // Pick the cell of the pair that can be a local maximum
 
-  wire               lower_rises = held_order[LOWER*REACH];
-  wire               upper_rises = held_order[UPPER*REACH];
-  wire               beyond_rises = held_order[(UPPER-1)*REACH];
-  wire               lower_peak = lower_rises && !upper_rises;
-  wire               upper_peak = upper_rises && !beyond_rises;
-  wire               use_lower = lower_peak;
-  wire               possible = (lower_peak && held_tested[0]) || (upper_peak && held_tested[1]);
+  wire                  lower_rises = held_order[LOWER*REACH];
+  wire                  upper_rises = held_order[UPPER*REACH];
+  wire                  beyond_rises = held_order[(UPPER-1)*REACH];
+  wire                  lower_peak = lower_rises && !upper_rises;
+  wire                  upper_peak = upper_rises && !beyond_rises;
+  wire                  use_lower = lower_peak;
+  wire                  possible = (lower_peak && held_tested[0]) || (upper_peak && held_tested[1]);
 
   // Rank the references of that cell by counting
 
-  wire [16*16-1:0]   beats;
-  wire [15:0]        match;
+  wire [16*16-1:0]      beats;
+  wire [15:0]           match;
 
   generate
     for (j = 0; j < 16; j = j + 1) begin : slot
@@ -278,7 +278,7 @@ module os_cfar #(
 
   // Select the statistic by position
 
-  wire [SPAN-1:0]    hit;
+  wire [SPAN-1:0]       hit;
 
   generate
     for (p = 0; p < SPAN; p = p + 1) begin : pick
@@ -303,8 +303,8 @@ module os_cfar #(
     end
   endgenerate
 
-  reg  [WIDTH-1:0]        statistic;
-  integer            select;
+  reg  [WIDTH-1:0]      statistic;
+  integer               select;
 
   always @* begin
     statistic = {WIDTH{1'b0}};
@@ -314,18 +314,18 @@ module os_cfar #(
 
   // Keep the three outputs around the chosen cell
 
-  wire [3*WIDTH-1:0] lower_outputs = {held_value[UPPER*WIDTH +: WIDTH], held_value[LOWER*WIDTH +: WIDTH], held_value[(LOWER+1)*WIDTH +: WIDTH]};
-  wire [3*WIDTH-1:0] upper_outputs = {held_value[(UPPER-1)*WIDTH +: WIDTH], held_value[UPPER*WIDTH +: WIDTH], held_value[LOWER*WIDTH +: WIDTH]};
+  wire [3*WIDTH-1:0]    lower_outputs = {held_value[UPPER*WIDTH +: WIDTH], held_value[LOWER*WIDTH +: WIDTH], held_value[(LOWER+1)*WIDTH +: WIDTH]};
+  wire [3*WIDTH-1:0]    upper_outputs = {held_value[(UPPER-1)*WIDTH +: WIDTH], held_value[UPPER*WIDTH +: WIDTH], held_value[LOWER*WIDTH +: WIDTH]};
 
-  reg                rank_valid;
-  reg                rank_ctx;
-  reg                rank_first;
-  reg                rank_last;
-  reg  [8:0]         rank_index;
-  reg                rank_possible;
-  reg                rank_lower;
-  reg  [WIDTH-1:0]        rank_statistic;
-  reg  [3*WIDTH-1:0] rank_outputs;
+  reg                   rank_valid;
+  reg                   rank_ctx;
+  reg                   rank_first;
+  reg                   rank_last;
+  reg  [8:0]            rank_index;
+  reg                   rank_possible;
+  reg                   rank_lower;
+  reg  [WIDTH-1:0]      rank_statistic;
+  reg  [3*WIDTH-1:0]    rank_outputs;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -346,19 +346,19 @@ module os_cfar #(
 
   // Scale the statistic and drop the four fraction bits, as the threshold does
 
-  wire [WIDTH+7:0]   scaled = {8'd0, rank_statistic} * {{WIDTH{1'b0}}, cfar_scale};
-  wire [WIDTH+23:0]  peak_level = {24'd0, rank_outputs[WIDTH +: WIDTH]};
+  wire [WIDTH+7:0]      scaled = {8'd0, rank_statistic} * {{WIDTH{1'b0}}, cfar_scale};
+  wire [WIDTH+23:0]     peak_level = {24'd0, rank_outputs[WIDTH +: WIDTH]};
 
-  reg                scale_valid;
-  reg                scale_ctx;
-  reg                scale_first;
-  reg                scale_last;
-  reg  [8:0]         scale_index;
-  reg                scale_possible;
-  reg                scale_lower;
-  reg                scale_above_min;
-  reg  [WIDTH+3:0]   scale_product;
-  reg  [3*WIDTH-1:0] scale_outputs;
+  reg                   scale_valid;
+  reg                   scale_ctx;
+  reg                   scale_first;
+  reg                   scale_last;
+  reg  [8:0]            scale_index;
+  reg                   scale_possible;
+  reg                   scale_lower;
+  reg                   scale_above_min;
+  reg  [WIDTH+3:0]      scale_product;
+  reg  [3*WIDTH-1:0]    scale_outputs;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -380,16 +380,16 @@ module os_cfar #(
 
   // Test against the threshold
 
-  wire               above_scaled = scale_product < {4'd0, scale_outputs[WIDTH +: WIDTH]};
-  wire [9:0]         lower_cell = {scale_index, 1'b0} - OFFSET;
+  wire                  above_scaled = scale_product < {4'd0, scale_outputs[WIDTH +: WIDTH]};
+  wire [9:0]            lower_cell = {scale_index, 1'b0} - OFFSET;
 
-  reg                decision_valid;
-  reg                decision_ctx;
-  reg                decision_first;
-  reg                decision_last;
-  reg                decision_candidate;
-  reg  [9:0]         decision_cell;
-  reg  [3*WIDTH-1:0] decision_outputs;
+  reg                   decision_valid;
+  reg                   decision_ctx;
+  reg                   decision_first;
+  reg                   decision_last;
+  reg                   decision_candidate;
+  reg  [9:0]            decision_cell;
+  reg  [3*WIDTH-1:0]    decision_outputs;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)

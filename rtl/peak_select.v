@@ -3,61 +3,61 @@
 module peak_select #(
   parameter WIDTH = 23
 ) (
-  input              clk,
-  input              rst_n,
-  input              in_valid,
-  input              in_ctx,
-  input              in_first,
-  input              in_last,
-  input              in_candidate,
-  input  [9:0]       in_cell,
-  input  [3*WIDTH-1:0] in_outputs,
-  output             stream_done,
-  output [2:0]       stream_count,
-  output             stream_overflow,
-  output [4*10-1:0]  stream_cells,
+  input                 clk,
+  input                 rst_n,
+  input                 in_valid,
+  input                 in_ctx,
+  input                 in_first,
+  input                 in_last,
+  input                 in_candidate,
+  input  [9:0]          in_cell,
+  input  [3*WIDTH-1:0]  in_outputs,
+  output                stream_done,
+  output [2:0]          stream_count,
+  output                stream_overflow,
+  output [4*10-1:0]     stream_cells,
   output [12*WIDTH-1:0] stream_outputs,
-  output             win_cand,
-  output [9:0]       win_cell,
-  output [3*WIDTH-1:0] win_outputs,
-  output             win_done,
-  output             active
+  output                win_cand,
+  output [9:0]          win_cell,
+  output [3*WIDTH-1:0]  win_outputs,
+  output                win_done,
+  output                active
 );
 
-  integer            e;
-  integer            entry;
+  integer               e;
+  integer               entry;
 
-  wire               stream_word = in_valid && !in_ctx;
-  wire               window_word = in_valid && in_ctx;
+  wire                  stream_word = in_valid && !in_ctx;
+  wire                  window_word = in_valid && in_ctx;
 
   // Start the list afresh with the first word of a pass
 
-  reg  [2:0]         list_count;
-  reg                list_overflow;
-  reg  [4*10-1:0]    list_cells;
-  reg  [12*WIDTH-1:0] list_outputs;
+  reg  [2:0]            list_count;
+  reg                   list_overflow;
+  reg  [4*10-1:0]       list_cells;
+  reg  [12*WIDTH-1:0]   list_outputs;
 
-  wire [2:0]         base_count = in_first ? 3'd0 : list_count;
-  wire               base_overflow = in_first ? 1'b0 : list_overflow;
+  wire [2:0]            base_count = in_first ? 3'd0 : list_count;
+  wire                  base_overflow = in_first ? 1'b0 : list_overflow;
 
   // Find where the candidate goes
 
-  reg  [3:0]         stays;
+  reg  [3:0]            stays;
 
   always @*
     for (e = 0; e < 4; e = e + 1)
       stays[e] = e < base_count && list_outputs[(e*3+1)*WIDTH +: WIDTH] >= in_outputs[WIDTH +: WIDTH];
 
-  wire [3:0]         ahead = {stays[2:0], 1'b1};
-  wire [4*10-1:0]    moved_cells = {list_cells[3*10-1:0], 10'd0};
-  wire [12*WIDTH-1:0] moved_outputs = {list_outputs[9*WIDTH-1:0], {3*WIDTH{1'b0}}};
+  wire [3:0]            ahead = {stays[2:0], 1'b1};
+  wire [4*10-1:0]       moved_cells = {list_cells[3*10-1:0], 10'd0};
+  wire [12*WIDTH-1:0]   moved_outputs = {list_outputs[9*WIDTH-1:0], {3*WIDTH{1'b0}}};
 
   // Insert behind the entries that are at least as large
 
-  reg  [2:0]         next_count;
-  reg                next_overflow;
-  reg  [4*10-1:0]    next_cells;
-  reg  [12*WIDTH-1:0] next_outputs;
+  reg  [2:0]            next_count;
+  reg                   next_overflow;
+  reg  [4*10-1:0]       next_cells;
+  reg  [12*WIDTH-1:0]   next_outputs;
 
   always @* begin
     next_count = base_count;
@@ -85,7 +85,7 @@ module peak_select #(
 
   // Update the stream list
 
-  reg                done;
+  reg                   done;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -106,11 +106,11 @@ module peak_select #(
 
   // Pass window candidates on
 
-  reg                candidate;
-  reg  [9:0]         candidate_cell;
-  reg  [3*WIDTH-1:0] candidate_outputs;
-  reg                window_ending;
-  reg                window_done;
+  reg                   candidate;
+  reg  [9:0]            candidate_cell;
+  reg  [3*WIDTH-1:0]    candidate_outputs;
+  reg                   window_ending;
+  reg                   window_done;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
