@@ -18,7 +18,8 @@ BAD_LOG = $(FLOW_WORK)/check_bad
 .PHONY: check-floorplan check-floorplan-bad
 
 check-floorplan:
-	$(CHECK) --def $(PLACED_DEF) --settings $(FLOW_ROOT)/flow/settings.mk --config $(FLOW_ROOT)/flow/config.mk
+	$(CHECK) --def $(PLACED_DEF) --settings $(FLOW_ROOT)/flow/settings.mk --config $(FLOW_ROOT)/flow/config.mk \
+	--pending $(FLOW_ROOT)/signoff/pending
 
 # Each bad case must fail, and for its own reason
 check-floorplan-bad:

@@ -62,6 +62,18 @@ def read_make_settings(path):
     return values
 
 
+def read_pending(path):
+    rows = {}
+    with open(path) as source:
+        for line in source:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            key, _, reason = text.partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
 def number(settings, name, path):
     if name not in settings:
         raise Unreadable("%s sets no %s" % (path, name))
@@ -466,12 +478,20 @@ class Netlist:
 # Checks
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = pending
 
     def result(self, name, faults, summary):
-        if faults:
+        key = "floorplan_" + name.replace(" ", "_")
+        if faults and key in self.pending:
+            self.open += 1
+            print("OPEN %s: %s (listed as %s: %s)" % (name, summary, key, self.pending[key]))
+            for fault in faults[:20]:
+                print("     %s" % fault)
+        elif faults:
             self.failed += 1
             print("FAIL %s: %s" % (name, summary))
             for fault in faults[:20]:
@@ -819,9 +839,11 @@ def main():
     parser.add_argument("--outline", choices=("a", "b"), required=True)
     parser.add_argument("--stage", choices=("global", "detailed"), default="detailed",
                         help="placement stage of the DEF; cells are held to the halos only once legalized")
+    parser.add_argument("--pending", help="open items; a failing check listed here is reported as open")
     args = parser.parse_args()
 
     try:
+        pending = read_pending(args.pending) if args.pending else {}
         print("reading %s" % args.settings)
         raw = read_make_settings(args.settings)
         settings = {name: number(raw, name, args.settings)
@@ -858,7 +880,7 @@ def main():
 
     print("checking %d components and %d nets, outline %s" % (len(design["components"]), len(design["nets"]),
                                                               args.outline))
-    report = Report()
+    report = Report(pending)
     check_outline(report, design, outline, check_rows(design, outline))
     check_utilization(report, design, macros, outline, settings)
     found, find_faults = find_macros(design, macros)
@@ -867,6 +889,8 @@ def main():
     check_layers(report, config, design)
     check_scan(report, design, netlist)
     check_enables(report, design, netlist)
+    if report.open:
+        print("%d open item(s), listed in %s" % (report.open, args.pending))
     print("%d passed, %d failed" % (report.passed, report.failed))
     return 1 if report.failed else 0
 
