@@ -265,7 +265,7 @@ module config_regs #(
       echo_value <= walk_read_data;
   end
 
-  // Read the registers back in ECHO, a cycle after the write, so that a status clear shows.
+  // Read the registers back in ECHO, a cycle after the write, because a status clear lands at that edge.
   wire [23:0] echo_field = echo_error ? 24'd0 : (is_walk ? {16'd0, echo_value} : read_value);
 
   assign echo_push = (state == ECHO) & ~record_full;

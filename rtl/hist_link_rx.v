@@ -121,7 +121,7 @@ module hist_link_rx (
       write_gray <= write_pointer_next[2:0] ^ write_pointer_next[3:1];
     end
 
-  // The Gray code's top bit equals the binary one, so the pointer's own flop sends it.
+  // Send the Gray code's top bit from the pointer's own flop, because the two are equal.
   wire [3:0] write_code = {write_pointer[3], write_gray};
   wire [3:0] read_code = {read_pointer[3], read_gray};
 

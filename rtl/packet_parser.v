@@ -46,7 +46,7 @@ module packet_parser (
   wire waiting_for_header = (state == HUNT) | (state == IDLE);
   wire histogram_header = header & (kind == KIND_HISTOGRAM);
 
-  // Leave a header that ends a packet early in the FIFO, so that it starts the next packet.
+  // Leave a header that ends a packet early in the FIFO. It starts the next packet.
   assign beat_take = beat_valid & ~hold & ~link_reset & (
     (waiting_for_header & (~histogram_header | fill_ready)) |
     (state == HISTOGRAM & ~header) |

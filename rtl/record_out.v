@@ -16,7 +16,7 @@ module record_out (
 
   localparam DEPTH = 8;
 
-  // Bits 8:0 are 0 in every record type, so the FIFO leaves them out.
+  // Leave bits 8:0 out of the FIFO, because every record type sets them to 0.
   reg [63:9] storage [0:DEPTH-1];
   reg [2:0] write_pointer;
   reg [2:0] read_pointer;
@@ -25,7 +25,7 @@ module record_out (
   wire push = fit_push | echo_push;
   wire [63:0] push_record = echo_push ? echo_record : fit_record;
 
-  // rec_ready loads the output register directly, so a record is never lost or sent twice.
+  // Load the output register from rec_ready directly. A registered copy would lose or repeat a record when back-pressure starts.
   wire load = rec_ready | ~rec_valid;
   wire pop = load & (count != 4'd0);
 

@@ -195,7 +195,7 @@ module subtract_loop #(
       candidate_outputs <= win_outputs;
     end
 
-  // Test a window candidate against the list in 11 bits, so that cells 0 and 1023 are not neighbours.
+  // Compare cells in 11 bits. In 10 bits cell 1023 plus 1 would meet cell 0.
   reg candidate_new;
   integer near_index;
 
@@ -320,7 +320,7 @@ module subtract_loop #(
       endcase
     end
 
-  // saturate the amplitude
+  // add one gain bit and saturate the amplitude
   wire [24:0] product_sum = {1'b0, product[43:20]} + (product[0] ? {1'b0, peak} : 25'd0);
   wire [19:0] saturated_amplitude = (product[43:36] != 8'd0) ? 20'hfffff : product[35:16];
 
