@@ -55,12 +55,12 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sum
 # Floorplan, macros, taps and power grid
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sum
 	$(FLOW_MAKE) do-floorplan
-	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
+	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_VERILOG=$(@:.odb=.v) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
 
 # Global placement, with the scan chains stitched by location
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sum
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
+	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_VERILOG=$(@:.odb=.v) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
 
 # Constraints, macros and supplies after global placement. The router only warns about a constraint
 # that matches nothing, so its log is searched for those warnings.
@@ -81,7 +81,7 @@ $(FLOW_REPORTS)/gpl_checks.log: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/fl
 # Buffering and detailed placement
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
+	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) STAGE_VERILOG=$(@:.odb=.v) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
 
 # Timing at the slow corner
 $(FLOW_REPORTS)/place_timing.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/report_place.tcl
