@@ -1,0 +1,85 @@
+# Rainfall-HDP build
+
+SHELL := /bin/bash
+OUTLINE ?= a
+SIGNOFF_CONFIG := signoff/rainfall_hdp.toml
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -D outline=$(OUTLINE)
+
+include tools/tools.mk
+include tools/synth.mk
+include tools/eqcheck/eqcheck.mk
+include tools/flow.mk
+include flow/check.mk
+include model/murphi/model.mk
+
+.PHONY: help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-only
+
+help:
+	@echo "make setup        install the Debian packages that the project uses"
+	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make model-test   run the reference model's own checks"
+	@echo "make bench        run the testbench on the RTL through the sign-off command"
+	@echo "make bench-taps   run the testbench at 6 and 8 taps"
+	@echo "make model        check the protocol models (outside CI)"
+	@echo "make syn          synthesize build/syn/rainfall_hdp.v"
+	@echo "make flow-gpl     lay out outline \$$OUTLINE through global placement"
+	@echo "make flow-place   lay out outline \$$OUTLINE through detailed placement"
+	@echo "make ci           what CI runs"
+
+# Debian packages of the checks that run outside the installed tools
+setup:
+	apt-get update -qq
+	apt-get install -y -qq rumur python3-pytest
+
+# Reference model
+cases:
+	python3 model/make_cases.py
+
+model-test:
+	python3 model/test_model.py
+
+# Testbench on the RTL, as sign-off runs it
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# CI's bench: mutants join once the bench passes
+bench-ci:
+	$(SIGNOFF) --only $(CI_CHECKS) --out build/signoff/ci
+
+CI_CHECKS ?= lock,design,bench,mutants
+
+bench-mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# The sign-off bench cannot set parameters, so the other template lengths run on a copy of the top
+bench-taps:
+	bash scripts/bench_taps.sh 6 8
+
+# Layout up to placement
+place: flow-place
+
+early:
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+eq-place: $(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(FLOW_RESULTS)/3_place.v EQ_NAME=place_$(OUTLINE)
+
+# CI stops at global placement, so it judges that stage's netlist and DEF
+eq-gpl: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v EQ_NAME=gpl_$(OUTLINE)
+
+early-gpl: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early_gpl
+
+# CI: each step is counted, and the summary closes the log
+ci:
+	bash scripts/ci.sh
+
+# Full sign-off of one outline, outside CI
+signoff:
+	$(SIGNOFF)
+
+signoff-only:
+	$(SIGNOFF) --only $(ONLY) --out build/signoff/only_$(subst $(comma),_,$(ONLY))
+
+comma := ,
