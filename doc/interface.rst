@@ -10,12 +10,12 @@ register bit by bit, and the outcome wherever two requests can meet on one resou
 Parameters
 ----------
 
-======== ======= ======== =====================================================
-Name     Default Range    Meaning
-======== ======= ======== =====================================================
-``TAPS`` 8       6 to 12  Template length ``T`` of the matched filter
-``GUARD``4       0 to 6   CFAR guard cells ``G`` on each side of a cell under test
-======== ======= ======== =====================================================
+========= ======= ======== =====================================================
+Name      Default Range    Meaning
+========= ======= ======== =====================================================
+``TAPS``  12      6 to 12  Template length ``T`` of the matched filter
+``GUARD`` 4       0 to 6   CFAR guard cells ``G`` on each side of a cell under test
+========= ======= ======== =====================================================
 
 In this document ``T`` is ``TAPS``, ``G`` is ``GUARD`` and ``D = floor(T/2)``.
 

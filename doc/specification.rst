@@ -207,40 +207,51 @@ Cycle budget
 
 At 120,000 histograms a second the core has 700 cycles of 11.90 ns for each
 histogram. The detection datapath is the shared resource, so its slots set the
-budget. A histogram with four returns uses:
+budget. With the block's sizing (T = 12, G = 4, so K = 9 and windows of 30 words), a
+histogram with four returns uses:
 
 ====================================================== =========================
-Work on the detection datapath                          Core cycles, T = 8, G = 4
+Work on the detection datapath                          Core cycles
 ====================================================== =========================
-First pass, two bins a cycle, words 0 to 511 + K        520
-Four refilter windows of 24 words                       96
-Bank hand-off and pipeline restart                      about 24
-Total                                                   about 640
+First pass, two bins a cycle, words 0 to 511 + K        521
+Four refilter windows of 30 words                       120
+Bank hand-off and pipeline restart                      about 16
+Total                                                   about 657
 ====================================================== =========================
 
-At T = 12 and G = 6 the windows grow to 32 words and K to 10, which gives about 674
-cycles. The fill of the next bank (512 words at one a cycle), the subtraction's own
-reads and writes, and the fit run beside the detection datapath on other banks and
-units.
+At T = 8 the windows shrink to 24 words and K to 8, which gives about 633 cycles,
+and at T = 12 with G = 6 they grow to 32 words and K to 10, about 666 cycles. The
+fill of the next bank (512 words at one a cycle), the subtraction's own reads and
+writes, and the fit run beside the detection datapath on other banks and units.
 
 Banks and their roles
 ~~~~~~~~~~~~~~~~~~~~~
 
-A bank is free, filling, queued (up to three, in arrival order), in the first pass,
-or in the subtraction loop. Port 0 is only written: by the fill writer while the
-bank fills, and by the subtraction loop's write-back. Port 1 is only read: by the
-first pass, or by the subtraction loop and its refilter. The macros give read data
-after the falling edge, so each bank has its own capture register, placed at its
-read pins and clocked on the rising edge; no adder follows it in the same cycle.
+A bank is free, filling, queued (in arrival order), in the first pass, or in the
+subtraction loop. The queue has six entries: with four roles busy and the record port
+held off, up to five banks can wait, and a histogram header then waits in the link
+FIFO until a bank is free. Port 0 is only written: by the fill writer while the bank
+fills, and by the subtraction loop's write-back. Port 1 is only read: by the first
+pass, or by the subtraction loop and its refilter. The macros give read data after
+the falling edge, so each bank has its own capture register, placed at its read pins
+and clocked on the rising edge; no adder follows it in the same cycle.
+
+A first pass starts only when the hand-off register of the previous pass's return
+list is empty, so the list is never lost. The fit takes each list entry as soon as
+its amplitude is known, beside the subtraction loop, and the bank is freed when its
+last window is done. A histogram counts as ahead of a configuration packet from its
+512th data beat, so a configuration read right behind it cannot pass it.
 
 A word of the residual is read, reduced and written back within five cycles: the
 read address is launched at edge 0 and latched by the macro at edge 1, the capture
 register takes the data at edge 2, the subtraction loop's input register at edge 3,
 the saturating subtract is registered at edge 4, and port 0 latches the write at
 edge 5. The subtraction's reads (at most ``floor(T/2) + 1`` words) go back to back on
-port 1, and the refilter follows on the same port from the window's first word. A
-six-entry scoreboard of pending writes holds any refilter read of a word whose write
-port 0 has not yet latched.
+port 1, and the refilter follows on the same port from the window's first word.
+A scoreboard of the five writes in flight holds any refilter read of a word whose
+write port 0 has not yet latched. Only a window clipped at word 0 reaches its
+subtracted words that early, and then at 6 and 8 taps only: the protocol models
+show a hold of up to five cycles there and none at 12 taps.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -267,3 +278,68 @@ register-level gates as well. The test enable of every gate, inferred ones inclu
 is ``scan_en``, so that shift reaches every register. While ``scan_en`` is 1 every
 macro's chip selects are held inactive. The block has nine scan chains: chains 0 to
 7 on ``clk_core`` and chain 8 on ``clk_hist``.
+
+Floorplan
+~~~~~~~~~
+
+The outline is an L around the laser-timing delay line, which fills the notch at
+the south-east corner: the die polygon runs (0,0), (2W/3,0), (2W/3,H/3), (W,H/3),
+(W,H), (0,H). The histogram link enters on the north edge, records leave on the east
+edge above the notch, the interrupt flags leave on the south edge west of the notch,
+and the scan and test pins sit on the west edge. No west or east pin lies within
+0.15 H of the top or within the band's height.
+
+The outline is set by the macros' keep-outs, not by the cell area. Every SRAM face
+that carries pins keeps a 40 um halo and 100 um of tapped rows beyond it, so a macro
+stands at least 140 um from the core edge and 180 um from the next macro. A bank is
+683.1 by 416.54 um and the walk table 455.3 by 446.46 um.
+
+Two chains of macros bind. West of the notch, bank3 and bank4 need
+2 x 683.1 + 2 x 140 + 180 = 1,826 um, so 2W/3 - 2m >= 1,826 um for a core margin m.
+Above the notch on the east side, the walk table, bank2 and the band need
+446.46 + 416.54 + 2 x 140 + 180 + h = 1,323 um + h, so 2H/3 - 2m >= 1,323 um + h.
+The north row needs 2,689 um and the west column 1,890 um + h, and both then fit.
+Macro left edges snap to a 13.8 um grid, and top edges sit 1.0 um above a multiple
+of 6.9 um, which costs up to one grid step in each chain.
+
+With m = 10 um the smallest outline that meets both chains is W = 2,799 um and
+H = 2,352 um, with the notch corner at (1,866, 784). The core is the same L inset by
+the margin on the site grid. It holds 857 rows and 5.746 mm2.
+
+Outline B removes a band of height h off the north edge, where h removes 5/47 of A's
+core area: 5/47 x 5.746 mm2 / 2,778.86 um = 220.0 um, rounded up to 81 rows, so
+h = 220.32 um. B's core holds 776 rows and 5.134 mm2. The north row's tops stand
+140 um below the band, so the band holds no macro and the macros keep their places
+in B. The west, south and east pins come from one coordinate table
+(``flow/pins.csv``) that both outlines read, and no later step moves them. The north
+pins move down by h in the same order and at the same x.
+
+Utilization is the area of the standard cells (taps included, fill and decap
+excluded) and macros over the L-shaped core area. With the planned 0.48 mm2 of cells
+and 1.911 mm2 of macros it would be 41.6% in A and 46.6% in B. The outline is drawn
+again at RTL freeze from the routed area of the frozen netlist; the README gives the
+current figure.
+
+The north row holds bank0 to bank2, mirrored so that their read ports face south
+toward the datapath. bank5 stands on the west side and bank3 and bank4 on the south
+row, in R0, and the walk table stands in R0 at the east above the notch, by the
+record pins. No macro is turned by 90 degrees. The channels are 214 um between the
+north banks, 287 um on each side of bank5, 186 um between bank3 and bank4, and
+184 um between the walk table and bank2, with soft placement blockages at their
+mouths. A region along each bank's read face keeps the capture registers within
+100 um of the read pins.
+
+Power grid
+~~~~~~~~~~
+
+One supply pair runs on met1 rails, met4 vertical straps and met5 horizontal straps,
+which are the block's supply pins. The straps are 1.6 um wide at a 27.6 um pitch per
+net, 13.8 um between VDD and VSS, offset from the core's lower-left corner, and end
+at the core boundary, so no supply pin sits on a die edge. The pitch is twice the
+macro x grid and four times the macro top grid, so every macro meets the straps at
+one of a few offsets, and the straps below the band are the same in both outlines.
+Over the macros only met5 runs, joined to their own supply pins. The straps use
+11.6% of the met4 and met5 tracks. The static drop limit is 3% on each rail with each
+SRAM counted at 4 mW. The block is flat, so the whole limit is this level's.
+
+.. include:: protocol_models.rst
