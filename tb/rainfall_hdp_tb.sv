@@ -781,10 +781,11 @@ module rainfall_hdp_tb;
     end else if (ready_idle > 0) begin
       ready_idle--;
       rec_ready = 1'b0;
-    end else if (records_checked < expected_total / 2) begin
-      if (word[10:0] == 11'h0) begin
+    end else if (histograms_reported < summaries_planned / 2) begin
+      if (rec_valid && rec_data[63:62] == TYPE_RETURN && word[1:0] == 2'b00) begin
         ready_idle = 300 + int'(word[20:11]);
         rec_ready = 1'b0;
+        $display("rec_ready held at 0 for %0d core cycles from core cycle %0d", ready_idle + 1, core_cycle);
       end else begin
         rec_ready = word[0];
       end
