@@ -60,14 +60,17 @@ modes = ["scan"]
 output_ns = [0.0, 6.5]
 load_ff = 20
 
-# SRAM abstracts with a gate area on every input pin, the copies that the layout was made with
+# SRAM abstracts with a gate area on every input pin, the copies that the layout was made with, and
+# behavioural models that keep the kit's timing of the read data but print nothing
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/sram_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/flow/sram_views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[timing.macro_pin]]
 name = ["u_bank*/addr0*", "u_bank*/addr1*", "u_bank*/wmask0*", "u_walk*/addr0*", "u_walk*/addr1*", "u_walk*/wmask0*"]
