@@ -2,8 +2,9 @@
 
 module hist_link_rx (
   input clk_hist,
-  input hist_rst_n,
+  input rst_hist_n,
   input clk_core,
+  input rst_core_n,
   input core_rst_n,
   input scan_mode,
   input scan_en,
@@ -18,29 +19,45 @@ module hist_link_rx (
 
   localparam DEPTH = 8;
 
-  // cross each reset into the other domain
-  wire core_reset_in_hist_n;
-  wire hist_reset_in_core_n;
+  // reset both sides of the FIFO from either pin
+  // Either reset empties both sides at once, so that the pointers never disagree after a reset of one domain.
+  wire link_pins_n = rst_hist_n & rst_core_n;
+  wire write_reset_synced;
+  wire read_reset_synced;
   wire write_rst_n;
   wire read_rst_n;
 
-  sync_cell u_core_reset_to_hist (
+  sync_cell u_write_reset_sync (
     .clk(clk_hist),
-    .rst_n(core_rst_n),
+    .rst_n(link_pins_n),
     .d(1'b1),
-    .q(core_reset_in_hist_n)
+    .q(write_reset_synced)
   );
 
-  sync_cell u_hist_reset_to_core (
+  sync_cell u_read_reset_sync (
     .clk(clk_core),
-    .rst_n(hist_rst_n),
+    .rst_n(link_pins_n),
     .d(1'b1),
-    .q(hist_reset_in_core_n)
+    .q(read_reset_synced)
   );
 
-  assign write_rst_n = hist_rst_n & (scan_mode ? core_rst_n : core_reset_in_hist_n);
-  assign read_rst_n = core_rst_n & (scan_mode ? hist_rst_n : hist_reset_in_core_n);
-  assign link_reset = ~(scan_mode ? hist_rst_n : hist_reset_in_core_n);
+  assign write_rst_n = scan_mode ? link_pins_n : write_reset_synced;
+  assign read_rst_n = scan_mode ? link_pins_n : read_reset_synced;
+
+  // sample the builder reset pin for the parser
+  // Take the pin as data, so that the parser never sees an asynchronous edge. A low pulse that spans no
+  // clk_core edge is missed here, although it still empties the FIFO, and the parser then drops the cut
+  // packet as malformed.
+  wire hist_running;
+
+  sync_cell u_hist_reset_sample (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .d(rst_hist_n),
+    .q(hist_running)
+  );
+
+  assign link_reset = ~hist_running;
 
   // tell the builder side that the core side is out of reset
   reg read_alive;

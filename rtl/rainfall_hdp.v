@@ -24,11 +24,10 @@ module rainfall_hdp #(
   // chains are stitched after placement
   assign scan_out = 9'd0;
 
-  // synchronize reset release
+  // synchronize the core reset release
+  // Every clk_hist register belongs to the link FIFO's write side, which the link receiver resets itself.
   wire core_reset_synced;
-  wire hist_reset_synced;
   wire core_rst_n;
-  wire hist_rst_n;
 
   sync_cell u_core_reset_sync (
     .clk(clk_core),
@@ -37,15 +36,7 @@ module rainfall_hdp #(
     .q(core_reset_synced)
   );
 
-  sync_cell u_hist_reset_sync (
-    .clk(clk_hist),
-    .rst_n(rst_hist_n),
-    .d(1'b1),
-    .q(hist_reset_synced)
-  );
-
   assign core_rst_n = scan_mode ? rst_core_n : core_reset_synced;
-  assign hist_rst_n = scan_mode ? rst_hist_n : hist_reset_synced;
 
   // link receiver
   wire beat_valid;
@@ -55,8 +46,9 @@ module rainfall_hdp #(
 
   hist_link_rx u_link (
     .clk_hist(clk_hist),
-    .hist_rst_n(hist_rst_n),
+    .rst_hist_n(rst_hist_n),
     .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
     .core_rst_n(core_rst_n),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
