@@ -46,10 +46,11 @@ module detect_pipe #(
   wire                     select_active;
 
   // Gate the clock while no word is in flight
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
 
   reg                      busy_flag;
 
-  wire                     enable = in_valid || busy_flag || filter_active || cfar_active || select_active || stream_done || win_cand || win_done;
+  wire                     enable = !rst_n || in_valid || busy_flag || filter_active || cfar_active || select_active || stream_done || win_cand || win_done;
 
   clock_gate u_gate (
     .clk(clk),
