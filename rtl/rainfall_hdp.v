@@ -1,7 +1,7 @@
 // Rainfall-HDP top level
 
 module rainfall_hdp #(
-  parameter TAPS = 8,
+  parameter TAPS = 12,
   parameter GUARD = 4
 ) (
   input clk_core,
