@@ -95,6 +95,7 @@ module rainfall_hdp_tb;
   // Run settings
   string test_name;
   string cases_dir;
+  logic cases_given = 1'b0;
   real core_period = 11.9;
   real hist_period = 10.0;
   int unsigned seed = 1;
@@ -196,6 +197,8 @@ module rainfall_hdp_tb;
   logic error_bit_synced = 1'b0;
   int errors_synced = 0;
   int known_taps = 0;
+  int known_guard = -1;
+  logic info_probe_pending = 1'b0;
 
   // Report a failure and stop
   function automatic void fail(input string reason);
@@ -215,8 +218,7 @@ module rainfall_hdp_tb;
   task automatic read_settings();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("cases=%s", cases_dir))
-      cases_dir = "tests/cases/t8";
+    cases_given = $value$plusargs("cases=%s", cases_dir) != 0;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 11.9;
     if (!$value$plusargs("hist_period_ns=%f", hist_period))
@@ -643,6 +645,7 @@ module rainfall_hdp_tb;
     if (known_taps != 0 && taps != known_taps)
       fail($sformatf("%s shows INFO with T = %0d after T = %0d", name, taps, known_taps));
     known_taps = taps;
+    known_guard = guard;
   endfunction
 
   // Check a template coefficient's echo
@@ -736,13 +739,17 @@ module rainfall_hdp_tb;
   function automatic void check_record(input logic [63:0] record);
     string name;
     packet_t packet;
-    name = record_name(records_checked);
+    name = info_probe_pending ? "the echo of the INFO read" : record_name(records_checked);
     if ($isunknown(record))
       fail($sformatf("%s is unknown: %016h", name, record));
-    if (records_checked >= expected_limit)
+    if (info_probe_pending) begin
+      if (record[63:62] != TYPE_ECHO || record[49] || record[47:36] != 12'h052)
+        fail($sformatf("the INFO read is answered by %016h", record));
+    end else if (records_checked >= expected_limit) begin
       fail($sformatf("record %0d (%016h) arrived beyond the %0d expected", records_checked, record, expected_limit));
-    if (record !== expected_records[records_checked])
+    end else if (record !== expected_records[records_checked]) begin
       fail($sformatf("%s: expected %016h, seen %016h", name, expected_records[records_checked], record));
+    end
     if (packets.size() == 0)
       fail($sformatf("%s (%016h) has no packet on the link behind it", name, record));
     packet = packets[0];
@@ -760,7 +767,10 @@ module rainfall_hdp_tb;
       end
       default: fail($sformatf("%s has record type 0", name));
     endcase
-    records_checked++;
+    if (info_probe_pending)
+      info_probe_pending = 1'b0;
+    else
+      records_checked++;
     if (due_written - due_read == DUE_SLOTS)
       fail("too many interrupt updates in flight");
     due_irq_value[due_written % DUE_SLOTS] = status_at(int'(packet.errors_before)) & control_shadow[SLOT_IRQ_ENABLE][3:0];
@@ -906,6 +916,31 @@ module rainfall_hdp_tb;
     $display("resets released at core cycle %0d", core_cycle);
   endtask
 
+  // Read INFO and pick the case folder of the design's T
+  // The INFO read is the first packet after the power-up reset, so its echo is also the
+  // earliest record that the walk-table clear allows.
+  task automatic identify_design();
+    beat_memory[beat_total] = {1'b1, KIND_READ, 4'hF, 8'hFF, 5'h00, 12'h052};
+    info_probe_pending = 1'b1;
+    start_source(beat_total, 1, 1'b0);
+    beat_total++;
+    wait (source_next == source_end);
+    wait (!info_probe_pending);
+    if (!cases_given) begin
+      if (known_guard != 4)
+        fail($sformatf("INFO shows G = %0d, and the cases are made for G = 4", known_guard));
+      cases_dir = $sformatf("tests/cases/t%0d", known_taps);
+    end
+    $display("INFO shows T = %0d and G = %0d at core cycle %0d, cases from %s", known_taps, known_guard, core_cycle, cases_dir);
+  endtask
+
+  // Check that a case starts with a header, since the INFO read leaves the parser idle
+  function automatic void require_header(input string name, input int first);
+    if (!beat_memory[first][31])
+      fail($sformatf("%s starts with data beat %08h, which the parser would take as malformed after the INFO read",
+                     name, beat_memory[first]));
+  endfunction
+
   // Offer beats from the beat memory
   task automatic start_source(input int first, input int count, input logic hold);
     @(negedge clk_hist);
@@ -1014,6 +1049,7 @@ module rainfall_hdp_tb;
     int beats;
     int records;
     load_beats(name, first, beats);
+    require_header(name, first);
     load_records(name, records);
     expected_limit = expected_total;
     if (name == "workload")
@@ -1043,6 +1079,7 @@ module rainfall_hdp_tb;
     load_beats({prefix, "_a"}, first[0], beats[0]);
     load_beats({prefix, "_b"}, first[1], beats[1]);
     load_beats({prefix, "_c"}, first[2], beats[2]);
+    require_header({prefix, "_a"}, first[0]);
     if (beats[1] <= CUT_BEATS)
       fail($sformatf("%s_b holds %0d beats, %0d are sent before the reset", prefix, beats[1], CUT_BEATS));
     load_records({prefix, "_a"}, records[0]);
@@ -1114,9 +1151,9 @@ module rainfall_hdp_tb;
       drive_core_clock();
       drive_hist_clock();
     join_none
-    $display("test %s, cases %s, clk_core %0.3f ns, clk_hist %0.3f ns, seed %0d",
-             test_name, cases_dir, core_period, hist_period, seed);
+    $display("test %s, clk_core %0.3f ns, clk_hist %0.3f ns, seed %0d", test_name, core_period, hist_period, seed);
     power_up();
+    identify_design();
     if (test_name == "workload") begin
       run_case("workload", 1'b0, READY_ALWAYS);
       report_throughput();
