@@ -61,7 +61,6 @@ module config_regs #(
   wire [1:0] template_index = request_address[5:4];
   wire [3:0] tap = request_address[3:0];
   wire is_template = request_address[11:6] == 6'd0;
-  wire tap_stored = tap < TAPS;
   wire is_rank = request_address == 12'h040;
   wire is_scale = request_address == 12'h041;
   wire is_min_level = request_address == 12'h042;
@@ -179,6 +178,12 @@ module config_regs #(
     .gated_clk(file_clk)
   );
 
+  // Write table entries through constant selects, since a variable part-select on the left is
+  // read differently by some tools.
+  integer write_template;
+  integer write_tap;
+  integer write_entry;
+
   always @(posedge file_clk or negedge rst_n)
     if (!rst_n) begin
       coefficients <= {4*TAPS{8'h10}};
@@ -190,18 +195,22 @@ module config_regs #(
       column_last <= 4'hb;
       irq_enable <= 4'hf;
     end else if (write_now) begin
-      if (is_template && tap_stored)
-        coefficients[({30'd0, template_index} * TAPS + {28'd0, tap}) * 8 +: 8] <= request_value[7:0];
+      for (write_template = 0; write_template < 4; write_template = write_template + 1)
+        for (write_tap = 0; write_tap < TAPS; write_tap = write_tap + 1)
+          if (is_template && template_index == write_template[1:0] && tap == write_tap[3:0])
+            coefficients[(write_template * TAPS + write_tap) * 8 +: 8] <= request_value[7:0];
       if (is_rank)
         cfar_rank <= request_value[3:0];
       if (is_scale)
         cfar_scale <= request_value[7:0];
       if (is_min_level)
         min_level <= request_value;
-      if (is_rate)
-        rate_thresholds[request_address[1:0]*22 +: 22] <= request_value[21:0];
-      if (is_gain)
-        gains[request_address[1:0]*20 +: 20] <= request_value[19:0];
+      for (write_entry = 0; write_entry < 3; write_entry = write_entry + 1)
+        if (is_rate && request_address[1:0] == write_entry[1:0])
+          rate_thresholds[write_entry * 22 +: 22] <= request_value[21:0];
+      for (write_entry = 0; write_entry < 4; write_entry = write_entry + 1)
+        if (is_gain && request_address[1:0] == write_entry[1:0])
+          gains[write_entry * 20 +: 20] <= request_value[19:0];
       if (is_column_last)
         column_last <= request_value[3:0];
       if (is_irq_enable)

@@ -44,16 +44,15 @@ module hist_link_rx (
   assign write_rst_n = scan_mode ? link_pins_n : write_reset_synced;
   assign read_rst_n = scan_mode ? link_pins_n : read_reset_synced;
 
-  // sample the builder reset pin for the parser
-  // Take the pin as data, so that the parser never sees an asynchronous edge. A low pulse that spans no
-  // clk_core edge is missed here, although it still empties the FIFO, and the parser then drops the cut
-  // packet as malformed.
+  // tell the parser that the link was reset
+  // Sample the read side's own reset as data, so that the parser never sees an asynchronous edge. That
+  // reset stays low for two clk_core edges after any pulse on either pin, so even a short pulse is seen.
   wire hist_running;
 
   sync_cell u_hist_reset_sample (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .d(rst_hist_n),
+    .d(read_rst_n),
     .q(hist_running)
   );
 
