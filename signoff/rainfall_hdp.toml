@@ -87,13 +87,7 @@ reason = "The flow swaps the flip-flops for scan flip-flops and stitches nine ch
 scheme = "reset"
 from = ["rst_core_n", "rst_hist_n"]
 modes = ["func"]
-reason = "Each reset is asserted at once and released through a two-stage synchroniser of its own domain."
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.second_stage", "u_hist_reset_sync.second_stage"]
-modes = ["func"]
-reason = "Each domain's synchronised reset also clears the other side of the link FIFO through a synchroniser of that side."
+reason = "Each reset is asserted at once and released through a two-stage synchroniser in each domain that it clears: rst_core_n through the core's own, and the AND of both pins through one on each side of the link FIFO."
 
 [[crossing]]
 scheme = "other"
