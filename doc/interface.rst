@@ -263,7 +263,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer
-in its own domain. ``scan_mode`` = 1 bypasses both synchronizers.
+in each domain that it clears. ``rst_core_n`` has its own in the core, and the two
+sides of the link FIFO each have one fed by both reset pins, so either reset empties
+both sides at once. ``scan_mode`` = 1 bypasses every synchronizer. A reset pulse of any
+width is seen by the parser.
 
 ``rst_core_n`` asserted
     The whole core is idle. ``rec_valid`` and ``irq`` are 0. The link FIFO is
