@@ -94,6 +94,7 @@ module rainfall_hdp_tb;
 
   // Run settings
   string test_name;
+  string stress_case;
   string cases_dir;
   logic cases_given = 1'b0;
   real core_period = 11.9;
@@ -219,6 +220,8 @@ module rainfall_hdp_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     cases_given = $value$plusargs("cases=%s", cases_dir) != 0;
+    if (!$value$plusargs("case=%s", stress_case))
+      stress_case = "backpressure";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 11.9;
     if (!$value$plusargs("hist_period_ns=%f", hist_period))
@@ -1162,7 +1165,7 @@ module rainfall_hdp_tb;
     end else if (test_name == "reset_hist") begin
       run_reset(1'b0);
     end else if (test_name == "backpressure") begin
-      run_case("backpressure", 1'b1, READY_MIXED);
+      run_case(stress_case, 1'b1, READY_MIXED);
     end else if (test_name == "barrier" || test_name == "malformed" || test_name == "edges"
                  || test_name == "hidden" || test_name == "alternate" || test_name == "nowalk") begin
       run_case(test_name, 1'b0, READY_ALWAYS);
