@@ -6,12 +6,16 @@ create_clock -name clk_hist -period 10.00 [get_ports clk_hist]
 source [file join [file dirname [info script]] common.sdc]
 
 # Test controls
-# Both stay free here, unlike in the sign-off modes, so that the shift paths, the scan enable tree and the
-# reset bypass are timed and repaired together with the functional paths. scan_mode is static in every mode,
-# so clk_core alone times it.
-set_input_delay {*}[at_mean_arrival clk_core] -max 6.0 [get_ports scan_mode]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_mode]
+# scan_en stays free here, unlike in the sign-off modes, so that the shift paths and the scan enable tree are
+# timed and repaired together with the functional paths.
 set_input_delay {*}[at_mean_arrival clk_core] -max 6.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_hist] -max 6.0 -add_delay [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_hist] -min 0.0 -add_delay [get_ports scan_en]
+
+# scan_mode is static in every mode, so it is timed here with no input delay. As a 6 ns input of clk_core
+# it put 12 ns of reset tree behind the bypass multiplexers onto an 11.9 ns recovery check that no sign-off
+# mode has. A case analysis instead leaves the clears behind the bypass untimed for synthesis, which then
+# gates no register enable. The scan mode times the bypass with scan_mode at 1 against the 40 ns shift clock.
+set_input_delay {*}[at_mean_arrival clk_core] -max 0.0 [get_ports scan_mode]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_mode]
