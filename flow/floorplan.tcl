@@ -124,29 +124,34 @@ dict for {role inst} $macros {
   $inst setHalo $reach $reach $reach $reach
 }
 
-# Collect the registers behind a read pin, with any buffers on the way
-proc read_loads {net} {
+# Collect the registers behind a read pin, through at most two gates
+# Synthesis may build a capture register's load enable as an and-or gate in front of it, so the
+# search goes through any single-output gate, not through buffers alone.
+proc read_loads {net {depth 2}} {
   set loads {}
   foreach load [$net getITerms] {
     if { ![$load isInputSignal] } {
       continue
     }
     set inst [$load getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
     if { [$inst findITerm CLK] != "NULL" } {
       lappend loads $inst
       continue
     }
     set outputs {}
-    set inputs 0
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
         lappend outputs [$iterm getNet]
-      } elseif { [$iterm isInputSignal] } {
-        incr inputs
       }
     }
-    if { [llength $outputs] == 1 && $inputs == 1 } {
-      lappend loads $inst {*}[read_loads [lindex $outputs 0]]
+    if { [llength $outputs] == 1 && $depth > 0 } {
+      set behind [read_loads [lindex $outputs 0] [expr {$depth - 1}]]
+      if { [llength $behind] } {
+        lappend loads $inst {*}$behind
+      }
     }
   }
   return $loads

@@ -11,4 +11,9 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Instances/Physical/* Blockages/Routing} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 2 {*}$hidden $::env(PICTURE)
+# Draw at 2 um a pixel unless told otherwise
+set resolution 2
+if { [info exists ::env(PICTURE_RESOLUTION)] } {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$hidden $::env(PICTURE)

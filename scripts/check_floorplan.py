@@ -424,6 +424,20 @@ class Netlist:
         pins = self.master(component)["pins"]
         return self.source_port(component, "CLK_N" if "CLK_N" in pins else "CLK", through_clock=True)[0]
 
+    def registers_behind(self, net, depth):
+        """Registers that a net reaches through buffers and at most depth other single-output gates."""
+        found = set()
+        for owner, pin in self.loads_through_buffers(net):
+            if owner == "PIN":
+                continue
+            if "CLK" in self.master(owner)["pins"]:
+                found.add(owner)
+            elif depth > 0 and len(self.pins_of(owner, "OUTPUT")) == 1:
+                output = self.net_of.get((owner, self.pins_of(owner, "OUTPUT")[0]))
+                if output is not None:
+                    found.update(self.registers_behind(output, depth - 1))
+        return sorted(found)
+
     def loads_through_buffers(self, net):
         """Component pins and output ports that a net reaches through buffers and inverters."""
         found = []
@@ -667,20 +681,22 @@ def check_macros(report, design, macros, outline, settings, found, find_faults, 
         low_x = min(b[0] for b in read_boxes)
         high_x = max(b[2] for b in read_boxes)
         face_y = box[3] if max(b[3] for b in read_boxes) > box[3] - EPS else box[1]
+        macro_registers = 0
         for pin in pins:
             net = netlist.net_of.get((name, pin))
             if net is None:
                 continue
-            for owner, load_pin in netlist.loads_through_buffers(net):
-                if owner == "PIN" or "CLK" not in macros[design["components"][owner][0]]["pins"]:
-                    continue
+            for owner in netlist.registers_behind(net, 2):
                 registers += 1
+                macro_registers += 1
                 register_place = design["components"][owner][1]
                 register = placed_box(macros[design["components"][owner][0]]["size"], register_place)
                 distance = max(register[1] - face_y, face_y - register[3])
                 if register[0] < low_x - EPS or register[2] > high_x + EPS or distance > rows + EPS:
                     keepout_faults.append("read register %s of %s stands %.0f um from the read pins"
                                           % (owner, role, distance))
+        if macro_registers == 0:
+            keepout_faults.append("no register takes the read data of %s within two gates" % role)
     report.result("macro keep-outs", keepout_faults,
                   "%.0f um halos clear of rows%s, %d pin faces keep %.0f um of rows, nothing within %.0f um of the band, "
                   "%d read registers within %.0f um of their read pins"
