@@ -12,7 +12,7 @@ include tools/flow.mk
 include flow/check.mk
 include model/murphi/model.mk
 
-.PHONY: help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-only
+.PHONY: runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-only
 
 help:
 	@echo "make setup        install the Debian packages that the project uses"
@@ -70,6 +70,14 @@ eq-gpl: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 early-gpl: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early_gpl
+
+# Small picture of the placed layout for runs/ and the README
+runs-picture: $(FLOW_RESULTS)/3_place.odb
+	STAGE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE=$(CURDIR)/runs/placed_$(OUTLINE).png PICTURE_RESOLUTION=2 \
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS="$(foreach master,$(FLOW_SRAMS),$(FLOW_WORK)/sram_views/$(master).lef)" \
+	openroad -no_splash -exit flow/picture.tcl
 
 # CI: each step is counted, and the summary closes the log
 ci:

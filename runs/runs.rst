@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something.
+Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.40 ns of setup
+uncertainty. After placement it is estimated from placement wires, without
+parasitics, with the SRAMs' typical view derated by 10%, so it is an estimate.
+Hold, overflow and DRC are judged from the clock tree and routing on, which no run
+has reached yet.
+
+===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
+Run   Stage reached    TAPS   WNS (ns)   TNS (ns)   Hold   Overflow DRC   Cells (synth) Utilization
+===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
+r01   synthesis        8, 12  n/a        n/a        n/a    n/a      n/a   22,719/25,673 n/a
+r02   placement, A, B  8      +0.065 (A) 0 (A)      n/a    n/a      n/a   22,719        40.33% (A)
+                              -0.724 (B) -0.753 (B)                                     44.94% (B)
+r03   placement, A     12     0.000      0.000      n/a    n/a      n/a   25,809        41.09%
+r04   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
+===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
+
+The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
++0.488 ns. Utilization is on the L-shaped core, by ``scripts/check_floorplan.py``.
+
+Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
+``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``.
