@@ -901,16 +901,20 @@ module rainfall_hdp_tb;
     repeat (2) @(posedge clk_core);
     #(core_period * 0.3);
     scan_en = 1'b0;
-    scan_mode = 1'b0;
-    check_reset_outputs(1'b1, "after scan_mode and scan_en were raised during the power-up reset");
+    check_reset_outputs(1'b1, "after scan_en was raised during the power-up reset");
 
-    // Release the link reset, then the core reset
-    repeat (2) @(posedge clk_core);
+    // Release the link reset in scan mode, with the core still in reset
     @(posedge clk_hist);
     #(hist_period * 0.3);
     rst_hist_n = 1'b1;
     hist_release_pending = 1'b1;
-    @(posedge clk_core);
+    repeat (8) @(posedge clk_hist);
+    #(hist_period * 0.3);
+    check_reset_outputs(1'b1, "with rst_hist_n released in scan mode and rst_core_n asserted");
+    scan_mode = 1'b0;
+
+    // Release the core reset
+    repeat (2) @(posedge clk_core);
     #(core_period * 0.3);
     rst_core_n = 1'b1;
     no_record_until = core_cycle + WALK_CLEAR_CYCLES;
