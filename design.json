@@ -85,7 +85,7 @@
     ]
   },
   "goal": {
-    "figure": "cycles_per_histogram",
+    "figure": "bench_cycles_per_histogram",
     "claimed": null
   },
   "lineage": {
