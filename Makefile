@@ -7,6 +7,7 @@ SIGNOFF = signoff run $(SIGNOFF_CONFIG) -D outline=$(OUTLINE)
 
 include tools/tools.mk
 include tools/synth.mk
+include tools/sim.mk
 include tools/eqcheck/eqcheck.mk
 include tools/flow.mk
 include flow/check.mk

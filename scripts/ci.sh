@@ -47,6 +47,8 @@ run_signoff() {
 }
 
 step model_test model_step
+step four_state make --no-print-directory four-state
+step four_state_bad make --no-print-directory four-state-bad
 step bench run_signoff build/ci/bench.out make --no-print-directory bench-ci
 step synthesis make --no-print-directory syn
 step global_placement make --no-print-directory flow-gpl
