@@ -342,4 +342,17 @@ Over the macros only met5 runs, joined to their own supply pins. The straps use
 11.6% of the met4 and met5 tracks. The static drop limit is 3% on each rail with each
 SRAM counted at 4 mW. The block is flat, so the whole limit is this level's.
 
+Verification
+~~~~~~~~~~~~
+
+The reference model, ``model/hdp_model.py``, follows this specification bit for bit
+and writes the cases under ``tests/cases/`` for 6, 8 and 12 taps, with the stimulus
+on the link and the records expected from it. The top-level testbench
+(``tb/rainfall_hdp_tb.sv``) was written from this specification and the interface
+alone. It drives the link from the cases, checks every record in order and checks the
+port rules, the resets and the interrupts itself. Its eleven runs are listed in
+``tb/README.rst``. The sign-off command runs them on the RTL, draws mutants of the RTL
+and measures coverage. Assertions in the RTL hold that no bank port is claimed twice
+in a cycle and that no refilter read is issued for a word whose write is pending.
+
 .. include:: protocol_models.rst
