@@ -12,6 +12,11 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 6.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_hist] -max 6.0 -add_delay [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_hist] -min 0.0 -add_delay [get_ports scan_en]
+# Each of the two scan_en budgets serves its own clock's registers only. Across the clocks the 10 ns
+# crossing bound would count from the whole tree latency of the reference register (4 ns on clk_core),
+# and no enable tree can meet that.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_hist]
+set_false_path -from [get_clocks clk_hist] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # scan_mode is static in every mode, so it is timed here with no input delay. As a 6 ns input of clk_core
 # it put 12 ns of reset tree behind the bypass multiplexers onto an 11.9 ns recovery check that no sign-off
