@@ -38,8 +38,13 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
 # Placement
-export PLACE_DENSITY = 0.50
+# The datapath at the centre overflowed 34 gcell edges in global routing at 0.50, and a few at 0.40 once
+# met5 over the macros was closed to signals.
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# Clock tree, routing and finish
+include $(FLOW_DIR)/route.mk

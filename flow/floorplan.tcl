@@ -186,6 +186,14 @@ dict for {role inst} $macros {
     set face [ord::dbu_to_microns [$box yMin]]
     set region_box [list $low_x [expr {$face - $reach}] $high_x [expr {$face - $halo}]]
   }
+
+  # Cut the region back to whole sites and rows
+  # Sign-off's placement check counts a cell in a site that the region edge cuts as outside the region.
+  lassign $region_box x0 y0 x1 y1
+  set region_box [list [expr {$core_left + [snap_up [expr {$x0 - $core_left}] $site_width]}] \
+                    [expr {$core_bottom + [snap_up [expr {$y0 - $core_bottom}] $row_height]}] \
+                    [expr {$core_left + [snap_down [expr {$x1 - $core_left}] $site_width]}] \
+                    [expr {$core_bottom + [snap_down [expr {$y1 - $core_bottom}] $row_height]}]]
   set region [odb::dbRegion_create $block read_$role]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $region_box { ord::microns_to_dbu $value }]
@@ -208,6 +216,13 @@ foreach layer [[ord::get_db_tech] getLayers] {
     odb::dbObstruction_create $block $layer {*}$notch_box
   }
 }
+
+# Keep cells three sites clear of the notch block
+# A pin in the last site column lies within met1 spacing of the block, and the router cannot mend that.
+set clear_box [lmap value [list [expr {$core_notch_x - 3 * $site_width}] $core_bottom $core_notch_x $core_notch_y] {
+  ord::microns_to_dbu $value
+}]
+odb::dbBlockage_create $block {*}$clear_box
 
 # Block the channel mouths softly
 set mouth $::env(CHANNEL_MOUTH)

@@ -1,0 +1,23 @@
+# Global route congestion picture
+
+# Load the layout
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(STAGE_DEF)
+
+# Route as the flow does
+source $::env(FLOW_DIR)/global_route.tcl
+global_route -allow_congestion -verbose
+
+# Draw the congestion over the cells alone
+# The heat map is filled only inside the viewer, so the drawing runs there.
+set draw {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/Routing" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing ShowLegend 1
+  save_image -resolution 2 $::env(PICTURE)
+}
+gui::show $draw false

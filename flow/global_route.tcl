@@ -1,0 +1,25 @@
+# Global route settings
+
+source $::env(FLOW_DIR)/detail_place.tcl
+
+# Set the layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
+
+# Reserve room for the detailed router
+# These are set here and not in the floorplan, because the placer reads them there and spreads the
+# cells of a flat block as if every layer were this short of room.
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met3-$::env(MAX_ROUTING_LAYER) 0.1
+
+# Keep signal wires off met5 over the macros
+# A run across a macro ends at an SRAM pin with 0.06 um2 of gate area, far from any row where a diode
+# could stand, so it breaks the antenna rule beyond repair. The nets go round through the channels.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+    set_global_routing_region_adjustment $region -layer met5 -adjustment 1.0
+  }
+}
