@@ -17,8 +17,12 @@ FLOW_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 # rebuilding them by date, and the stamps below decide what runs again.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) OUTLINE=$(OUTLINE) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 SYNTH_NETLIST_FILES=$(FLOW_NETLIST) CTS_ARGS="$(FLOW_CTS_ARGS)" \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. 0.2 ns keeps every register
+# within the 300 ps that sign-off allows around the mean arrival at the ports.
+FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.2
 
 # Run the router's own session on one stage database
 FLOW_SESSION = OUTLINE=$(OUTLINE) $(LAYPNR) -threads 8 -no_splash -exit
@@ -29,19 +33,32 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,settings.m
 	scan_swap.tcl pins.tcl pins.csv floorplan.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl detail_place.tcl) \
 	$(if $(filter b,$(OUTLINE)),$(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_a/scan_chains.tsv)
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk cts_repair.tcl)
+FLOW_GRT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk global_route.tcl antennas.tcl)
+FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/route.mk
+FLOW_FINISH_INPUTS = $(FLOW_ROOT)/flow/route.mk
+FLOW_GDS_INPUTS = $(addprefix $(FLOW_ROOT)/scripts/,klayout_tech.py gds_finish.py)
+FLOW_VIEW_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,views.mk final_timing.tcl views.tcl abstract.tcl)
 
-.PHONY: flow-gpl flow-place flow-picture flow-clean FORCE
+.PHONY: flow-gpl flow-place flow-picture flow-cts flow-grt flow-route flow-views flow-clean FORCE
 FORCE:
 
 # A stamp is rewritten only when the checksums of its inputs change, so its date moves with their content.
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@(echo "outline $(OUTLINE) laypnr $$($(LAYPNR) -version)"; cd / && sha256sum $(INPUTS)) > $@.new
+	@(echo "outline $(OUTLINE) laypnr $$($(LAYPNR) -version) $(OPTIONS)"; cd / && sha256sum $(INPUTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
 $(FLOW_STAMPS)/synth.sum: INPUTS = $(FLOW_SYNTH_INPUTS)
 $(FLOW_STAMPS)/floorplan.sum: INPUTS = $(FLOW_FLOORPLAN_INPUTS)
 $(FLOW_STAMPS)/place.sum: INPUTS = $(FLOW_PLACE_INPUTS)
+$(FLOW_STAMPS)/cts.sum: INPUTS = $(FLOW_CTS_INPUTS)
+$(FLOW_STAMPS)/cts.sum: OPTIONS = $(FLOW_CTS_ARGS)
+$(FLOW_STAMPS)/grt.sum: INPUTS = $(FLOW_GRT_INPUTS)
+$(FLOW_STAMPS)/route.sum: INPUTS = $(FLOW_ROUTE_INPUTS)
+$(FLOW_STAMPS)/finish.sum: INPUTS = $(FLOW_FINISH_INPUTS)
+$(FLOW_STAMPS)/gds.sum: INPUTS = $(FLOW_GDS_INPUTS)
+$(FLOW_STAMPS)/views.sum: INPUTS = $(FLOW_VIEW_INPUTS)
 
 # Netlist and constraints
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sum
@@ -99,11 +116,97 @@ $(FLOW_REPORTS)/placed.png: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/pictur
 	ADDITIONAL_LEFS="$(foreach master,$(FLOW_SRAMS),$(FLOW_WORK)/sram_views/$(master).lef)" \
 	$(FLOW_PICTURE_TOOL) -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl
 
+# Clock trees, with the repair and the constraints read again behind them
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sum
+	$(FLOW_MAKE) do-cts
+	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
+
+# Global route with repair and antenna diodes. laypnr accepts a route whose overflow lies only on
+# reserved tracks (GRT-9010) and writes a congestion report only when it overflows, so both stop the flow.
+FLOW_GRT_LOG = $(FLOW_WORK)/logs/sky130hd/rainfall_hdp/outline_$(OUTLINE)/5_1_grt.log
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sum
+	rm -f $(FLOW_REPORTS)/congestion*.rpt
+	$(FLOW_MAKE) do-5_1_grt
+	@if grep "GRT-9010" $(FLOW_GRT_LOG) || ls $(FLOW_REPORTS)/congestion.rpt $(FLOW_REPORTS)/congestion_post_*.rpt 2> /dev/null; then \
+	echo "flow: global route overflows"; exit 1; fi
+	@grep -A10 "GRT-0096" $(FLOW_GRT_LOG) | grep "^Total" || { echo "flow: no congestion table in $(FLOW_GRT_LOG)"; exit 1; }
+	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
+
+# Detailed route and filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sum
+	$(FLOW_MAKE) do-5_2_route
+	STAGE_DB=$(FLOW_RESULTS)/5_2_route.odb STAGE_DEF=$(FLOW_RESULTS)/5_2_route.def $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
+
+# Metal fill and the final database, DEF and netlist
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sum
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc
+	STAGE_DB=$(FLOW_RESULTS)/6_1_fill.odb STAGE_DEF=$(FLOW_RESULTS)/6_1_fill.def $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
+	$(FLOW_MAKE) do-6_final.sdc do-6_report
+
+# Fill layers mapped in a run-time copy of the platform's KLayout technology
+$(FLOW_WORK)/platform/sky130hd.lyt: $(FLOW_STAMPS)/gds.sum
+	python3 $(FLOW_ROOT)/scripts/klayout_tech.py $(FLOW_HOME)/platforms/sky130hd $(@D)
+
+# GDS merged by the open tools, with the pin shapes copied to drawing
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/platform/sky130hd.lyt $(FLOW_STAMPS)/gds.sum
+	$(FLOW_MAKE) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/gds_finish.py $(FLOW_RESULTS)/6_1_merged.gds $(@:.gds=_tmp.gds) rainfall_hdp
+	mv $(@:.gds=_tmp.gds) $@
+
+# Hand-off views and routed timing, each corner in a session of its own. The timing models are written
+# without the driving cells, whose slow-corner delay would otherwise enter every arc of both models.
+include $(FLOW_ROOT)/flow/views.mk
+FLOW_VIEWS = $(FLOW_RESULTS)/views
+
+$(FLOW_VIEWS)/rainfall_hdp.lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views.sum
+	mkdir -p $(FLOW_VIEWS) $(FLOW_REPORTS)
+	grep -q "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc || { echo "flow: 6_final.sdc has no driving cells to drop"; exit 1; }
+	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_VIEWS)/model.sdc
+	STAGE_DB=$< STAGE_SDC=$(FLOW_ROOT)/constraints/flow.sdc VIEW_DIR=$(FLOW_VIEWS) CORNER=slow \
+	CORNER_LIBS="$(VIEW_LIBS_slow) $(FLOW_SRAM_LIBS)" CORNER_RC_RULES=$(VIEW_RC_slow) \
+	$(FLOW_SESSION) $(FLOW_ROOT)/flow/final_timing.tcl > $(FLOW_REPORTS)/final_slow.rpt
+	STAGE_DB=$< STAGE_SDC=$(FLOW_ROOT)/constraints/flow.sdc VIEW_DIR=$(FLOW_VIEWS) CORNER=fast \
+	CORNER_LIBS="$(VIEW_LIBS_fast) $(FLOW_SRAM_LIBS)" CORNER_RC_RULES=$(VIEW_RC_fast) \
+	$(FLOW_SESSION) $(FLOW_ROOT)/flow/final_timing.tcl > $(FLOW_REPORTS)/final_fast.rpt
+	STAGE_DB=$< MODEL_SDC=$(FLOW_VIEWS)/model.sdc VIEW_DIR=$(FLOW_VIEWS) CORNER=slow \
+	CORNER_LIBS="$(VIEW_LIBS_slow) $(FLOW_SRAM_LIBS)" $(FLOW_SESSION) $(FLOW_ROOT)/flow/views.tcl
+	STAGE_DB=$< MODEL_SDC=$(FLOW_VIEWS)/model.sdc VIEW_DIR=$(FLOW_VIEWS) CORNER=fast \
+	CORNER_LIBS="$(VIEW_LIBS_fast) $(FLOW_SRAM_LIBS)" $(FLOW_SESSION) $(FLOW_ROOT)/flow/views.tcl
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/rainfall_hdp.v
+	sed '/^set_driving_cell/s/ -library [^ ]*//' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_VIEWS)/rainfall_hdp.sdc
+	STAGE_DB=$< VIEW_DIR=$(FLOW_VIEWS) $(FLOW_SESSION) $(FLOW_ROOT)/flow/abstract.tcl
+	grep -E "^(worst slack|tns)" $(FLOW_REPORTS)/final_slow.rpt $(FLOW_REPORTS)/final_fast.rpt
+
+# Pictures of the routed layout and of the global route's congestion, drawn by the open tool
+FLOW_PICTURE_LEFS = TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS="$(foreach master,$(FLOW_SRAMS),$(FLOW_WORK)/sram_views/$(master).lef)"
+
+$(FLOW_REPORTS)/routed.png: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/picture.tcl
+	STAGE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_LEFS) \
+	$(FLOW_PICTURE_TOOL) -no_splash -exit $(FLOW_ROOT)/flow/picture.tcl
+
+$(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/congestion.tcl $(FLOW_ROOT)/flow/global_route.tcl
+	STAGE_DEF=$(FLOW_RESULTS)/5_1_grt.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_LEFS) \
+	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 FLOW_DIR=$(FLOW_ROOT)/flow \
+	$(FLOW_PICTURE_TOOL) -threads 8 -no_splash -exit $(FLOW_ROOT)/flow/congestion.tcl
+
 flow-gpl: $(FLOW_REPORTS)/gpl_checks.log
 
 flow-place: $(FLOW_REPORTS)/place_timing.rpt
 
 flow-picture: $(FLOW_REPORTS)/placed.png
+
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+flow-route: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/routed.png $(FLOW_REPORTS)/congestion.png
+
+flow-views: $(FLOW_VIEWS)/rainfall_hdp.lef
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_$(OUTLINE) $(FLOW_STAMPS) \
