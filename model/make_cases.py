@@ -256,6 +256,31 @@ def walk_index(entry):
     return min(hdp.MAX_BIN, entry.amplitude >> 4) >> 2
 
 
+def past_window(bins, detection):
+    # Run the subtraction loop and return (entry cell, cell) for every new candidate that
+    # lies one cell above a window's tested range while the list still has room
+    first_pass = hdp.candidates(bins, detection, 0, hdp.BINS - 1)
+    entries = sorted(first_pass, key=lambda entry: (-entry.centre, entry.cell))[:hdp.LIST_SIZE]
+    residual = list(bins)
+    found = []
+    j = 0
+    while j < len(entries):
+        entry = entries[j]
+        entry.amplitude = hdp.amplitude(entry, detection)
+        hdp.subtract(residual, entry, detection)
+        above = entry.cell + detection.taps
+        if above < hdp.BINS and len(entries) < hdp.LIST_SIZE:
+            for extra in hdp.candidates(residual, detection, above, above):
+                if all(abs(extra.cell - listed.cell) >= 2 for listed in entries):
+                    found.append((entry.cell, extra.cell))
+        for extra in hdp.candidates(residual, detection, entry.cell - detection.taps + 1, above - 1):
+            if all(abs(extra.cell - listed.cell) >= 2 for listed in entries) and len(entries) < hdp.LIST_SIZE:
+                extra.refit = 1
+                entries.append(extra)
+        j += 1
+    return found
+
+
 def summary(result):
     return " ".join(f"({entry.cell},{entry.refit})" for entry in result.entries)
 
@@ -483,6 +508,44 @@ def make_edges(taps, log):
     assert result.saturated and min(hdp.MAX_BIN, result.entries[0].amplitude >> 4) == hdp.MAX_BIN
     case.histogram(4, noisy_bins(rng, taps, template, BACKGROUND[1], []))
     case.histogram(COLUMN_LAST, [0] * hdp.BINS)
+
+    # Put a weaker return just above the tested range of a stronger one's window. From an odd
+    # cell the window decides that cell in its last word, but must not append it. At 6 taps the
+    # first pass finds both returns instead.
+    detection = case.model.detection(0)
+
+    def beside_window():
+        cell = rng.randrange(101, 900, 2)
+        returns = [(480, cell), (480 * rng.uniform(0.3, 0.7), cell + taps)]
+        return cell, noisy_bins(rng, taps, template, BACKGROUND[0], returns)
+
+    def kept(cell, bins):
+        result = case.model.analyse(bins)
+        if result.template != 0:
+            return False
+        if sorted(entry.cell for entry in result.first_pass) == [cell, cell + taps]:
+            return True
+        return (cell, cell + taps) in past_window(bins, detection)
+
+    for channel in (5, 6):
+        for _ in range(200):
+            cell, bins = beside_window()
+            if kept(cell, bins):
+                break
+            case.rejected += 1
+        else:
+            raise RuntimeError("edges: no draw put a return just above a window")
+        case.histogram(channel, bins)
+
+    # Load template 3 with coefficients up to 255 and send a return on it whose bins come near
+    # 4095, so that the product of one tap passes 2^19
+    big_template = [min(255, 64 * c) for c in TEMPLATES[taps][3]]
+    for k, c in enumerate(big_template):
+        case.write(hdp.template_address(3, k), c)
+    case.write(hdp.gain_address(3), matched_gain(big_template))
+    bins = noisy_bins(rng, taps, big_template, BACKGROUND[3], [(3600, rng.randrange(100, 900))])
+    result = case.histogram(7, bins)
+    assert result.template == 3 and result.entries and max(bins) < hdp.MAX_BIN
     case.read(hdp.ADDRESS_IRQ_STATUS)
     for result in case.results:
         log(f"  channel {result.channel}: {summary(result)} overflow {result.overflow}"

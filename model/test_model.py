@@ -206,6 +206,13 @@ def test_refilter_overflow():
     assert not any(entry.refit for entry in entries) and overflow == 1
 
 
+def test_candidate_past_window():
+    bins = add_return(add_return(flat(), 400, 301), 150, 309)
+    entries, _, _, _ = hdp.decompose(bins, detection())
+    assert [entry.cell for entry in entries] == [301]
+    assert make_cases.past_window(bins, detection()) == [(301, 309)]
+
+
 def test_subtraction_clamps():
     settings = detection(gain=0xFFFFF)
     entry = hdp.Entry(10, 0, 1 << 20, 0, 0)
@@ -392,6 +399,19 @@ def test_workload_records():
         assert all(s["count"] == 4 and not s["overflow"] and not s["saturated"] for s in summaries), taps
         assert sorted({s["template"] for s in summaries}) == [0, 1, 2, 3], taps
         assert [r["index"] for r in returns if r["refit"]] == [3] * 36, taps
+
+
+def test_edges_wide_products():
+    for taps in make_cases.TAPS_LIST:
+        beats = read_hex(CASES / f"t{taps}" / "edges.beats.hex", 8)
+        records = [hdp.decode_record(r) for r in read_hex(CASES / f"t{taps}" / "edges.records.hex", 16)]
+        coefficients = [r["value"] for r in records
+                        if r["type"] == hdp.RECORD_ECHO and r["write"] and 0x030 <= r["address"] < 0x030 + taps]
+        last = max(n for n, beat in enumerate(beats) if beat >> 31 and (beat >> 29) & 3 == hdp.KIND_HISTOGRAM)
+        bins = [value for beat in beats[last + 1:last + 513] for value in (beat & 0xFFF, (beat >> 12) & 0xFFF)]
+        summary = [r for r in records if r["type"] == hdp.RECORD_SUMMARY][-1]
+        assert summary["template"] == 3 and summary["count"] >= 1, taps
+        assert max(coefficients) * max(bins) >= 1 << 19, taps
 
 
 # Run every check
