@@ -319,10 +319,20 @@ def make_hidden(taps, log):
 def make_backpressure(taps, log):
     rng = random.Random(8100 + taps)
     case = Case("backpressure", hdp.HdpModel(taps, GUARD))
+
+    # Read walk entries back while the first stall keeps their echoes waiting. The last data
+    # beat before the reads carries a value that no entry holds.
+    for index in range(0, 64, 8):
+        case.write(hdp.walk_address(index), walk_curve(index))
+    case.write(hdp.ADDRESS_COLUMN_LAST, COLUMN_LAST)
+    for _ in range(2):
+        for index in range(0, 64, 8):
+            case.read(hdp.walk_address(index))
+
     configure(case)
     for index in range(0, hdp.BINS, 8):
         case.write(hdp.walk_address(index), walk_curve(index))
-    counts = (4, 0, 3, 1, 4, 2, 4, 3, 0, 4)
+    counts = (4, 0, 3, 1, 4, 2, 4, 3, 0, 4, 4, 1, 4, 2, 3, 4)
     for n, count in enumerate(counts):
         template = rng.randrange(4)
         if count == 4:
