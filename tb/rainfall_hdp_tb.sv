@@ -20,6 +20,11 @@ module rainfall_hdp_tb;
   localparam int DUE_SLOTS = 16;
   localparam int CUT_BEATS = 200;
   localparam int FIRST_STALL_CYCLES = 3000;
+  localparam int LINK_STALL_CYCLES = 1500;
+
+  // Storage that a stalled record port fills
+  localparam int BANKS = 6;
+  localparam int RECORD_SLOTS = 9;
 
   // Throughput figure
   localparam int BUDGET_CYCLES = 700;
@@ -184,6 +189,9 @@ module rainfall_hdp_tb;
   string no_record_reason = "";
   int ready_pattern = READY_ALWAYS;
   int ready_idle = 0;
+  logic bank_hold_pending = 1'b0;
+  logic bank_hold = 1'b0;
+  int bank_hold_needed = 0;
 
   // Record checking and register shadows
   int records_checked = 0;
@@ -784,6 +792,53 @@ module rainfall_hdp_tb;
                histograms_reported, core_cycle, records_checked, expected_total);
   endfunction
 
+  // Count the histograms that must be taken before the link may stall
+  // The record FIFO and the port register take the records of the first histograms. The next
+  // one waits in the fit with its bank already free, and each of the six banks takes another.
+  function automatic int bank_fill_histograms(input int first_record);
+    int slots;
+    int queued;
+    slots = 0;
+    queued = 0;
+    for (int i = first_record; i < expected_total; i++) begin
+      if (expected_records[i][63:62] == TYPE_ECHO)
+        return -1;
+      slots++;
+      if (slots > RECORD_SLOTS)
+        return queued + 1 + BANKS;
+      if (expected_records[i][63:62] == TYPE_SUMMARY)
+        queued++;
+    end
+    return -1;
+  endfunction
+
+  // Hold rec_ready at 0 from a return record until the link stalls
+  task automatic start_bank_hold();
+    bank_hold_pending = 1'b0;
+    bank_hold_needed = bank_fill_histograms(records_checked);
+    if (bank_hold_needed < 0 || summaries_planned - histograms_reported <= bank_hold_needed) begin
+      if (stress_case == "backpressure")
+        fail($sformatf("%s holds too few histograms behind %s to fill every bank", stress_case,
+                       record_name(records_checked)));
+      $display("too few histograms behind %s to fill every bank, no hold", record_name(records_checked));
+      return;
+    end
+    bank_hold = 1'b1;
+    $display("rec_ready held at 0 from core cycle %0d until the link stalls, %0d histograms must be taken first",
+             core_cycle, bank_hold_needed);
+  endtask
+
+  // End the hold when the link has stalled, and count what the block took
+  task automatic end_bank_hold();
+    int waiting;
+    waiting = histograms_sent - histograms_reported;
+    bank_hold = 1'b0;
+    $display("link stalled at core cycle %0d with %0d histograms taken and unreported", core_cycle, waiting);
+    if (waiting < bank_hold_needed)
+      fail($sformatf("the link stalled with %0d histograms taken while rec_ready was 0, %0d fill the record FIFO and every bank",
+                     waiting, bank_hold_needed));
+  endtask
+
   // Drive rec_ready and the idle scan inputs
   task automatic drive_record_ready();
     logic [31:0] word;
@@ -791,6 +846,13 @@ module rainfall_hdp_tb;
     scan_in = word[24:16];
     if (ready_pattern == READY_ALWAYS) begin
       rec_ready = 1'b1;
+    end else if (bank_hold) begin
+      rec_ready = 1'b0;
+      if (core_cycle - last_progress_cycle > LINK_STALL_CYCLES)
+        end_bank_hold();
+    end else if (bank_hold_pending && ready_idle == 0 && rec_valid && rec_data[63:62] == TYPE_RETURN) begin
+      rec_ready = 1'b0;
+      start_bank_hold();
     end else if (ready_idle > 0) begin
       ready_idle--;
       rec_ready = 1'b0;
@@ -1065,8 +1127,10 @@ module rainfall_hdp_tb;
       check_hidden_case();
     link_gaps = gaps;
     ready_pattern = pattern;
-    if (pattern == READY_MIXED)
+    if (pattern == READY_MIXED) begin
       ready_idle = FIRST_STALL_CYCLES;
+      bank_hold_pending = 1'b1;
+    end
     start_source(first, beats, 1'b0);
     wait (source_next == source_end);
     $display("%s: all %0d beats sent at core cycle %0d", name, beats, core_cycle);
