@@ -26,6 +26,10 @@ module rainfall_hdp_tb;
   localparam int BANKS = 6;
   localparam int RECORD_SLOTS = 9;
 
+  // Link reset pulse in scan mode
+  localparam int SCAN_PULSE_BEATS = 3;
+  localparam int SCAN_PULSE_CYCLES = 8;
+
   // Throughput figure
   localparam int BUDGET_CYCLES = 700;
   localparam int WARMUP_HISTOGRAMS = 6;
@@ -1138,6 +1142,31 @@ module rainfall_hdp_tb;
     check_quiet_irq({"after ", name});
   endtask
 
+  // Pulse rst_hist_n in scan mode between two clk_core edges
+  // With the synchronizers bypassed, the pulse must empty both sides of the link FIFO at
+  // once, here with its pointers away from zero. The parser misses so short a pulse, which is
+  // harmless between packets. Keep scan_mode at 1 until the synchronizers are out of reset,
+  // or they put the link back into reset when it falls.
+  task automatic pulse_link_reset_in_scan_mode();
+    @(posedge clk_core);
+    #(core_period * 0.2);
+    scan_mode = 1'b1;
+    #(core_period * 0.1);
+    reset_assert_time = $realtime;
+    rst_hist_n = 1'b0;
+    hist_reset_since_sample = 1'b1;
+    reset_models(1'b0);
+    #0.1;
+    check_reset_outputs(1'b0, "right after rst_hist_n was pulsed in scan mode");
+    #(core_period * 0.3 - 0.1);
+    rst_hist_n = 1'b1;
+    hist_release_pending = 1'b1;
+    $display("rst_hist_n pulsed for %0.3f ns in scan mode at core cycle %0d", core_period * 0.3, core_cycle);
+    repeat (SCAN_PULSE_CYCLES) @(posedge clk_core);
+    #(core_period * 0.3);
+    scan_mode = 1'b0;
+  endtask
+
   // Reset one domain in mid-histogram and carry on
   task automatic run_reset(input logic core_domain);
     string prefix;
@@ -1189,7 +1218,7 @@ module rainfall_hdp_tb;
     // Release it and offer the c-segment from the first edge after
     source_hold = 1'b0;
     source_next = first[2];
-    source_end = first[2] + beats[2];
+    source_end = first[2] + (core_domain ? beats[2] : SCAN_PULSE_BEATS);
     hist_valid = 1'b1;
     hist_data = beat_memory[first[2]];
     if (core_domain) begin
@@ -1206,7 +1235,16 @@ module rainfall_hdp_tb;
     last_progress_cycle = core_cycle;
     $display("%s released at core cycle %0d, %s_c offered", reset_name, core_cycle, prefix);
 
-    // Send the rest of the c-segment
+    // Pulse the link reset in scan mode between packets, then send the rest of the c-segment
+    if (!core_domain) begin
+      wait (source_next == source_end);
+      for (int i = 0; i < SCAN_PULSE_BEATS; i++)
+        if (!beat_memory[first[2] + i][31] || beat_memory[first[2] + i][30:29] != KIND_READ)
+          fail($sformatf("%s_c does not start with %0d configuration reads", prefix, SCAN_PULSE_BEATS));
+      wait (records_checked == segment_first[2] + SCAN_PULSE_BEATS);
+      pulse_link_reset_in_scan_mode();
+      start_source(first[2] + SCAN_PULSE_BEATS, beats[2] - SCAN_PULSE_BEATS, 1'b0);
+    end
     wait (source_next == source_end);
     $display("%s_c: all %0d beats sent at core cycle %0d", prefix, beats[2], core_cycle);
     await_records(DRAIN_CYCLES);
