@@ -68,7 +68,8 @@
       "+test=edges",
       "+test=hidden",
       "+test=alternate",
-      "+test=nowalk"
+      "+test=nowalk",
+      "+test=queue"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,6 +48,7 @@ MIN_LEVEL = 0x600
 RATE_THR = (0x4000, 0x8000, 0x13000)
 BACKGROUND = (3, 16, 40, 80)
 COLUMN_LAST = 11
+QUEUE_HISTOGRAMS = 30
 
 
 def matched_gain(template):
@@ -592,6 +593,20 @@ def make_nowalk(taps, log):
     return [case]
 
 
+def make_queue(taps, log):
+    rng = random.Random(8800 + taps)
+    case = Case("queue", hdp.HdpModel(taps, GUARD))
+    configure(case)
+    for n in range(QUEUE_HISTOGRAMS):
+        template = n % 4
+        draw = checked(case, lambda: draw_pair_histogram(rng, taps, template))
+        result = case.histogram(n % 12, draw.bins)
+        assert len(result.entries) == hdp.LIST_SIZE
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    log(f"  {QUEUE_HISTOGRAMS} histograms of four returns, {case.rejected} draws rejected")
+    return [case]
+
+
 MAKERS = {
     "workload": make_workload,
     "hidden": make_hidden,
@@ -603,6 +618,7 @@ MAKERS = {
     "edges": make_edges,
     "alternate": make_alternate,
     "nowalk": make_nowalk,
+    "queue": make_queue,
 }
 
 

@@ -383,7 +383,7 @@ def test_case_files_current():
 
 def test_case_file_format():
     beats_files = sorted(CASES.rglob("*.beats.hex"))
-    assert len(beats_files) == 3 * 14, len(beats_files)
+    assert len(beats_files) == 3 * 15, len(beats_files)
     for path in beats_files:
         beats = read_hex(path, 8)
         assert beats and beats[0] >> 31, path
@@ -399,6 +399,16 @@ def test_workload_records():
         assert all(s["count"] == 4 and not s["overflow"] and not s["saturated"] for s in summaries), taps
         assert sorted({s["template"] for s in summaries}) == [0, 1, 2, 3], taps
         assert [r["index"] for r in returns if r["refit"]] == [3] * 36, taps
+
+
+def test_queue_records():
+    for taps in make_cases.TAPS_LIST:
+        records = [hdp.decode_record(r) for r in read_hex(CASES / f"t{taps}" / "queue.records.hex", 16)]
+        histogram_records = [r for r in records if r["type"] != hdp.RECORD_ECHO]
+        assert len(histogram_records) == 5 * make_cases.QUEUE_HISTOGRAMS, taps
+        for n, record in enumerate(histogram_records):
+            wanted = hdp.RECORD_SUMMARY if n % 5 == 4 else hdp.RECORD_RETURN
+            assert record["type"] == wanted, (taps, n)
 
 
 def test_edges_wide_products():

@@ -30,6 +30,12 @@ module rainfall_hdp_tb;
   localparam int SCAN_PULSE_BEATS = 3;
   localparam int SCAN_PULSE_CYCLES = 8;
 
+  // Queue run
+  localparam int QUEUE_PRIMED = 5;
+  localparam int QUEUE_TRIALS = 25;
+  localparam int QUEUE_FIRST_STEP = -12;
+  localparam int QUEUE_SETTLE_CYCLES = 1500;
+
   // Throughput figure
   localparam int BUDGET_CYCLES = 700;
   localparam int WARMUP_HISTOGRAMS = 6;
@@ -65,6 +71,7 @@ module rainfall_hdp_tb;
   // rec_ready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_MIXED = 1;
+  localparam int READY_PULSED = 2;
 
   // Design under test
   logic clk_core = 1'b0;
@@ -193,6 +200,7 @@ module rainfall_hdp_tb;
   string no_record_reason = "";
   int ready_pattern = READY_ALWAYS;
   int ready_idle = 0;
+  int ready_pulses = 0;
   logic bank_hold_pending = 1'b0;
   logic bank_hold = 1'b0;
   int bank_hold_needed = 0;
@@ -850,6 +858,10 @@ module rainfall_hdp_tb;
     scan_in = word[24:16];
     if (ready_pattern == READY_ALWAYS) begin
       rec_ready = 1'b1;
+    end else if (ready_pattern == READY_PULSED) begin
+      rec_ready = ready_pulses > 0;
+      if (ready_pulses > 0)
+        ready_pulses--;
     end else if (bank_hold) begin
       rec_ready = 1'b0;
       if (core_cycle - last_progress_cycle > LINK_STALL_CYCLES)
@@ -1142,6 +1154,83 @@ module rainfall_hdp_tb;
     check_quiet_irq({"after ", name});
   endtask
 
+  // Step the end of a fill across the start of a first pass
+  // With rec_ready at 0 the record FIFO holds nine records, so the fit waits with a summary,
+  // one list waits for the subtraction loop and two histograms wait in the queue. Taking one
+  // record starts the next first pass a few cycles later, and the withheld last beat of the
+  // filling histogram ends its fill. Each trial offers that beat one core cycle later, so
+  // that some trial ends the fill in the cycle the pass starts.
+  task automatic run_queue();
+    int first;
+    int beats;
+    int records;
+    int starts [$];
+    int configuration_records;
+    int step;
+    int last_beat;
+    load_beats("queue", first, beats);
+    require_header("queue", first);
+    load_records("queue", records);
+    expected_limit = expected_total;
+    for (int i = first; i < first + beats; i++)
+      if (beat_memory[i][31] && beat_memory[i][30:29] == KIND_HISTOGRAM)
+        starts.push_back(i);
+    if (starts.size() != QUEUE_PRIMED + QUEUE_TRIALS)
+      fail($sformatf("queue case holds %0d histograms, %0d are needed", starts.size(), QUEUE_PRIMED + QUEUE_TRIALS));
+    configuration_records = 0;
+    while (expected_records[configuration_records][63:62] == TYPE_ECHO)
+      configuration_records++;
+    for (int i = configuration_records; i < configuration_records + 5 * starts.size(); i++)
+      if (expected_records[i][63:62] != (i % 5 == (configuration_records + 4) % 5 ? TYPE_SUMMARY : TYPE_RETURN))
+        fail($sformatf("queue case: %s breaks the pattern of four returns and a summary", record_name(i)));
+
+    // Configure with the record port open
+    ready_pattern = READY_ALWAYS;
+    start_source(first, starts[0] - first, 1'b0);
+    wait (source_next == source_end);
+    wait (records_checked == configuration_records);
+
+    // Fill the record FIFO, the fit, the list hand-off and the queue
+    ready_pattern = READY_PULSED;
+    start_source(starts[0], starts[QUEUE_PRIMED] + 512 - starts[0], 1'b0);
+    wait (source_next == source_end);
+    repeat (QUEUE_SETTLE_CYCLES) @(posedge clk_core);
+
+    for (int k = 0; k < QUEUE_TRIALS; k++) begin
+      step = QUEUE_FIRST_STEP + k;
+      last_beat = starts[QUEUE_PRIMED + k] + 512;
+      $display("queue trial %0d: one record taken and the last beat of histogram %0d offered %0d core cycles apart, at core cycle %0d",
+               k, QUEUE_PRIMED + k + 1, step, core_cycle);
+      if (step < 0) begin
+        start_source(last_beat, 1, 1'b0);
+        repeat (-step) @(posedge clk_core);
+        ready_pulses = 1;
+      end else begin
+        ready_pulses = 1;
+        repeat (step) @(posedge clk_core);
+        start_source(last_beat, 1, 1'b0);
+      end
+      wait (source_next == source_end);
+
+      // Free four records for the next summary to wait behind, and send the next histogram but its last beat
+      repeat (2) @(posedge clk_core);
+      ready_pulses = 4;
+      if (k + 1 < QUEUE_TRIALS) begin
+        start_source(starts[QUEUE_PRIMED + k + 1], 512, 1'b0);
+        wait (source_next == source_end);
+      end
+      repeat (QUEUE_SETTLE_CYCLES) @(posedge clk_core);
+    end
+
+    // Open the record port and send the rest
+    ready_pattern = READY_ALWAYS;
+    start_source(starts[starts.size() - 1] + 513, first + beats - starts[starts.size() - 1] - 513, 1'b0);
+    wait (source_next == source_end);
+    $display("queue: all %0d beats sent at core cycle %0d", beats, core_cycle);
+    await_records(DRAIN_CYCLES);
+    check_quiet_irq("after queue");
+  endtask
+
   // Pulse rst_hist_n in scan mode between two clk_core edges
   // With the synchronizers bypassed, the pulse must empty both sides of the link FIFO at
   // once, here with its pointers away from zero. The parser misses so short a pulse, which is
@@ -1272,6 +1361,8 @@ module rainfall_hdp_tb;
       run_reset(1'b0);
     end else if (test_name == "backpressure") begin
       run_case(stress_case, 1'b1, READY_MIXED);
+    end else if (test_name == "queue") begin
+      run_queue();
     end else if (test_name == "barrier" || test_name == "malformed" || test_name == "edges"
                  || test_name == "hidden" || test_name == "alternate" || test_name == "nowalk") begin
       run_case(test_name, 1'b0, READY_ALWAYS);
