@@ -32,8 +32,9 @@ for taps in "$@"; do
     plusargs=$(echo "$plusargs" | sed -E 's/\+cases=[^ ]+//')
     name=$(echo $plusargs | tr -d '+' | tr ' ' ',')
     log="$dir/$name.log"
+    # The simulator prints its own summary after the bench's last line, so the verdict is searched for
     if timeout 120 "$dir/obj/bench" $plusargs +cases=tests/cases/t$taps +period_ns=11.9 > "$log" 2>&1 \
-       && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+       && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
       echo "bench-taps: $taps taps, $name passed $(grep -h '^FIGURE' "$log" || true)"
       total_passed=$((total_passed + 1))
     else
