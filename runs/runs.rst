@@ -16,10 +16,12 @@ r02   placement, A, B  8      +0.065 (A) 0 (A)      n/a    n/a      n/a   22,719
                               -0.724 (B) -0.753 (B)                                     44.94% (B)
 r03   placement, A     12     0.000      0.000      n/a    n/a      n/a   25,809        41.09%
 r04   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
+r05   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
 +0.488 ns. Utilization is on the L-shaped core, by ``scripts/check_floorplan.py``.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
-``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``.
+``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``,
+``r05_mutant_survivors.rst``.
