@@ -10,7 +10,7 @@ set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
 # These are set here and not in the floorplan, because the placer reads them there and spreads the
 # cells of a flat block as if every layer were this short of room.
 set_global_routing_layer_adjustment met1 0.40
-set_global_routing_layer_adjustment met2 0.30
+set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3-$::env(MAX_ROUTING_LAYER) 0.1
 
 # Keep signal wires off met5 over the macros
