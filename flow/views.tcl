@@ -11,4 +11,5 @@ read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_DIR)/rainfall_hdp_$corner.spef
 
+# Write the model
 write_timing_model -library_name rainfall_hdp_$corner $::env(VIEW_DIR)/rainfall_hdp_$corner.lib

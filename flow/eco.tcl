@@ -1,0 +1,96 @@
+# Routed database ECO
+
+# List the macro pins to drive from a buffer beside them, by outline
+# Sign-off's antenna check flags these pins, which the router's own check passes: a long met4 run
+# reaches them with no diffusion of its own. A buffer at the pin gives the last wire a driver.
+set eco_pins [dict create \
+  a {} \
+  b {u_walk.u_walk/din0[4]}]
+set pins [dict get $eco_pins $::env(OUTLINE)]
+
+# Load the routed database
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_DB)
+set block [ord::get_db_block]
+if { [llength $pins] == 0 } {
+  puts "ECO: nothing listed for outline $::env(OUTLINE)"
+  write_db $::env(ECO_DB)
+  exit
+}
+
+# Clear the rows around the edits
+set fillers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+global_route -start_incremental
+
+# Place a buffer outside the halo, across from each pin
+set touched {}
+set k 0
+foreach pin $pins {
+  lassign [split $pin /] inst_name term_name
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" || [$inst findITerm $term_name] == "NULL" } {
+    utl::error FLW 961 "ECO pin $pin is not in the design."
+  }
+  set iterm [$inst findITerm $term_name]
+  set box [$iterm getBBox]
+  set macro [$inst getBBox]
+  set halo [expr {[$inst getHalo] == "NULL" ? 0 : [[$inst getHalo] xMin]}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [expr {$halo + [ord::microns_to_dbu 3]}]
+  if { [$box yMin] == [$macro yMin] } {
+    set y [expr {[$macro yMin] - $reach}]
+  } elseif { [$box yMax] == [$macro yMax] } {
+    set y [expr {[$macro yMax] + $reach}]
+  } elseif { [$box xMin] == [$macro xMin] } {
+    set x [expr {[$macro xMin] - $reach}]
+  } else {
+    set x [expr {[$macro xMax] + $reach}]
+  }
+  lappend touched [[$iterm getNet] getName]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_pin_buffer$k -net_name eco_pin_net$k
+  lappend touched [[$iterm getNet] getName]
+  puts "ECO: $pin driven by a new buffer"
+  incr k
+}
+
+# Legalize the new buffers alone
+set moved {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![string match "eco_pin_buffer*" [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend moved $inst
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+
+# Route the touched nets again
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
+
+# Fill the rows again
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+write_db $::env(ECO_DB)
