@@ -28,17 +28,18 @@ FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.2
 FLOW_SESSION = OUTLINE=$(OUTLINE) $(LAYPNR) -threads 8 -no_splash -exit
 
 # Inputs of each stage, by content
-FLOW_SYNTH_INPUTS = $(FLOW_NETLIST) $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(FLOW_ROOT)/scripts/sram_views.py
+FLOW_SYNTH_INPUTS = $(FLOW_NETLIST) $(addprefix $(FLOW_ROOT)/constraints/,flow.sdc common.sdc) $(FLOW_ROOT)/scripts/sram_views.py
 FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,settings.mk outline.tcl die.tcl \
 	scan_swap.tcl pins.tcl pins.csv floorplan.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl detail_place.tcl) \
 	$(if $(filter b,$(OUTLINE)),$(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_a/scan_chains.tsv)
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk cts_repair.tcl)
 FLOW_GRT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk global_route.tcl antennas.tcl)
-FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/route.mk
+FLOW_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk eco.tcl)
 FLOW_FINISH_INPUTS = $(FLOW_ROOT)/flow/route.mk
 FLOW_GDS_INPUTS = $(addprefix $(FLOW_ROOT)/scripts/,klayout_tech.py gds_finish.py)
-FLOW_VIEW_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,views.mk final_timing.tcl views.tcl abstract.tcl)
+FLOW_VIEW_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,views.mk final_timing.tcl views.tcl abstract.tcl) \
+	$(FLOW_ROOT)/scripts/lef_outline.py
 
 .PHONY: flow-gpl flow-place flow-picture flow-cts flow-grt flow-route flow-views flow-clean FORCE
 FORCE:
@@ -133,11 +134,14 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sum
 	@grep -A10 "GRT-0096" $(FLOW_GRT_LOG) | grep "^Total" || { echo "flow: no congestion table in $(FLOW_GRT_LOG)"; exit 1; }
 	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
 
-# Detailed route and filler cells
+# Detailed route, filler cells and the ECO on the routed database
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sum
 	$(FLOW_MAKE) do-5_2_route
 	STAGE_DB=$(FLOW_RESULTS)/5_2_route.odb STAGE_DEF=$(FLOW_RESULTS)/5_2_route.def $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
-	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route.sdc
+	STAGE_DB=$(FLOW_RESULTS)/5_3_fillcell.odb STAGE_DEF=$(FLOW_RESULTS)/5_3_fillcell.def $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
+	STAGE_DB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_DB=$@ REPORTS_DIR=$(FLOW_REPORTS) \
+	CORNER_LIBS="$(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS)" $(FLOW_SESSION) $(FLOW_ROOT)/flow/eco.tcl
 	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
 
 # Metal fill and the final database, DEF and netlist
@@ -177,7 +181,8 @@ $(FLOW_VIEWS)/rainfall_hdp.lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/views
 	CORNER_LIBS="$(VIEW_LIBS_fast) $(FLOW_SRAM_LIBS)" $(FLOW_SESSION) $(FLOW_ROOT)/flow/views.tcl
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/rainfall_hdp.v
 	sed '/^set_driving_cell/s/ -library [^ ]*//' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_VIEWS)/rainfall_hdp.sdc
-	STAGE_DB=$< VIEW_DIR=$(FLOW_VIEWS) $(FLOW_SESSION) $(FLOW_ROOT)/flow/abstract.tcl
+	STAGE_DB=$< ABSTRACT_LEF=$(FLOW_RESULTS)/6_final_abstract.lef $(FLOW_SESSION) $(FLOW_ROOT)/flow/abstract.tcl
+	python3 $(FLOW_ROOT)/scripts/lef_outline.py $(FLOW_RESULTS)/6_final_abstract.lef $(FLOW_RESULTS)/6_final.def $@
 	grep -E "^(worst slack|tns)" $(FLOW_REPORTS)/final_slow.rpt $(FLOW_REPORTS)/final_fast.rpt
 
 # Pictures of the routed layout and of the global route's congestion, drawn by the open tool
