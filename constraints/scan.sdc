@@ -15,8 +15,9 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 6.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_hist] -max 6.0 -add_delay [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_hist] -min 0.0 -add_delay [get_ports scan_en]
-# Each of the two scan_en budgets serves its own clock's registers only. Across the clocks the 10 ns
-# crossing bound would count from the tree latency of the reference register (about 4 ns on clk_core),
-# which left scan_en 2.45 ns short at the clk_hist registers; the other budget times those registers.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_hist]
-set_false_path -from [get_clocks clk_hist] -through [get_ports scan_en] -to [get_clocks clk_core]
+# Both clock pins carry the one 40 ns shift clock here, but the two trees are not balanced, so scan_en
+# reaches each domain's registers under a bound of half that period rather than the 10 ns crossing bound.
+# That one counted from the 4 ns tree latency of the clk_core reference register and left scan_en 2.45 ns
+# short at the clk_hist registers.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_hist]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_core]
