@@ -25,6 +25,10 @@ help:
 	@echo "make syn          synthesize build/syn/rainfall_hdp.v"
 	@echo "make flow-gpl     lay out outline \$$OUTLINE through global placement"
 	@echo "make flow-place   lay out outline \$$OUTLINE through detailed placement"
+	@echo "make flow-route   clock trees, routing, fill and GDS of outline \$$OUTLINE"
+	@echo "make flow-views   LEF, Liberty by corner, netlist, SPEF and SDC of outline \$$OUTLINE"
+	@echo "make four-state   the reset runs of the bench from unknown register values"
+	@echo "make signoff      the whole sign-off of outline \$$OUTLINE (outside CI)"
 	@echo "make ci           what CI runs"
 
 # Debian packages of the checks that run outside the installed tools
@@ -84,8 +88,9 @@ runs-picture: $(FLOW_RESULTS)/3_place.odb
 ci:
 	bash scripts/ci.sh
 
-# Full sign-off of one outline, outside CI
-signoff:
+# Full sign-off of one outline from a clean build, outside CI
+signoff: flow-route flow-views four-state
+	$(MAKE) --no-print-directory check-floorplan
 	$(SIGNOFF)
 
 signoff-only:

@@ -5,8 +5,8 @@ Each row is one run of the flow or of the sign-off command that decided somethin
 Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.40 ns of setup
 uncertainty. After placement it is estimated from placement wires, without
 parasitics, with the SRAMs' typical view derated by 10%, so it is an estimate.
-Hold, overflow and DRC are judged from the clock tree and routing on, which no run
-has reached yet.
+From run 06 on, slack and hold are sign-off's, with extracted parasitics, and DRC
+is the router's checker as sign-off runs it.
 
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 Run   Stage reached    TAPS   WNS (ns)   TNS (ns)   Hold   Overflow DRC   Cells (synth) Utilization
@@ -17,6 +17,8 @@ r02   placement, A, B  8      +0.065 (A) 0 (A)      n/a    n/a      n/a   22,719
 r03   placement, A     12     0.000      0.000      n/a    n/a      n/a   25,809        41.09%
 r04   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
 r05   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
+r06   GDS, A and B     12     +0.263 (A) 0          +0.088 0        0     25,809        41.12% (A)
+                              +0.291 (B)                                                45.83% (B)
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -24,4 +26,5 @@ The WNS of r03 is 0 because no endpoint fails; its worst path between registers 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``,
-``r05_mutant_survivors.rst``.
+``r05_mutant_survivors.rst``, ``r06_route_a_b.rst``. The pictures are
+``placed_a.png``, ``routed_a.png``, ``routed_b.png`` and ``congestion_a.png``.
