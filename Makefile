@@ -13,7 +13,7 @@ include tools/flow.mk
 include flow/check.mk
 include model/murphi/model.mk
 
-.PHONY: runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-only
+.PHONY: compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-only
 
 help:
 	@echo "make setup        install the Debian packages that the project uses"
@@ -28,6 +28,7 @@ help:
 	@echo "make flow-route   clock trees, routing, fill and GDS of outline \$$OUTLINE"
 	@echo "make flow-views   LEF, Liberty by corner, netlist, SPEF and SDC of outline \$$OUTLINE"
 	@echo "make four-state   the reset runs of the bench from unknown register values"
+	@echo "make compare-pins compare the pins of outlines a and b after routing"
 	@echo "make signoff      the whole sign-off of outline \$$OUTLINE (outside CI)"
 	@echo "make ci           what CI runs"
 
@@ -83,6 +84,19 @@ runs-picture: $(FLOW_RESULTS)/3_place.odb
 	SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	ADDITIONAL_LEFS="$(foreach master,$(FLOW_SRAMS),$(FLOW_WORK)/sram_views/$(master).lef)" \
 	openroad -no_splash -exit flow/picture.tcl
+
+# Pins of outline b against outline a: the west, south and east edges and the straps below the band stay
+PIN_RESULTS = $(FLOW_WORK)/results/sky130hd/rainfall_hdp
+compare-pins:
+	python3 scripts/compare_pins.py --a $(PIN_RESULTS)/outline_a/6_final.def --b $(PIN_RESULTS)/outline_b/6_final.def \
+	  --report $(FLOW_WORK)/pins_a.csv
+
+# The comparison must fail on a pair whose east pin moved
+compare-pins-bad:
+	@if python3 scripts/compare_pins.py --a tests/cases/pins/bad_a.def --b tests/cases/pins/bad_b.def > build/compare_pins_bad.log 2>&1; then \
+	  cat build/compare_pins_bad.log; echo "pins: the comparison passed a moved pin"; exit 1; fi
+	@grep "rec_valid on the east edge moved" build/compare_pins_bad.log
+	@echo "pins: the bad case failed as it must"
 
 # CI: each step is counted, and the summary closes the log
 ci:
