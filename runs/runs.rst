@@ -19,6 +19,7 @@ r04   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   n/a   
 r05   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
 r06   GDS, A and B     12     +0.263 (A) 0          +0.088 0        0     25,809        41.12% (A)
                               +0.291 (B)                                                45.83% (B)
+r07   sign-off, A      12     +0.263     0          +0.088 0        0     25,802        41.12%
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -26,5 +27,5 @@ The WNS of r03 is 0 because no endpoint fails; its worst path between registers 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``,
-``r05_mutant_survivors.rst``, ``r06_route_a_b.rst``. The pictures are
+``r05_mutant_survivors.rst``, ``r06_route_a_b.rst``, ``r07_signoff_a.rst``. The pictures are
 ``placed_a.png``, ``routed_a.png``, ``routed_b.png`` and ``congestion_a.png``.
