@@ -25,6 +25,9 @@ r07   sign-off, A      12     +0.263     0          +0.088 0        0     25,802
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
 +0.488 ns. Utilization is on the L-shaped core, by ``scripts/check_floorplan.py``.
 
+``signoff.csv`` is written by the sign-off command's ``--record`` and holds the
+figures that its ``record`` check compares later runs with (from run 07's layout).
+
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``,
 ``r05_mutant_survivors.rst``, ``r06_route_a_b.rst``, ``r07_signoff_a.rst``. The pictures are
