@@ -14,7 +14,7 @@ Parameters
 Name      Default Range    Meaning
 ========= ======= ======== =====================================================
 ``TAPS``  12      6 to 12  Template length ``T`` of the matched filter
-``GUARD`` 4       0 to 6   CFAR guard cells ``G`` on each side of a cell under test
+``GUARD`` 3       0 to 3   CFAR guard cells ``G`` on each side of a cell under test
 ========= ======= ======== =====================================================
 
 In this document ``T`` is ``TAPS``, ``G`` is ``GUARD`` and ``D = floor(T/2)``.

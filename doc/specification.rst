@@ -70,29 +70,45 @@ Subtraction and refilter
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The subtraction loop then takes the list entries in order, j = 0, 1, 2, and so on,
-while j is less than the list's length. For entry j, with cell ``i_j`` and filter
-output ``y_j``:
+while j is less than the list's length. Entries 0 to j-1 are done and never change.
+For entry j, with cell ``i_j``, filter outputs ``(ym, y0, yp)`` and fitted offset
+``offset_j`` (see Fit):
 
-1. The amplitude is ``a_j = min(2^20 - 1, (y_j * GAIN[t]) >> 16)``.
-2. For each m = 0 to T-1, with ``s = min(4095, (a_j * c[m]) >> 8)``, the residual bin
-   ``b = i_j - D + m`` (when 0 <= b <= 1023) becomes ``max(0, r[b] - s)``. Before the
-   first subtraction the residual is the histogram.
-3. The filter outputs, thresholds and candidates are computed again from the
-   residual, for the tested cells ``i_j - T + 1`` to ``i_j + T - 1`` that lie in the
-   histogram. These are the cells whose filter output the subtraction changed.
-4. The window's candidates are taken in rising cell order. A candidate is new when it
-   lies two or more cells away from every entry already in the list. A new candidate
-   is appended, with its three filter outputs from the residual and ``refit`` = 1,
-   while the list holds fewer than four entries; otherwise it sets ``overflow``.
+1. The amplitude is ``a_j = min(2^20 - 1, (y0 * GAIN[t]) >> 16)``.
+2. The fitted position ``p_j = 256 * i_j + offset_j`` gives the base cell
+   ``b_j = floor(p_j / 256)`` and the fraction ``f_j = p_j - 256 * b_j`` (0 to 255).
+3. The template is interpolated to the fitted position. For each m = 0 to T, with
+   ``c[-1] = c[T] = 0``::
 
-Every entry, appended ones too, is subtracted and refiltered once. The list holds at
-most four entries, so a histogram has at most four refilter windows.
+       w[m] = (256 - f_j) * c[m] + f_j * c[m-1]
+       s[m] = min(4095, (a_j * w[m]) >> 16)
+
+   and the residual bin ``b = b_j - D + m`` (when 0 <= b <= 1023) becomes
+   ``max(0, r[b] - s[m])``. Before the first subtraction the residual is the
+   histogram. At ``f_j = 0`` this is the template at whole bins.
+4. The filter outputs, thresholds and candidates are computed again from the
+   residual for the re-tested cells ``b_j - T + 1 - G - 8`` to ``b_j + T + G + 8``
+   that lie in the histogram. The subtraction changes the filter outputs of cells
+   ``b_j - T + 1`` to ``b_j + T``, and the re-tested cells are these and every cell
+   whose neighbour or reference cell is one of them.
+5. Every entry after j whose cell lies among the re-tested cells is removed from the
+   list, because its filter outputs are stale. The window's candidates are then taken
+   in rising cell order, and each one that lies two or more cells away from every
+   done entry (0 to j) is listed with its three filter outputs from the residual and
+   ``refit`` = 1. The entries after j are kept in falling order of ``y0``, a lower
+   cell first where two are equal. Where more than four entries would be listed, the
+   last ones are dropped and ``overflow`` is set.
+
+Every entry that reaches position j, listed ones too, is subtracted and refiltered
+once. The list holds at most four entries, so a histogram has at most four refilter
+windows. A return record is made only for an entry that is subtracted, so a removed
+entry gives none.
 
 Fit
 ~~~
 
-For each list entry, with ``(ym, y0, yp)`` its three filter outputs and ``i`` its
-cell::
+The fit of entry j runs before its subtraction, because the subtraction uses its
+offset. With ``(ym, y0, yp)`` its three filter outputs and ``i`` its cell::
 
     num       = yp - ym                                  (signed)
     den       = 2 * y0 - ym - yp                         (at least 1)
@@ -143,7 +159,8 @@ Module             Function
 ``first_pass``     Issues the first pass's words to the detection datapath
 ``detect_pipe``    ``matched_filter``, ``os_cfar`` and ``peak_select`` for the
                    stream and window contexts
-``subtract_loop``  Scaled template, read-subtract-write of the residual,
+``subtract_loop``  Amplitude and offset of each entry, interpolated template,
+                   read-subtract-write of the residual,
                    refilter windows, pending-write scoreboard, list update
 ``fit_unit``       Three-point fit with ``seq_divider``, walk lookup, records
 ``seq_divider``    Radix-2 restoring divider, one quotient bit a cycle
@@ -182,9 +199,10 @@ arrived, with ``K = floor((G + T - D + 8) / 2)``. A pass or window therefore run
 its first word ``w0`` to word ``mlast + K``, where ``mlast`` is the word of the last
 tested cell, and words above 511 are zero flush words that read no memory. The stream
 context runs from word 0 to word 511 + K. The window of entry j runs from word
-``max(0, floor((i_j - T + 1 - G - 8 - D) / 2))`` to ``floor(min(1023, i_j + T - 1) / 2) + K``,
-which is at most ``floor((3T + 2G + 14) / 2) + 1`` words (24 at T = 8, G = 4; 32 at
-T = 12, G = 6).
+``max(0, floor((b_j - T + 1 - 2G - 16 - D) / 2))`` to
+``floor(min(1023, b_j + T + G + 8) / 2) + K``, with ``in_lo`` and ``in_hi`` the
+re-tested cells clipped to the histogram. It covers ``3T + 4G + 31`` bins, so it is
+at most 34 words at T = 8 and 40 words at T = 12, with G = 3.
 
 Within a context, filter outputs of cells below 0 or above 1023 are forced to 0, and
 words arrive in rising index order without gaps. Words of the two contexts may
@@ -207,20 +225,21 @@ Cycle budget
 
 At 120,000 histograms a second the core has 700 cycles of 11.90 ns for each
 histogram. The detection datapath is the shared resource, so its slots set the
-budget. With the block's sizing (T = 12, G = 4, so K = 9 and windows of 30 words), a
+budget. With the block's sizing (T = 12, G = 3, so K = 8 and windows of 40 words), a
 histogram with four returns uses:
 
 ====================================================== =========================
 Work on the detection datapath                          Core cycles
 ====================================================== =========================
-First pass, two bins a cycle, words 0 to 511 + K        521
-Four refilter windows of 30 words                       120
+First pass, two bins a cycle, words 0 to 511 + K        520
+Four refilter windows of 40 words                       160
 Bank hand-off and pipeline restart                      about 16
-Total                                                   about 657
+Total                                                   about 696
 ====================================================== =========================
 
-At T = 8 the windows shrink to 24 words and K to 8, which gives about 633 cycles,
-and at T = 12 with G = 6 they grow to 32 words and K to 10, about 666 cycles. The
+At T = 8 the windows shrink to 34 words and K to 7, which gives about 671 cycles.
+Each guard cell widens a window by four bins, so G is limited to 3: at T = 12 and
+G = 4 the windows grow to 43 words and the total to about 709 cycles. The
 fill of the next bank (512 words at one a cycle), the subtraction's own reads and
 writes, and the fit run beside the detection datapath on other banks and units.
 
@@ -237,21 +256,20 @@ the falling edge, so each bank has its own capture register, placed at its read 
 and clocked on the rising edge; no adder follows it in the same cycle.
 
 A first pass starts only when the hand-off register of the previous pass's return
-list is empty, so the list is never lost. The fit takes each list entry as soon as
-its amplitude is known, beside the subtraction loop, and the bank is freed when its
-last window is done. A histogram counts as ahead of a configuration packet from its
+list is empty, so the list is never lost. The subtraction loop divides for each
+entry's offset while it multiplies for the amplitude, and the fit unit takes the entry
+with both, beside the subtraction loop. The bank is freed when its last window is done. A histogram counts as ahead of a configuration packet from its
 512th data beat, so a configuration read right behind it cannot pass it.
 
 A word of the residual is read, reduced and written back within five cycles: the
 read address is launched at edge 0 and latched by the macro at edge 1, the capture
 register takes the data at edge 2, the subtraction loop's input register at edge 3,
 the saturating subtract is registered at edge 4, and port 0 latches the write at
-edge 5. The subtraction's reads (at most ``floor(T/2) + 1`` words) go back to back on
+edge 5. The subtraction's reads (at most ``floor((T + 1) / 2) + 1`` words) go back to back on
 port 1, and the refilter follows on the same port from the window's first word.
 A scoreboard of the five writes in flight holds any refilter read of a word whose
 write port 0 has not yet latched. Only a window clipped at word 0 reaches its
-subtracted words that early, and then at 6 and 8 taps only: the protocol models
-show a hold of up to five cycles there and none at 12 taps.
+subtracted words that early.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~

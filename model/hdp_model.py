@@ -192,25 +192,48 @@ def candidates(bins, detection, low, high):
     return found
 
 
-# The amplitude of a first-pass entry comes from its first-pass filter output, even where
-# an earlier subtraction has since changed the residual at its cell.
+# The amplitude of an entry comes from its listed filter output, even where an earlier
+# subtraction has since changed the residual at its cell.
 def amplitude(entry, detection):
     return min(MAX_AMPLITUDE, (entry.centre * detection.gain) >> 16)
 
 
+def fit_offset(entry):
+    numerator = entry.above - entry.below
+    denominator = max(1, 2 * entry.centre - entry.below - entry.above)
+    magnitude = abs(numerator) * 128 // denominator
+    return -magnitude if numerator < 0 else magnitude
+
+
+# The template is interpolated to the fitted position and spans T + 1 bins from base - D.
 def subtract(residual, entry, detection):
     half = detection.taps // 2
-    for m, coefficient in enumerate(detection.coefficients):
-        step = min(MAX_BIN, (entry.amplitude * coefficient) >> 8)
-        b = entry.cell - half + m
+    position = entry.cell * 256 + fit_offset(entry)
+    base = position >> 8
+    fraction = position & 0xFF
+    padded = [0] + list(detection.coefficients) + [0]
+    for m in range(detection.taps + 1):
+        weight = (256 - fraction) * padded[m + 1] + fraction * padded[m]
+        step = min(MAX_BIN, (entry.amplitude * weight) >> 16)
+        b = base - half + m
         if 0 <= b < BINS:
             residual[b] = max(0, residual[b] - step)
+    return base
 
 
-def decompose(bins, detection):
+def retested_cells(base, detection):
+    reach = detection.guard + 8
+    return base - detection.taps + 1 - reach, base + detection.taps + reach
+
+
+def rank_key(entry):
+    return (-entry.centre, entry.cell)
+
+
+def decompose(bins, detection, windows=None):
     # Rank the first pass
     first_pass = candidates(bins, detection, 0, BINS - 1)
-    ranked = sorted(first_pass, key=lambda entry: (-entry.centre, entry.cell))
+    ranked = sorted(first_pass, key=rank_key)
     entries = ranked[:LIST_SIZE]
     overflow = int(len(ranked) > LIST_SIZE)
 
@@ -220,25 +243,30 @@ def decompose(bins, detection):
     while j < len(entries):
         entry = entries[j]
         entry.amplitude = amplitude(entry, detection)
-        subtract(residual, entry, detection)
-        low = entry.cell - detection.taps + 1
-        high = entry.cell + detection.taps - 1
+        base = subtract(residual, entry, detection)
+        low, high = retested_cells(base, detection)
+        if windows is not None:
+            windows.append((entry.cell, low, high, list(residual)))
+
+        # Replace the waiting entries in the window with the window's candidates
+        done = entries[:j + 1]
+        waiting = [listed for listed in entries[j + 1:] if not low <= listed.cell <= high]
         for found in candidates(residual, detection, low, high):
-            if all(abs(found.cell - listed.cell) >= 2 for listed in entries):
-                if len(entries) < LIST_SIZE:
-                    found.refit = 1
-                    entries.append(found)
-                else:
-                    overflow = 1
+            if all(abs(found.cell - listed.cell) >= 2 for listed in done):
+                found.refit = 1
+                waiting.append(found)
+        waiting.sort(key=rank_key)
+        room = LIST_SIZE - len(done)
+        if len(waiting) > room:
+            overflow = 1
+        entries = done + waiting[:room]
         j += 1
     return entries, overflow, ranked, residual
 
 
 def fit(entry, walk):
-    numerator = entry.above - entry.below
     denominator = max(1, 2 * entry.centre - entry.below - entry.above)
-    magnitude = abs(numerator) * 128 // denominator
-    offset = -magnitude if numerator < 0 else magnitude
+    offset = fit_offset(entry)
     width = min(255, entry.centre * 16 // denominator)
     intensity = min(MAX_BIN, entry.amplitude >> 4)
     raw = min(MAX_RANGE, max(0, entry.cell * 256 + offset))
@@ -248,8 +276,8 @@ def fit(entry, walk):
 
 class HdpModel:
 
-    def __init__(self, taps=8, guard=4):
-        assert 6 <= taps <= 12 and 0 <= guard <= 6
+    def __init__(self, taps=8, guard=3):
+        assert 6 <= taps <= 12 and 0 <= guard <= 3
         self.taps = taps
         self.guard = guard
         self.results = []

@@ -36,11 +36,11 @@ def write(model, address, value):
 
 
 def detection(taps=8, coefficients=PULSE, gain=76260, rank=4, scale=0x30, min_level=0x200):
-    return hdp.Detection(taps, 4, list(coefficients), gain, rank, scale, min_level)
+    return hdp.Detection(taps, 3, list(coefficients), gain, rank, scale, min_level)
 
 
 def pulse_model():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     for t in range(4):
         for k, c in enumerate(PULSE):
             model.write_register(hdp.template_address(t, k), c)
@@ -61,13 +61,13 @@ def add_return(bins, peak, cell, pulse=PULSE):
 # Check registers
 
 def test_reset_values():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     expected = {
         0x000: 0x10, 0x007: 0x10, 0x008: 0, 0x00F: 0, 0x037: 0x10,
         0x040: 0x4, 0x041: 0x30, 0x042: 0x000200,
         0x044: 0x001000, 0x045: 0x004000, 0x046: 0x010000,
         0x048: 0x02000, 0x04B: 0x02000, 0x04C: 0xB,
-        0x050: 0xF, 0x051: 0x0, 0x052: 0x010804,
+        0x050: 0xF, 0x051: 0x0, 0x052: 0x010803,
         0x400: 0, 0x7FF: 0,
     }
     for address, value in expected.items():
@@ -77,7 +77,7 @@ def test_reset_values():
 
 
 def test_info_follows_parameters():
-    for taps, guard, value in ((6, 0, 0x010600), (12, 6, 0x010C06)):
+    for taps, guard, value in ((6, 0, 0x010600), (12, 3, 0x010C03)):
         model = hdp.HdpModel(taps, guard)
         assert read(model, 0x052) == (0, value)
         assert read(model, taps - 1) == (0, 0x10)
@@ -85,7 +85,7 @@ def test_info_follows_parameters():
 
 
 def test_register_widths():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     expected = {
         0x012: 0xFF, 0x040: 0xF, 0x041: 0xFF, 0x042: 0xFFFFFF, 0x045: 0x3FFFFF,
         0x049: 0xFFFFF, 0x04C: 0xF, 0x050: 0xF, 0x4AB: 0xFF,
@@ -96,10 +96,10 @@ def test_register_widths():
 
 
 def test_ignored_and_unmapped_writes():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     assert write(model, 0x008, 0x55) == (0, 0)
     assert model.template[0] == [0x10] * 8
-    assert write(model, 0x052, 0x123456) == (0, 0x010804)
+    assert write(model, 0x052, 0x123456) == (0, 0x010803)
     before = copy.deepcopy(vars(model))
     assert write(model, 0x043, 0x1) == (1, 0)
     assert write(model, 0x900, 0x1) == (1, 0)
@@ -107,13 +107,13 @@ def test_ignored_and_unmapped_writes():
 
 
 def test_data_beat_upper_bits_ignored():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     records = model.run([hdp.header_beat(hdp.KIND_WRITE, 1, 1, 0x041), 0x7F000021])
     assert hdp.decode_record(records[0])["value"] == 0x21
 
 
 def test_irq_status_clear():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     model.irq_status = 0xF
     assert write(model, 0x051, 0x5) == (0, 0xA)
     assert write(model, 0x050, 0x3) == (0, 0x3)
@@ -148,7 +148,7 @@ def test_filter_edges():
 def test_cfar_threshold():
     outputs = {i: 0 for i in range(-20, 40)}
     reference = [50, 40, 40, 30, 20, 10, 5, 5] + [70, 60, 40, 1, 1, 1, 1, 1]
-    cells = list(range(0, 8)) + list(range(17, 25))
+    cells = list(range(1, 9)) + list(range(16, 24))
     for cell, value in zip(cells, reference):
         outputs[cell] = value
     outputs[12] = 10**6
@@ -207,10 +207,10 @@ def test_refilter_overflow():
 
 
 def test_candidate_past_window():
-    bins = add_return(add_return(flat(), 400, 301), 150, 309)
+    bins = add_return(add_return(flat(), 400, 301), 150, 321)
     entries, _, _, _ = hdp.decompose(bins, detection())
-    assert [entry.cell for entry in entries] == [301]
-    assert make_cases.past_window(bins, detection()) == [(301, 309)]
+    assert [entry.cell for entry in entries] == [301, 321]
+    assert make_cases.past_window(bins, detection()) == [(301, 321)]
 
 
 def test_subtraction_clamps():
@@ -241,7 +241,7 @@ def test_fit_hand_figures():
 
 
 def test_template_choice():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     for photons, template in ((0, 0), (0x0FFF, 0), (0x1000, 1), (0x3FFF, 1), (0x4000, 2), (0x10000, 3)):
         bins = []
         remaining = photons
@@ -297,7 +297,7 @@ def test_malformed_packets():
 
 
 def test_hunting_drops_data_silently():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     assert model.run([1, 2, 3]) == [] and model.irq_status == 0
     model.run([hdp.header_beat(hdp.KIND_RESERVED, 0, 0), 1, 2])
     assert model.irq_status == hdp.IRQ_PACKET_ERROR
@@ -314,7 +314,7 @@ def test_echo_order():
 
 
 def test_interrupt_events():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     model.run(hdp.histogram_packet(11, 1, flat()))
     assert model.irq_status == hdp.IRQ_COLUMN_DONE
     bins = flat()
@@ -326,7 +326,7 @@ def test_interrupt_events():
 
 
 def test_core_reset():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     model.run(hdp.write_packet(0, 1, 0x040, 0x9) + hdp.write_packet(0, 2, 0x455, 0x77))
     model.run([hdp.header_beat(hdp.KIND_RESERVED, 0, 0)])
     model.run(hdp.histogram_packet(1, 3, flat())[:200])
@@ -338,7 +338,7 @@ def test_core_reset():
 
 
 def test_hist_reset():
-    model = hdp.HdpModel(8, 4)
+    model = hdp.HdpModel(8, 3)
     model.run(hdp.write_packet(0, 1, 0x040, 0x9) + hdp.write_packet(0, 2, 0x455, 0x77))
     model.run(hdp.histogram_packet(11, 3, flat()))
     model.run(hdp.histogram_packet(1, 4, flat())[:200])
@@ -359,6 +359,53 @@ def test_finding_1_hidden_return():
     found = any(abs(cell - 300) <= 1 for cell in cells) and any(abs(cell - 303) <= 1 for cell in cells)
     assert found, (f"known miss: returns at 300 and 303 give first-pass cells {[e.cell for e in ranked]}"
                    f" and list cells {cells}")
+
+
+# Review cases on the subtraction loop. Each failed on the whole-bin loop that re-tested
+# only the cells whose own filter output changed.
+
+def review_detection(template, guard=2, rank=3, scale=0x20):
+    return hdp.Detection(8, guard, list(template), make_cases.matched_gain(template), rank, scale, 0x200)
+
+
+def test_review_offset_target_single_return():
+    template = [1, 3, 4, 4, 3, 1, 0, 0]
+    bins = [0] * hdp.BINS
+    for k, count in enumerate([120, 440, 720, 800, 680, 360, 80]):
+        bins[497 + k] = count
+    settings = review_detection(template)
+    assert hdp.filter_outputs(bins, settings, 501, 501)[501] == 9920
+    entries, overflow, ranked, _ = hdp.decompose(bins, settings)
+    assert [entry.cell for entry in ranked] == [501]
+    assert [entry.cell for entry in entries] == [501] and not overflow
+
+
+def test_review_moved_peak_listed_once():
+    template = [1, 3, 4, 4, 3, 2, 1, 1]
+    bins = [0] * hdp.BINS
+    for k, c in enumerate(template):
+        bins[496 + k] += 200 * c
+        bins[503 + k] += 100 * c
+    settings = review_detection(template, scale=0x08)
+    outputs = hdp.filter_outputs(bins, settings, 505, 508)
+    assert [outputs[cell] for cell in range(505, 509)] == [5900, 6000, 5900, 5200]
+    entries, overflow, ranked, _ = hdp.decompose(bins, settings)
+    assert [entry.cell for entry in ranked] == [500, 506]
+    assert [(entry.cell, entry.refit) for entry in entries] == [(500, 0), (507, 1)] and not overflow
+
+
+def test_review_return_beside_strong_one():
+    template = [1, 3, 4, 4, 3, 2, 1, 1]
+    bins = [0] * hdp.BINS
+    for k, c in enumerate(template):
+        bins[96 + k] += 1000 * c
+        bins[108 + k] += 100 * c
+    settings = review_detection(template)
+    outputs = hdp.filter_outputs(bins, settings, 80, 130)
+    assert outputs[112] == 5700 and hdp.threshold(outputs, 112, settings) == 18200
+    entries, overflow, ranked, _ = hdp.decompose(bins, settings)
+    assert [entry.cell for entry in ranked] == [100]
+    assert [(entry.cell, entry.refit) for entry in entries] == [(100, 0), (112, 1)] and not overflow
 
 
 # Check the case files
