@@ -2,7 +2,7 @@
 
 module config_regs #(
   parameter TAPS = 8,
-  parameter GUARD = 4
+  parameter GUARD = 3
 ) (
   input clk,
   input rst_n,
@@ -40,6 +40,9 @@ module config_regs #(
 );
 
   localparam [23:0] INFO = {8'h01, TAPS[7:0], GUARD[7:0]};
+
+  // The reset gain matches the flat reset template: 2^24 / (T * 16^2)
+  localparam [19:0] RESET_GAIN = 65536 / TAPS;
 
   localparam IDLE = 3'd0;
   localparam APPLY = 3'd1;
@@ -191,7 +194,7 @@ module config_regs #(
       cfar_scale <= 8'h30;
       min_level <= 24'h000200;
       rate_thresholds <= {22'h010000, 22'h004000, 22'h001000};
-      gains <= {4{20'h02000}};
+      gains <= {4{RESET_GAIN}};
       column_last <= 4'hb;
       irq_enable <= 4'hf;
     end else if (write_now) begin

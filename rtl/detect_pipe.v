@@ -2,7 +2,7 @@
 
 module detect_pipe #(
   parameter TAPS  = 8,
-  parameter GUARD = 4
+  parameter GUARD = 3
 ) (
   input                    clk,
   input                    rst_n,

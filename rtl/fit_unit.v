@@ -12,6 +12,7 @@ module fit_unit (
   input [4*10-1:0] list_cells,
   input [4*72-1:0] list_outputs,
   input [4*16-1:0] list_amplitudes,
+  input [4*9-1:0] list_offsets,
   input [3:0] list_refit,
   input [3:0] list_channel,
   input [7:0] list_sequence,
@@ -32,12 +33,11 @@ module fit_unit (
   localparam LOAD = 4'd1;
   localparam SPLIT = 4'd2;
   localparam DENOMINATOR = 4'd3;
-  localparam OFFSET = 4'd4;
-  localparam WIDTH = 4'd5;
-  localparam POSITION = 4'd6;
-  localparam RANGE = 4'd7;
-  localparam PUSH = 4'd8;
-  localparam SUMMARY = 4'd9;
+  localparam WIDTH = 4'd4;
+  localparam POSITION = 4'd5;
+  localparam RANGE = 4'd6;
+  localparam PUSH = 4'd7;
+  localparam SUMMARY = 4'd8;
 
   reg [3:0] state;
   reg [2:0] fit_index;
@@ -52,9 +52,7 @@ module fit_unit (
   reg [23:0] rise;
   reg [23:0] fall;
   reg [24:0] denominator;
-  reg [23:0] magnitude;
-  reg negative;
-  reg [7:0] offset_quotient;
+  reg [8:0] offset;
   reg [7:0] width;
   reg [17:0] position;
   reg [17:0] range;
@@ -74,10 +72,9 @@ module fit_unit (
     .gated_clk(unit_clk)
   );
 
-  // divide for offset and width in turn
+  // divide for the width
+  // The offset comes with the entry, since the subtraction loop divides for it before the subtraction.
   reg divide_start;
-  wire [24:0] dividend_high = (state == OFFSET) ? {2'b00, magnitude[23:1]} : {5'd0, centre[23:4]};
-  wire [3:0] dividend_low = (state == OFFSET) ? {magnitude[0], 3'd0} : centre[3:0];
   wire divide_done;
   wire [7:0] quotient;
   wire quotient_saturated;
@@ -88,8 +85,8 @@ module fit_unit (
     .clk(unit_clk),
     .rst_n(rst_n),
     .start(divide_start),
-    .dividend_high(dividend_high),
-    .dividend_low(dividend_low),
+    .dividend_high({5'd0, centre[23:4]}),
+    .dividend_low(centre[3:0]),
     .divisor(denominator),
     .done(divide_done),
     .quotient(quotient),
@@ -135,13 +132,7 @@ module fit_unit (
         end
         DENOMINATOR: begin
           divide_start <= 1'b1;
-          state <= OFFSET;
-        end
-        OFFSET: begin
-          if (divide_done) begin
-            divide_start <= 1'b1;
-            state <= WIDTH;
-          end
+          state <= WIDTH;
         end
         WIDTH: begin
           if (divide_done)
@@ -174,7 +165,6 @@ module fit_unit (
   // compute one entry
   wire [15:0] amplitude = list_amplitudes[fit_index[1:0]*16 +: 16];
   wire [71:0] outputs = list_outputs[fit_index[1:0]*72 +: 72];
-  wire [8:0] offset = negative ? -{1'b0, offset_quotient} : {1'b0, offset_quotient};
   wire [18:0] position_sum = {1'b0, peak_cell, 8'd0} + {{10{offset[8]}}, offset};
 
   always @(posedge unit_clk) begin
@@ -184,6 +174,7 @@ module fit_unit (
       centre <= outputs[47:24];
       above <= outputs[71:48];
       refit <= list_refit[fit_index[1:0]];
+      offset <= list_offsets[fit_index[1:0]*9 +: 9];
       intensity <= (amplitude[15:12] != 4'd0) ? 12'hfff : amplitude[11:0];
     end
 
@@ -193,18 +184,11 @@ module fit_unit (
       walk_address <= intensity[11:2];
     end
 
-    if (state == DENOMINATOR) begin
+    if (state == DENOMINATOR)
       denominator <= {1'b0, rise} + {1'b0, fall};
-      negative <= fall > rise;
-      magnitude <= (fall > rise) ? fall - rise : rise - fall;
-    end
 
     if (walk_pending)
       walk_value <= walk_data;
-
-    // The offset's quotient is at most 128, so only the width can saturate.
-    if (state == OFFSET && divide_done)
-      offset_quotient <= quotient;
 
     if (state == WIDTH && divide_done)
       width <= quotient_saturated ? 8'hff : quotient;

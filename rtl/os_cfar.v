@@ -2,7 +2,7 @@
 
 module os_cfar #(
   parameter TAPS  = 8,
-  parameter GUARD = 4,
+  parameter GUARD = 3,
   parameter WIDTH = 23
 ) (
   input                 clk,

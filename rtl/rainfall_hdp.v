@@ -2,7 +2,7 @@
 
 module rainfall_hdp #(
   parameter TAPS = 12,
-  parameter GUARD = 4
+  parameter GUARD = 3
 ) (
   input clk_core,
   input rst_core_n,
@@ -243,6 +243,7 @@ module rainfall_hdp #(
   wire [4*10-1:0] list_cells;
   wire [4*72-1:0] list_outputs;
   wire [4*16-1:0] list_amplitudes;
+  wire [4*9-1:0] list_offsets;
   wire [3:0] list_refit;
   wire [3:0] list_channel;
   wire [7:0] list_sequence;
@@ -297,6 +298,7 @@ module rainfall_hdp #(
     .list_cells(list_cells),
     .list_outputs(list_outputs),
     .list_amplitudes(list_amplitudes),
+    .list_offsets(list_offsets),
     .list_refit(list_refit),
     .list_channel(list_channel),
     .list_sequence(list_sequence),
@@ -497,6 +499,7 @@ module rainfall_hdp #(
     .list_cells(list_cells),
     .list_outputs(list_outputs),
     .list_amplitudes(list_amplitudes),
+    .list_offsets(list_offsets),
     .list_refit(list_refit),
     .list_channel(list_channel),
     .list_sequence(list_sequence),
