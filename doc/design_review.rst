@@ -112,7 +112,8 @@ each is kept in the README.
        cycles at T = 12 and G = 6.
      - serious
      - The refilter re-tests only the cells whose filter output changed, a window
-       of 3T + 2G + 14 bins.
+       of 3T + 2G + 14 bins. Withdrawn after row 16 showed that this loses
+       returns; G is limited to 3 instead.
      - ``workload`` figure ``cycles_per_histogram``; the bench at T = 6 and 12
        (``make bench-taps``).
    * - 13
@@ -123,6 +124,82 @@ each is kept in the README.
        no gate without a test enable is used.
      - The scan shift simulation through every chain; the CI floorplan and scan
        check counts gates whose test enable is not ``scan_en``.
+
+   * - 14
+     - A target 0.4 bin past cell n (template 1, 3, 4, 4, 3, 1, 0, 0, no
+       background): the filter peaks at n with 9,920, and the template subtracted
+       at whole bins leaves 0, 0, 0, 36, 107, 169, 80. The refilter peaks at n+2,
+       two cells away, with reference cells down to 36, so one target gives two
+       returns.
+     - serious
+     - The fit runs before the subtraction, and the template is interpolated to
+       the fitted position over T + 1 bins.
+     - Model test ``test_review_offset_target_single_return``; ``+test=review``.
+   * - 15
+     - Targets of 200 and 100 seven bins apart (template 1, 3, 4, 4, 3, 2, 1, 1):
+       the weaker one is listed at n+6, moves to n+7 after the first subtraction
+       and is listed again, while the stale entry is still reported. Two targets
+       give three returns, and a listed entry keeps first-pass outputs that the
+       stronger return distorts.
+     - serious
+     - After each refilter, the waiting entries among the re-tested cells are
+       removed and the window's candidates are listed with their new outputs, in
+       rank order.
+     - Model test ``test_review_moved_peak_listed_once``; ``+test=review``.
+   * - 16
+     - Targets of 1,000 and 100 at bins 100 and 112, rank 4 and factor 2: the
+       strong return's slope sets a threshold of 18,200 at cell 112 (5,700). After
+       the subtraction it would pass, but its own output did not change, so it is
+       never re-tested and the return is lost.
+     - serious
+     - Every cell whose output, neighbour or reference cells changed is re-tested:
+       3T + 4G + 31 bins. G is limited to 3, which gives 40-word windows and
+       about 696 cycles at T = 12.
+     - Model test ``test_review_return_beside_strong_one``; ``+test=review``;
+       ``workload`` figure ``cycles_per_histogram``.
+
+   * - 17
+     - A saturated return of 6,000 at bin 500.25 (8 taps, G = 3, a Gaussian
+       template) and three returns of 20: the subtraction leaves a residue beside
+       the strong return, whose refilter peaks at 502 and 506 are listed as
+       returns and push two real returns off the list.
+     - serious
+     - A candidate within D cells of a done entry is not listed. A return hidden
+       that close to a stronger one is not resolved.
+     - Model test ``test_review_residue_not_listed``; ``+test=hidden``.
+   * - 18
+     - At 12 taps and G = 3 a return's own filter outputs fill its reference
+       cells. With the flat reset template and the reset rank and scale, a lone
+       return of 1,000 a bin gives 192,000 against a threshold of 288,000, and two
+       equal returns 5 to 10 bins apart, or a saturated return, can be missed at
+       rank 4.
+     - serious
+     - Open. The specification states the rule that the CFAR settings must meet
+       and that the registers must be programmed before use. A CFAR that does not
+       mask itself needs about T - 1 guard cells, which the cycle budget does not
+       allow with the plan's window.
+     - Listed as open in the README.
+   * - 19
+     - The budget at 12 taps is about 696 of 700 cycles, and holds only if the
+       windows take priority over the stream and the loop's own latency overlaps
+       the first pass.
+     - moderate
+     - The specification states the window context's priority and the condition
+       on the loop's latency.
+     - ``workload`` figure ``cycles_per_histogram`` (694 at 12 taps).
+   * - 20
+     - The reset gain 0x2000 matches the flat template only at 8 taps, so at 12
+       taps amplitudes come out 1.5 times too high and the subtraction removes
+       more than the return.
+     - minor
+     - The reset gain is floor(65,536 / T).
+     - ``+test=reset_core`` reads every register after the reset.
+
+Rows 14 to 16 come from a second review of the plan's subtraction loop, and rows 17 to
+20 from the review of the revised loop. The cases of rows 14 to 16 were run on the
+model and the RTL as they then stood and failed on both. The case of row 17 failed on
+the revised model before the D-cell rule, row 18 was run on the model, and row 20 was
+read from the register map.
 
 The reviewers found these sound: the macro area (1.91 mm2) and the estimated outline
 at 42.3% (A) and 47.4% (B), the macro rows with their halos, pin counts against edge

@@ -193,7 +193,10 @@ Address       Name             Bits  Reset      Meaning
 0x044-0x046   ``RATE_THR``     22    0x001000,  Photon-count thresholds 0 to 2
                                      0x004000,
                                      0x010000
-0x048-0x04B   ``GAIN``         20    0x02000    Amplitude gain of templates 0 to 3
+0x048-0x04B   ``GAIN``         20    see below  Amplitude gain of templates 0 to 3.
+                                                Reset value floor(65,536 / T), which
+                                                matches the flat reset template
+                                                (0x01555 at T = 12)
 0x04C         ``COLUMN_LAST``  4     0xB        Channel that ends a column
 0x050         ``IRQ_ENABLE``   4     0xF        Interrupt enables
 0x051         ``IRQ_STATUS``   4     0x0        Interrupt status. Writing 1 clears a bit

@@ -93,7 +93,7 @@ For entry j, with cell ``i_j``, filter outputs ``(ym, y0, yp)`` and fitted offse
    whose neighbour or reference cell is one of them.
 5. Every entry after j whose cell lies among the re-tested cells is removed from the
    list, because its filter outputs are stale. The window's candidates are then taken
-   in rising cell order, and each one that lies two or more cells away from every
+   in rising cell order, and each one that lies more than D cells away from every
    done entry (0 to j) is listed with its three filter outputs from the residual and
    ``refit`` = 1. The entries after j are kept in falling order of ``y0``, a lower
    cell first where two are equal. Where more than four entries would be listed, the
@@ -103,6 +103,20 @@ Every entry that reaches position j, listed ones too, is subtracted and refilter
 once. The list holds at most four entries, so a histogram has at most four refilter
 windows. A return record is made only for an entry that is subtracted, so a removed
 entry gives none.
+
+The D cells on each side of a done entry are left out because the fit's offset and
+the rounding of ``s[m]`` leave a small residue of the subtracted return there, and
+its refilter peak would otherwise be listed as a return of its own. A return hidden
+within D cells of a stronger one is therefore not resolved. A listed candidate is
+ranked by its filter output on the residual, after the stronger returns around it
+have been subtracted.
+
+Note that the CFAR rank, scale and guard cells must suit the template. A return
+spreads over 2T - 1 filter outputs, so with G below T - 1 its own outputs fill some
+of its reference cells. The return is detected only where the (``CFAR_RANK`` + 1)-th
+largest of its reference cells, scaled by ``CFAR_SCALE``/16, stays below its peak.
+The flat reset template with the reset rank and scale does not meet this at 12 taps,
+so the registers must be programmed before use.
 
 Fit
 ~~~
@@ -237,6 +251,12 @@ Bank hand-off and pipeline restart                      about 16
 Total                                                   about 696
 ====================================================== =========================
 
+The window context has priority on the datapath, so the stream's first pass of the
+next histogram takes only the slots that the windows leave. The subtraction loop's own
+work between windows (the divide and the gain multiply, the scaled template and the
+subtraction's reads) overlaps the stream, so the windows cost only their words as long
+as the loop finishes its four windows within the 520 cycles of the next first pass.
+
 At T = 8 the windows shrink to 34 words and K to 7, which gives about 671 cycles.
 Each guard cell widens a window by four bins, so G is limited to 3: at T = 12 and
 G = 4 the windows grow to 43 words and the total to about 709 cycles. The
@@ -368,7 +388,7 @@ and writes the cases under ``tests/cases/`` for 6, 8 and 12 taps, with the stimu
 on the link and the records expected from it. The top-level testbench
 (``tb/rainfall_hdp_tb.sv``) was written from this specification and the interface
 alone. It drives the link from the cases, checks every record in order and checks the
-port rules, the resets and the interrupts itself. Its eleven runs are listed in
+port rules, the resets and the interrupts itself. Its twelve runs are listed in
 ``tb/README.rst``. The sign-off command runs them on the RTL, draws mutants of the RTL
 and measures coverage. Assertions in the RTL hold that no bank port is claimed twice
 in a cycle and that no refilter read is issued for a word whose write is pending.

@@ -39,7 +39,12 @@ RESET_CFAR_RANK = 0x4
 RESET_CFAR_SCALE = 0x30
 RESET_MIN_LEVEL = 0x000200
 RESET_RATE_THR = (0x001000, 0x004000, 0x010000)
-RESET_GAIN = 0x02000
+
+
+def reset_gain(taps):
+    # Match the flat reset template: 2^24 / (T * 16^2)
+    return (1 << 16) // taps
+
 RESET_COLUMN_LAST = 0xB
 RESET_IRQ_ENABLE = 0xF
 
@@ -192,8 +197,6 @@ def candidates(bins, detection, low, high):
     return found
 
 
-# The amplitude of an entry comes from its listed filter output, even where an earlier
-# subtraction has since changed the residual at its cell.
 def amplitude(entry, detection):
     return min(MAX_AMPLITUDE, (entry.centre * detection.gain) >> 16)
 
@@ -252,7 +255,7 @@ def decompose(bins, detection, windows=None):
         done = entries[:j + 1]
         waiting = [listed for listed in entries[j + 1:] if not low <= listed.cell <= high]
         for found in candidates(residual, detection, low, high):
-            if all(abs(found.cell - listed.cell) >= 2 for listed in done):
+            if all(abs(found.cell - listed.cell) > detection.taps // 2 for listed in done):
                 found.refit = 1
                 waiting.append(found)
         waiting.sort(key=rank_key)
@@ -291,7 +294,7 @@ class HdpModel:
         self.cfar_scale = RESET_CFAR_SCALE
         self.min_level = RESET_MIN_LEVEL
         self.rate_thr = list(RESET_RATE_THR)
-        self.gain = [RESET_GAIN] * 4
+        self.gain = [reset_gain(self.taps)] * 4
         self.column_last = RESET_COLUMN_LAST
         self.irq_enable = RESET_IRQ_ENABLE
         self.irq_status = 0

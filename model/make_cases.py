@@ -50,6 +50,28 @@ BACKGROUND = (3, 16, 40, 80)
 COLUMN_LAST = 11
 QUEUE_HISTOGRAMS = 30
 
+# Subtraction-loop cases
+# At 6 taps the weak peak of the moved pair only moves with a shorter rise, a ratio near
+# 2.3 and a spacing of 5 bins.
+REVIEW_OFFSET_TEMPLATE = {
+    6: (1, 3, 4, 4, 3, 1),
+    8: (1, 3, 4, 4, 3, 1, 0, 0),
+    12: (0, 0, 1, 3, 4, 4, 3, 1, 0, 0, 0, 0),
+}
+REVIEW_PAIR_TEMPLATE = {
+    6: (1, 4, 4, 2, 1, 1),
+    8: (1, 3, 4, 4, 3, 2, 1, 1),
+    12: (0, 0, 1, 3, 4, 4, 3, 2, 1, 1, 0, 0),
+}
+REVIEW_MOVED_PAIR = {6: (300, 130, 5), 8: (200, 100, 7), 12: (200, 100, 7)}
+REVIEW_BESIDE_PAIR = (1000, 100, 12)
+REVIEW_BESIDE_NOISY = (800, 100, 12)
+REVIEW_CFAR_RANK = 3
+REVIEW_CFAR_SCALE = 0x20
+REVIEW_MOVED_SCALE = 0x08
+REVIEW_MIN_LEVEL = 0x200
+REVIEW_RATE_THR = 0x3FFFFF
+
 
 def matched_gain(template):
     return round((1 << 24) / sum(c * c for c in template))
@@ -302,6 +324,7 @@ def make_hidden(taps, log):
             bins[cell - 4 + k] += round(peak * c / 8)
     result = case.histogram(0, bins)
     log(f"  returns {summary(result)}")
+    add_review(case, taps, log)
     return [case]
 
 
@@ -594,6 +617,116 @@ def make_queue(taps, log):
     case.read(hdp.ADDRESS_IRQ_STATUS)
     log(f"  {QUEUE_HISTOGRAMS} histograms of four returns, {case.rejected} draws rejected")
     return [case]
+
+
+def review_pulse(bins, template, scale, start, fraction=0.0):
+    # Place the template a fraction of a bin after start, as the subtraction interpolates it
+    padded = (0,) + tuple(template) + (0,)
+    for m in range(len(template) + 1):
+        bins[start + m] += round(scale * ((1 - fraction) * padded[m + 1] + fraction * padded[m]))
+    return bins
+
+
+def add_review(case, taps, log):
+    # Append the design-review cases of the subtraction loop
+    rng = random.Random(8900 + taps)
+    half = taps // 2
+
+    # Keep every histogram on template 0 and set the CFAR
+    for index in range(3):
+        case.write(hdp.rate_address(index), REVIEW_RATE_THR)
+    case.write(hdp.ADDRESS_CFAR_RANK, REVIEW_CFAR_RANK)
+    case.write(hdp.ADDRESS_MIN_LEVEL, REVIEW_MIN_LEVEL)
+
+    def load(template, scale):
+        for k, c in enumerate(template):
+            case.write(hdp.template_address(0, k), c)
+        case.write(hdp.gain_address(0), matched_gain(template))
+        case.write(hdp.ADDRESS_CFAR_SCALE, scale)
+
+    def send(channel, bins, first, wanted, label):
+        result = case.histogram(channel, bins)
+        listed = [entry.cell for entry in result.first_pass]
+        returns = [(entry.cell, entry.refit) for entry in result.entries]
+        assert result.template == 0 and not result.overflow, label
+        assert listed == first and returns == wanted, f"{label}: first pass {listed}, returns {returns}"
+        log(f"  {label}: first pass {listed}, returns {summary(result)}")
+
+    def noisy(exact):
+        return lambda: [min(hdp.MAX_BIN, poisson(rng, mean)) for mean in exact]
+
+    def send_noisy(channel, exact, test, label):
+        bins = accepted(case, noisy(exact), test)
+        result = case.histogram(channel, bins)
+        listed = [entry.cell for entry in result.first_pass]
+        log(f"  {label}: first pass {listed}, returns {summary(result)}")
+
+    # Send offset targets, which must give one return each
+    template = REVIEW_OFFSET_TEMPLATE[taps]
+    load(template, REVIEW_CFAR_SCALE)
+    for start, fraction in ((497, 0.4), (700, 0.7)):
+        cell = start + half + int(fraction > 0.5)
+        bins = review_pulse([0] * hdp.BINS, template, 200, start, fraction)
+        send(1, bins, [cell], [(cell, 0)], f"offset {fraction} at cell {cell}")
+
+    def single(cell):
+        return lambda result: (not result.overflow and len(result.first_pass) == 1
+                               and len(result.entries) == 1 and near(result.entries[0].cell, cell))
+
+    exact = review_pulse([0] * hdp.BINS, template, 200, 300, 0.4)
+    send_noisy(1, exact, single(300 + half), "noisy offset 0.4")
+
+    # Send pairs whose weak peak moves by one cell once the strong one is subtracted
+    template = REVIEW_PAIR_TEMPLATE[taps]
+    load(template, REVIEW_MOVED_SCALE)
+    strong, weak, separation = REVIEW_MOVED_PAIR[taps]
+
+    def pair(scales, starts):
+        bins = [0] * hdp.BINS
+        for scale, start in zip(scales, starts):
+            review_pulse(bins, template, scale, start)
+        return bins
+
+    for start in (496, 701):
+        strong_cell, weak_cell = start + half, start + separation + half
+        bins = pair((strong, weak), (start, start + separation))
+        send(2, bins, [strong_cell, weak_cell - 1], [(strong_cell, 0), (weak_cell, 1)],
+             f"moved pair {strong}/{weak} at cells {strong_cell} and {weak_cell}")
+
+    def moved(strong_cell, weak_cell):
+        def test(result):
+            if result.overflow or len(result.first_pass) != 2 or len(result.entries) != 2:
+                return False
+            listed, found = result.first_pass[1], result.entries[1]
+            return (near(result.entries[0].cell, strong_cell) and found.refit
+                    and found.cell != listed.cell and near(found.cell, weak_cell))
+        return test
+
+    exact = pair((strong, weak), (400, 400 + separation))
+    send_noisy(2, exact, moved(400 + half, 400 + separation + half), "noisy moved pair")
+
+    # Send weak returns beside strong ones, which only a refilter finds
+    load(template, REVIEW_CFAR_SCALE)
+    strong, weak, separation = REVIEW_BESIDE_PAIR
+    for start, other in ((96, 96 + separation), (701, 701 - separation)):
+        strong_cell, weak_cell = start + half, other + half
+        bins = pair((strong, weak), (start, other))
+        send(3, bins, [strong_cell], [(strong_cell, 0), (weak_cell, 1)],
+             f"beside pair {strong}/{weak} at cells {strong_cell} and {weak_cell}")
+
+    def beside(strong_cell, weak_cell):
+        def test(result):
+            if result.overflow or len(result.first_pass) != 1 or len(result.entries) != 2:
+                return False
+            return (near(result.entries[0].cell, strong_cell) and result.entries[1].refit
+                    and near(result.entries[1].cell, weak_cell))
+        return test
+
+    strong, weak, separation = REVIEW_BESIDE_NOISY
+    exact = pair((strong, weak), (200, 200 + separation))
+    send_noisy(3, exact, beside(200 + half, 200 + separation + half), "noisy beside pair")
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    log(f"  {case.rejected} draws rejected")
 
 
 MAKERS = {

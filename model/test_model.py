@@ -2,6 +2,7 @@
 # Reference model checks
 
 import copy
+import shutil
 import sys
 import traceback
 from pathlib import Path
@@ -408,6 +409,24 @@ def test_review_return_beside_strong_one():
     assert [(entry.cell, entry.refit) for entry in entries] == [(100, 0), (112, 1)] and not overflow
 
 
+def test_review_residue_not_listed():
+    # A saturated return of 6,000 at bin 500.25 and three of 20 elsewhere: the residue of the
+    # subtraction beside the strong return must not push the weak returns off the list.
+    template = [23, 75, 164, 243, 243, 164, 75, 23]
+    exact = [0.0] * hdp.BINS
+    for amplitude, start in ((6000, 500.25), (20, 200.0), (20, 300.0), (20, 700.0)):
+        base = int(start)
+        fraction = start - base
+        padded = [0] + template + [0]
+        for m in range(len(template) + 1):
+            exact[base + m] += amplitude * ((1 - fraction) * padded[m + 1] + fraction * padded[m]) / 256
+    bins = [min(hdp.MAX_BIN, round(value)) for value in exact]
+    assert bins.count(hdp.MAX_BIN) == 3
+    settings = hdp.Detection(8, 3, template, make_cases.matched_gain(template), 4, 0x30, 0x200)
+    entries, overflow, _, _ = hdp.decompose(bins, settings)
+    assert [entry.cell for entry in entries] == [504, 204, 304, 704] and not overflow
+
+
 # Check the case files
 
 def read_hex(path, digits):
@@ -420,6 +439,7 @@ def read_hex(path, digits):
 
 
 def test_case_files_current():
+    shutil.rmtree(SCRATCH, ignore_errors=True)
     make_cases.generate(SCRATCH, quiet=True)
     expected = sorted(path.relative_to(SCRATCH) for path in SCRATCH.rglob("*.hex"))
     present = sorted(path.relative_to(CASES) for path in CASES.rglob("*.hex"))
