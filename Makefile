@@ -13,7 +13,7 @@ include tools/flow.mk
 include flow/check.mk
 include model/murphi/model.mk
 
-.PHONY: compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-only
+.PHONY: compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-both signoff-only
 
 help:
 	@echo "make setup        install the Debian packages that the project uses"
@@ -29,7 +29,9 @@ help:
 	@echo "make flow-views   LEF, Liberty by corner, netlist, SPEF and SDC of outline \$$OUTLINE"
 	@echo "make four-state   the reset runs of the bench from unknown register values"
 	@echo "make compare-pins compare the pins of outlines a and b after routing"
-	@echo "make signoff      the whole sign-off of outline \$$OUTLINE (outside CI)"
+	@echo "make signoff      rebuild outline \$$OUTLINE from the RTL and run the whole sign-off (outside CI)"
+	@echo "make signoff-both both outlines and the pin comparison (outside CI)"
+	@echo "make scan-shift   shift through every scan chain of outline \$$OUTLINE's final netlist"
 	@echo "make ci           what CI runs"
 
 # Debian packages of the checks that run outside the installed tools
@@ -102,10 +104,21 @@ compare-pins-bad:
 ci:
 	bash scripts/ci.sh
 
-# Full sign-off of one outline from a clean build, outside CI
-signoff: flow-route flow-views four-state
-	$(MAKE) --no-print-directory check-floorplan
+# Full sign-off of one outline from a clean build, outside CI: synthesis, layout to GDS and views, the
+# project's own scripts, then the sign-off command
+signoff:
+	$(MAKE) --no-print-directory syn
+	$(MAKE) --no-print-directory flow-route flow-views OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory four-state four-state-bad
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory check-floorplan OUTLINE=$(OUTLINE)
 	$(SIGNOFF)
+
+# Both outlines and the pin comparison between them
+signoff-both:
+	$(MAKE) --no-print-directory signoff OUTLINE=a
+	$(MAKE) --no-print-directory signoff OUTLINE=b
+	$(MAKE) --no-print-directory compare-pins compare-pins-bad
 
 signoff-only:
 	$(SIGNOFF) --only $(ONLY) --out build/signoff/only_$(subst $(comma),_,$(ONLY))
