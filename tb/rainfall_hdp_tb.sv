@@ -65,6 +65,7 @@ module rainfall_hdp_tb;
 
   // Control register slots, address minus 0x040
   localparam int SLOT_RATE = 4;
+  localparam int SLOT_GAIN = 8;
   localparam int SLOT_COLUMN_LAST = 12;
   localparam int SLOT_IRQ_ENABLE = 16;
 
@@ -382,7 +383,8 @@ module rainfall_hdp_tb;
       12'h044: return 24'h001000;
       12'h045: return 24'h004000;
       12'h046: return 24'h010000;
-      12'h048, 12'h049, 12'h04A, 12'h04B: return 24'h002000;
+      // GAIN: floor(65,536 / T), 0 until INFO gives T
+      12'h048, 12'h049, 12'h04A, 12'h04B: return known_taps == 0 ? 24'h000000 : 24'(65536 / known_taps);
       12'h04C: return 24'h00000B;
       12'h050: return 24'h00000F;
       default: return 24'h000000;
@@ -663,7 +665,7 @@ module rainfall_hdp_tb;
     int guard;
     taps = int'(value[15:8]);
     guard = int'(value[7:0]);
-    if (value[23:16] != 8'h01 || taps < 6 || taps > 12 || guard > 6)
+    if (value[23:16] != 8'h01 || taps < 6 || taps > 12 || guard > 3)
       fail($sformatf("%s shows INFO = %06h, outside the allowed sizes", name, value));
     if (known_taps != 0 && taps != known_taps)
       fail($sformatf("%s shows INFO with T = %0d after T = %0d", name, taps, known_taps));
@@ -1011,9 +1013,12 @@ module rainfall_hdp_tb;
     beat_total++;
     wait (source_next == source_end);
     wait (!info_probe_pending);
+    // GAIN reset value needs T
+    for (int i = 0; i < 4; i++)
+      control_shadow[SLOT_GAIN + i] = control_reset_value(12'h048 + 12'(i));
     if (!cases_given) begin
-      if (known_guard != 4)
-        fail($sformatf("INFO shows G = %0d, and the cases are made for G = 4", known_guard));
+      if (known_guard != 3)
+        fail($sformatf("INFO shows G = %0d, and the cases are made for G = 3", known_guard));
       cases_dir = $sformatf("tests/cases/t%0d", known_taps);
     end
     $display("INFO shows T = %0d and G = %0d at core cycle %0d, cases from %s", known_taps, known_guard, core_cycle, cases_dir);
