@@ -54,7 +54,7 @@ bench:
 bench-ci:
 	$(SIGNOFF) --only $(CI_CHECKS) --out build/signoff/ci
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench-mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
@@ -111,8 +111,8 @@ signoff:
 	$(MAKE) --no-print-directory flow-route flow-views OUTLINE=$(OUTLINE)
 	$(MAKE) --no-print-directory four-state four-state-bad
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad OUTLINE=$(OUTLINE)
-	$(MAKE) --no-print-directory check-floorplan OUTLINE=$(OUTLINE)
-	$(SIGNOFF)
+	$(MAKE) --no-print-directory check-floorplan OUTLINE=$(OUTLINE) FLOORPLAN_STAGE=routed
+	$(SIGNOFF) $(SIGNOFF_ARGS)
 
 # Both outlines and the pin comparison between them
 signoff-both:

@@ -5,13 +5,17 @@ OUTLINE ?= a
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOORPLAN_STAGE ?= detailed
 STAGE_RESULTS = $(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_$(OUTLINE)
-PLACED_DEF ?= $(STAGE_RESULTS)/$(if $(filter global,$(FLOORPLAN_STAGE)),3_3_place_gp.def,3_place.def)
+# Utilization is judged on the routed design, with its clock trees and repairs, before fill
+STAGE_DEF_global = 3_3_place_gp.def
+STAGE_DEF_detailed = 3_place.def
+STAGE_DEF_routed = 5_route.def
+PLACED_DEF ?= $(STAGE_RESULTS)/$(STAGE_DEF_$(FLOORPLAN_STAGE))
 
 SRAM_LEF_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 CHECK_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	$(SRAM_LEF_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(SRAM_LEF_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
-CHECK = python3 $(FLOW_ROOT)/scripts/check_floorplan.py --outline $(OUTLINE) --stage $(FLOORPLAN_STAGE) \
+CHECK = python3 $(FLOW_ROOT)/scripts/check_floorplan.py --outline $(OUTLINE) --stage $(if $(filter global,$(FLOORPLAN_STAGE)),global,detailed) \
 	--pins $(FLOW_ROOT)/flow/pins.csv $(addprefix --lef ,$(CHECK_LEFS))
 BAD_LOG = $(FLOW_WORK)/check_bad
 
