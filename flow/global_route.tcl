@@ -8,8 +8,10 @@ set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
 
 # Reserve room for the detailed router
 # These are set here and not in the floorplan, because the placer reads them there and spreads the
-# cells of a flat block as if every layer were this short of room.
-set_global_routing_layer_adjustment met1 0.40
+# cells of a flat block as if every layer were this short of room. With 0.40 on met1, outline b's
+# datapath, where the template coefficients reach the filter and the subtraction loop, was one track
+# short at a single gcell edge.
+set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3-$::env(MAX_ROUTING_LAYER) 0.1
 
