@@ -22,16 +22,19 @@ traces are written to ``build/murphi/``.
 ============================== ========== ============ ========== ============
 Model                          States     Rules fired  Time (s)   Result
 ============================== ========== ============ ========== ============
-``bank_handoff.m``             4,613,966  18,807,510   99         no error
-``residual_update.m``          1,364,922  1,518,187    28         no error
-Alternative ``keep_cut_bank``  4,389,447  17,925,890   87         no error
-Alternative                    1,338,692  1,491,957    27         no error
+``bank_handoff.m``             4,613,966  18,807,510   95         no error
+``residual_update.m``          267,700    291,339      3          no error
+Alternative ``keep_cut_bank``  4,389,447  17,925,890   99         no error
+Alternative                    262,240    285,879      4          no error
 ``retire_at_write``
 Seeded faults                                                     13 of 13
                                                                   caught
 ============================== ========== ============ ========== ============
 
-The times are for four threads on a shared machine.
+The times are for four threads on a shared machine. The residual update model has
+fewer states than with the first window sizing, because every window now covers at
+least 25 words and is clipped to the model's ten words, which leaves fewer places for
+a window's first word.
 
 Idle fields are undefined in both models (empty message slots, free banks, empty
 pipeline stages), so that states that differ only in stale values are merged.
@@ -107,8 +110,9 @@ That is the only stall in the model, and it has no bypass.
 A word holds the number of subtractions applied to it. The template's values,
 saturation and the two bins of a word are left out, because they do not change
 which access happens in which cycle. The refilter's candidates are a free choice.
-Eight cycles after a window's last read, the window may append a return while the
-list holds fewer than four.
+Eight cycles after a window's last read, the window may add a return while the list
+holds fewer than four. The removal and reordering of waiting returns are left out,
+because the next return's place is a free choice in the model anyway.
 
 =================== ======= ===================================================
 Size                Value   Reason
@@ -116,8 +120,9 @@ Size                Value   Reason
 Words               10      A seven-word span at word 0 with a clipped window,
                             and two overlapping spans
 Returns             4       The list's limit, appended returns included
-Template taps       6, 8,   Spans of 3 to 7 words, and of 1 to 6 words when the
-                    12      template starts below bin 0
+Template taps       6, 8,   Spans of 4 to 7 words (the interpolated template
+                    12      covers T + 1 bins), and of 1 to 6 words when the
+                            template starts below bin 0
 CFAR guard cells    0       The smallest window
 Scoreboard          6       Entries
 Candidate delay     8       Cycles from a window's last read to its candidates
@@ -181,12 +186,12 @@ The models needed the following rules, which the block must follow.
    pass holds its bank until ``subtract_loop`` is free. The fill writer then fills
    four banks behind it.
 #. The refilter can reach a subtracted word before its write. This happens when a
-   window is clipped at word 0 and its return's span starts within a word or two
-   of it, at 6 and 8 taps, or when a template starts below bin 0. The scoreboard is
-   needed for that case, and it is the only one. With entries retired at edge 5,
-   the read of span word i is issued at the earliest 6 + i cycles after the
-   subtraction's first read. That is a hold of up to five cycles per window, and
-   none at 12 taps.
+   window is clipped at word 0 and its return's span starts at word 0, at 6 and 8
+   taps, or when a template starts below bin 0. The scoreboard is needed for that
+   case, and it is the only one. With entries retired at edge 5, the read of span
+   word i is issued at the earliest 6 + i cycles after the subtraction's first
+   read. That is a hold of up to five cycles per window, and none at 12 taps unless
+   the template starts below bin 0.
 #. An entry may retire as early as edge 4, when the write is presented on port 0
    (``retire_at_write``). At edge 3 a held read is latched together with its
    write. With retirement at edge 5 at most five entries are in use, so six
@@ -196,7 +201,7 @@ The models needed the following rules, which the block must follow.
    words long. Four would be enough for every earlier write to be latched by then.
 #. The subtraction loop ends only after the candidates of its last window have
    arrived. The model takes them eight cycles after the window's last read and
-   passes for any delay up to 13 cycles. A longer detection latency would put two
+   passes for any delay up to 15 cycles. A longer detection latency would put two
    windows' candidates in flight, which the model does not cover.
 
 Counterexamples and testbench scenarios
@@ -237,12 +242,12 @@ overflows under back-pressure  link saturated. Expect ``hist_ready`` to fall onl
 (``queue_of_three``)           when all six banks are in use, and every record in
                                order after release.
 Without the scoreboard, the    At 6 taps, place a return so that its span starts at
-macro latches the refilter's   bin 0 (words 0 to 2), and a second return whose span
+macro latches the refilter's   bin 0 (words 0 to 3), and a second return whose span
 read of word 0 at edge 4,      starts at bin 4. Expect the refilter's read of word 0
 before its write at edge 5     to be registered no earlier than cycle 6, and
 (``no_scoreboard``)            candidates equal to those of the reference model.
 With entries retired at edge   At 8 taps, place a return so that its span starts at
-3, the read of word 0 is       bin 0 (words 0 to 3). Expect the refilter's read of
+3, the read of word 0 is       bin 0 (words 0 to 4). Expect the refilter's read of
 latched with its write         word 0 to be registered no earlier than cycle 6. The
 (``early_retire``)             bank port assertion covers the collision.
 A template cut at bin 0        At 6 taps, place a return whose span starts at bin
@@ -250,7 +255,7 @@ spans one word, so the         -4, so that only word 0 is subtracted. Expect the
 refilter waits longest         refilter's read of word 0 to be registered in cycle
                                6, after a hold of five cycles.
 Four scoreboard entries        At 12 taps, place a return whose span starts at an
-overflow (``four_entries``)    odd bin at word 0 (seven words). Expect no hold,
+overflow (``four_entries``)    bin at word 0 (seven words). Expect no hold,
                                with the refilter's read of word 0 registered in
                                cycle 7, right after the seventh subtraction read.
 ============================== ==================================================

@@ -105,7 +105,7 @@ fault early_retire residual_update "read and write of one word in one cycle" \
 fault four_entries residual_update "scoreboard overflow" \
   -e 's/^  ENTRIES: 6;$/  ENTRIES: 4;/'
 fault slow_peaks residual_update "refilter results overlap" \
-  -e 's/^  RESULT_DELAY: 8;$/  RESULT_DELAY: 14;/'
+  -e 's/^  RESULT_DELAY: 8;$/  RESULT_DELAY: 16;/'
 fault never_released residual_update "deadlock" \
   -e 's/? CHOOSE : DRAIN);$/? CHOOSE : WAIT_RESULTS);/'
 

@@ -95,14 +95,15 @@ begin
   endfor;
 end;
 
-function span_words(odd: boolean): 3..7;
+-- The interpolated template covers T + 1 bins, T / 2 + 1 words from either parity
+function span_words(): 4..7;
 begin
-  return taps / 2 + (odd ? 1 : 0);
+  return taps / 2 + 1;
 end;
 
 function window_words(): 0..64;
 begin
-  return (3 * taps + 2 * GUARD_CELLS + 14) / 2 + 1;
+  return (3 * taps + 4 * GUARD_CELLS + 31) / 2 + 1;
 end;
 
 function held(word: word_t): boolean;
@@ -147,15 +148,15 @@ endruleset;
 -- with the previous refilter. A template that starts below bin 0 loses
 -- its low words, so a return at the start of the histogram can span a
 -- single word.
-ruleset first: word_t; odd: boolean; cut: 0..6 do
+ruleset first: word_t; cut: 0..6 do
   rule "place return"
-    phase = CHOOSE & (first = 0 | cut = 0) & cut < span_words(odd)
-    & first + span_words(odd) - cut <= WORDS
+    phase = CHOOSE & (first = 0 | cut = 0) & cut < span_words()
+    & first + span_words() - cut <= WORDS
   ==>
   var margin: 0..64;
   begin
-    span_last := first + span_words(odd) - cut - 1;
-    margin := (window_words() - span_words(odd)) / 2;
+    span_last := first + span_words() - cut - 1;
+    margin := (window_words() - span_words()) / 2;
     window_first := (first >= margin ? first - margin : 0);
     window_last := (span_last + margin < WORDS ? span_last + margin : WORDS - 1);
     next_word := first;
