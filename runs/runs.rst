@@ -20,15 +20,27 @@ r05   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   n/a   
 r06   GDS, A and B     12     +0.263 (A) 0          +0.088 0        0     25,809        41.12% (A)
                               +0.291 (B)                                                45.83% (B)
 r07   sign-off, A      12     +0.263     0          +0.088 0        0     25,802        41.12%
+r08   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   28,162        n/a
+r09   mutants          12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
+r10   sign-off, A      12     +0.353     0          +0.083 0        0     28,144        42.07%
+r11   GDS, A and B     12     +0.288 (A) 0          +0.084 0        0     28,162        42.07% (A)
+                              +0.329 (B)            +0.094                              46.89% (B)
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
-+0.488 ns. Utilization is on the L-shaped core, by ``scripts/check_floorplan.py``.
++0.488 ns. Utilization is on the L-shaped core, by ``scripts/check_floorplan.py``:
+up to r07 on the placed design, from r10 on on the routed design before fill, which
+adds the clock trees and the repairs (the placed design of r10 gives 41.54%). The
+slack of r11 is the flow's own final report; r08 onward is the RTL frozen at commit
+``518246a``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the
-figures that its ``record`` check compares later runs with (from run 07's layout).
+figures that its ``record`` check compares later runs with (outline A from run 10).
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``,
-``r05_mutant_survivors.rst``, ``r06_route_a_b.rst``, ``r07_signoff_a.rst``. The pictures are
-``placed_a.png``, ``routed_a.png``, ``routed_b.png`` and ``congestion_a.png``.
+``r05_mutant_survivors.rst``, ``r06_route_a_b.rst``, ``r07_signoff_a.rst``,
+``r08_subtraction_loop.rst``, ``r09_mutants.rst``, ``r10_signoff_a.rst``,
+``r11_route_b.rst``. The pictures are ``placed_a.png`` (placement of run 11), and
+``routed_a.png``, ``routed_b.png``, ``congestion_a.png`` and ``congestion_b.png``
+(run 11).
