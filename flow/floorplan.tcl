@@ -161,7 +161,7 @@ proc read_loads {net {depth 2}} {
 # The SRAMs drive at most 27.6 fF after the falling edge, so every register that takes read data sits in
 # a region along the read pins, no further from them than the pin rows reach.
 set reach $::env(MACRO_PIN_ROWS)
-set fenced 0
+set fences {}
 dict for {role inst} $macros {
   set registers {}
   set pin_xs {}
@@ -186,6 +186,31 @@ dict for {role inst} $macros {
     set face [ord::dbu_to_microns [$box yMin]]
     set region_box [list $low_x [expr {$face - $reach}] $high_x [expr {$face - $halo}]]
   }
+  dict set fences $role [list $region_box [lsort -unique $registers]]
+}
+
+# Split the rows between two read faces that look at each other
+# The walk table's read face and bank2's stand less than twice the pin rows apart, so their regions
+# would overlap, and the placement check then counts a register in the shared rows as outside its own
+# region. Each region ends halfway across the channel instead.
+foreach low_role [dict keys $fences] {
+  foreach high_role [dict keys $fences] {
+    lassign [lindex [dict get $fences $low_role] 0] ax0 ay0 ax1 ay1
+    lassign [lindex [dict get $fences $high_role] 0] bx0 by0 bx1 by1
+    if { $low_role eq $high_role || $ax1 <= $bx0 || $bx1 <= $ax0 || $ay0 >= $by0 || $ay1 <= $by0 } {
+      continue
+    }
+    set middle [expr {($ay1 + $by0) / 2.0}]
+    dict set fences $low_role [lreplace [dict get $fences $low_role] 0 0 [list $ax0 $ay0 $ax1 $middle]]
+    dict set fences $high_role [lreplace [dict get $fences $high_role] 0 0 [list $bx0 $middle $bx1 $by1]]
+    puts "Split the read regions of $low_role and $high_role at y = $middle"
+  }
+}
+
+# Fence the registers
+set fenced 0
+dict for {role fence} $fences {
+  lassign $fence region_box registers
 
   # Cut the region back to whole sites and rows
   # Sign-off's placement check counts a cell in a site that the region edge cuts as outside the region.
@@ -198,7 +223,7 @@ dict for {role inst} $macros {
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $region_box { ord::microns_to_dbu $value }]
   set group [odb::dbGroup_create $region read_$role]
-  foreach register [lsort -unique $registers] {
+  foreach register $registers {
     $group addInst $register
     incr fenced
   }
