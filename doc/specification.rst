@@ -355,7 +355,7 @@ pins move down by h in the same order and at the same x.
 Utilization is the area of the standard cells (taps, clock trees and repair buffers
 included, fill and decap excluded) and macros over the L-shaped core area, measured
 on the routed design. At RTL freeze the routed outline A holds 0.507 mm2 of cells and
-1.911 mm2 of macros, 42.07% of its 5.746 mm2 core. The outline for exactly 42% would
+1.911 mm2 of macros, 42.07% of its 5.746 mm2 core (run 10). The outline for exactly 42% would
 need a core of 5.757 mm2, 0.2% larger, which is less than one step of the macro grid
 in either chain, so the outline above is kept as the 42% outline. Its die is 2,799 by
 2,352 um, with a bounding box of 6,583,248 um2. Outline B is 2,799 by 2,131.68 um,

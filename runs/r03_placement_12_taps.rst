@@ -37,4 +37,4 @@ cells and taps, 1.911 mm2 of macros), 160 read registers within 100 um of their 
 pins, nine chains of 940 (eight, on ``clk_core``) and 309 (on ``clk_hist``) scan
 registers, and 589 clock gates with their test enable on ``scan_en``.
 
-The picture of this placement was ``placed_a.png``, which now shows the placement of run 11.
+The picture of this placement was ``placed_a.png``, which now shows the placement of run 13.

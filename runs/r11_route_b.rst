@@ -46,4 +46,5 @@ figures are in runs 10 and 12. ``make compare-pins`` on the two routed outlines:
    ok   supply straps: 152 shapes below the band kept of 168 in outline a
    3 passed, 0 failed
 
-``congestion_a.png`` and ``congestion_b.png`` show the global route of each outline.
+The pictures in ``runs/`` now show the layouts of run 13, after the read regions were
+split (run 12); their global routes have no overflow either.

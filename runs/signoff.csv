@@ -13,3 +13,17 @@ rainfall_hdp-a,setup_slack_ns,0.353232
 rainfall_hdp-a,synth_cells,28155
 rainfall_hdp-a,timed_endpoints,45544
 rainfall_hdp-a,wire_length_um,2.75528e+06
+rainfall_hdp-b,bench_cycles_per_histogram,694
+rainfall_hdp-b,cell_area_um2,448436
+rainfall_hdp-b,core_area_um2,5.8654e+06
+rainfall_hdp-b,die_area_um2,5.96657e+06
+rainfall_hdp-b,excepted_endpoints,28871
+rainfall_hdp-b,exceptions,11
+rainfall_hdp-b,hold_slack_ns,0.076473
+rainfall_hdp-b,max_delays_ns,30
+rainfall_hdp-b,period_ns,11.9
+rainfall_hdp-b,power_mw,57.6753
+rainfall_hdp-b,setup_slack_ns,0.334199
+rainfall_hdp-b,synth_cells,28155
+rainfall_hdp-b,timed_endpoints,45544
+rainfall_hdp-b,wire_length_um,2.85154e+06
