@@ -25,6 +25,9 @@ r09   mutants          12     n/a        n/a        n/a    n/a      n/a   n/a   
 r10   sign-off, A      12     +0.353     0          +0.083 0        0     28,144        42.07%
 r11   GDS, A and B     12     +0.288 (A) 0          +0.084 0        0     28,162        42.07% (A)
                               +0.329 (B)            +0.094                              46.89% (B)
+r12   sign-off, B      12     +0.393     0          +0.091 0        0     28,155        46.89%
+r13   sign-off, A, B   12     +0.360 (A) 0          +0.083 0        0     28,155        42.06% (A)
+                              +0.334 (B)            +0.076                              46.79% (B)
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -35,12 +38,12 @@ slack of r11 is the flow's own final report; r08 onward is the RTL frozen at com
 ``518246a``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the
-figures that its ``record`` check compares later runs with (outline A from run 10).
+figures that its ``record`` check compares later runs with (both outlines from run 13).
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``,
 ``r05_mutant_survivors.rst``, ``r06_route_a_b.rst``, ``r07_signoff_a.rst``,
 ``r08_subtraction_loop.rst``, ``r09_mutants.rst``, ``r10_signoff_a.rst``,
-``r11_route_b.rst``. The pictures are ``placed_a.png`` (placement of run 11), and
-``routed_a.png``, ``routed_b.png``, ``congestion_a.png`` and ``congestion_b.png``
-(run 11).
+``r11_route_b.rst``, ``r12_signoff_b.rst``, ``r13_signoff_a_b.rst``. The pictures
+``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png`` and
+``congestion_b.png`` show the layouts of run 13.
