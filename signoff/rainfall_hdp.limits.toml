@@ -76,3 +76,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_histogram"
 max = 700
+
+# outline A at 42% utilization on its L core, frozen RTL: die bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 6583248
