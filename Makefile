@@ -5,11 +5,7 @@ OUTLINE ?= a
 SIGNOFF_CONFIG := signoff/rainfall_hdp.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) -D outline=$(OUTLINE)
 
-include tools/tools.mk
-include tools/synth.mk
-include tools/sim.mk
-include tools/eqcheck/eqcheck.mk
-include tools/flow.mk
+include tools/build.mk
 include flow/check.mk
 include model/murphi/model.mk
 
