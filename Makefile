@@ -2,8 +2,10 @@
 
 SHELL := /bin/bash
 OUTLINE ?= a
-SIGNOFF_CONFIG := signoff/rainfall_hdp.toml
-SIGNOFF = signoff run $(SIGNOFF_CONFIG) -D outline=$(OUTLINE)
+SIGNOFF_CONFIG_a = signoff/rainfall_hdp.toml
+SIGNOFF_CONFIG_b = signoff/rainfall_hdp_b.toml
+SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(OUTLINE))
+SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
 include tools/build.mk
 include flow/check.mk
@@ -103,7 +105,9 @@ ci:
 # Full sign-off of one outline from a clean build, outside CI: synthesis, layout to GDS and views, the
 # project's own scripts, then the sign-off command
 signoff:
+	@test -n "$(SIGNOFF_CONFIG)" || { echo "signoff: no configuration for outline $(OUTLINE)"; exit 1; }
 	$(MAKE) --no-print-directory syn
+	$(if $(filter b,$(OUTLINE)),$(MAKE) --no-print-directory flow-route OUTLINE=a)
 	$(MAKE) --no-print-directory flow-route flow-views OUTLINE=$(OUTLINE)
 	$(MAKE) --no-print-directory four-state four-state-bad
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad OUTLINE=$(OUTLINE)

@@ -1,107 +1,9 @@
-# Rainfall-HDP sign-off configuration
+# Rainfall-HDP sign-off, outline A
 
-include = "signoff/rainfall_hdp.limits.toml"
-name = "rainfall_hdp-$outline"
-design = "design.json"
-
-[vars]
-outline = "a"
+include = "signoff/rainfall_hdp.common.toml"
+name = "rainfall_hdp-a"
 
 [files]
 synth = "build/syn/rainfall_hdp.v"
-def = "build/flow/results/sky130hd/rainfall_hdp/outline_$outline/6_final.def"
-gds = "build/flow/results/sky130hd/rainfall_hdp/outline_$outline/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan"
-sdc = ["constraints/scan.sdc"]
-
-# Budgets for the ports that the locked limits leave open in a mode. The scan pins keep their shift budget
-# in func, and the functional pins keep their own budgets in scan.
-[[timing.port]]
-name = "clk_*"
-driver = "sky130_fd_sc_hd__buf_4"
-
-[[timing.port]]
-name = "rst_*"
-driver = "sky130_fd_sc_hd__buf_4"
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "hist_*"
-modes = ["scan"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "rec_*"
-modes = ["scan"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "irq*"
-modes = ["scan"]
-output_ns = [0.0, 6.5]
-load_ff = 20
-
-# SRAM abstracts with a gate area on every input pin, the copies that the layout was made with, and
-# behavioural models that keep the kit's timing of the read data but print nothing
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/sram_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/flow/sram_views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
-
-[[timing.macro_pin]]
-name = ["u_bank*/addr0*", "u_bank*/addr1*", "u_bank*/wmask0*", "u_walk*/addr0*", "u_walk*/addr1*", "u_walk*/wmask0*"]
-reason = "The SRAM Liberty sets 0.04 ns on the address and mask pins, which no cell of the kit can drive, so these pins are held to the SDC's max transition instead."
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "The flow swaps the flip-flops for scan flip-flops and stitches nine chains after placement, between scan_in and scan_out, which the RTL ties low."
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_hist_n"]
-modes = ["func"]
-reason = "Each reset is asserted at once and released through a two-stage synchroniser in each domain that it clears: rst_core_n through the core's own, and the AND of both pins through one on each side of the link FIFO."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_hist_n"]
-modes = ["scan"]
-reason = "scan_mode bypasses the reset synchronisers, so the tester drives every clear from the reset pins, which it holds steady through shift and capture."
-
-# Link FIFO
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link.write_gray*", "u_link.read_gray*", "u_link.write_pointer[3]", "u_link.read_pointer[3]", "u_link.read_alive"]
-reason = "Gray-coded pointers of the link FIFO, and the flag that the read side is out of reset, each bit through its own sync_cell. The top Gray bit equals the top bit of the binary pointer, and synthesis keeps one register for both."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_link.storage*"]
-reason = "FIFO words are written a clk_hist cycle before the write pointer moves and read only once the synchronised pointer shows them."
+def = "build/flow/results/sky130hd/rainfall_hdp/outline_a/6_final.def"
+gds = "build/flow/results/sky130hd/rainfall_hdp/outline_a/6_final.gds"
