@@ -2,6 +2,12 @@
 
 source $::env(FLOW_DIR)/detail_place.tcl
 
+# Keep the synthesized logic in the repair after global routing, as after the clock tree
+# The congestion picture routes with these settings in the open tool, which repairs nothing.
+if { ![info exists ::congestion_picture] } {
+  set_opt_config -keep_logic 1
+}
+
 # Set the layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
@@ -11,7 +17,7 @@ set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
 # cells of a flat block as if every layer were this short of room. With 0.40 on met1, outline b's
 # datapath, where the template coefficients reach the filter and the subtraction loop, was one track
 # short at a single gcell edge.
-set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3-$::env(MAX_ROUTING_LAYER) 0.1
 
