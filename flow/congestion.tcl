@@ -7,7 +7,6 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(STAGE_DEF)
 
 # Route as the flow does
-set ::congestion_picture 1
 source $::env(FLOW_DIR)/global_route.tcl
 global_route -allow_congestion -verbose
 

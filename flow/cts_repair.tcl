@@ -5,10 +5,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
-# Keep the synthesized logic
-# Outline B must hold outline A's netlist, where only sizes, buffers and clones may differ, so no repair
-# rebuilds a cone of logic or swaps pins in either outline.
-set_opt_config -keep_logic 1
+# Apply the router's own repair settings
+# They keep the synthesized logic, so that outline B holds outline A's netlist.
+if { [info exists ::env(REPAIR_HOOK_TCL)] } {
+  source $::env(REPAIR_HOOK_TCL)
+}
 
 # Repair setup and hold on placement wires
 estimate_parasitics -placement

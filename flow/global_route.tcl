@@ -2,10 +2,9 @@
 
 source $::env(FLOW_DIR)/detail_place.tcl
 
-# Keep the synthesized logic in the repair after global routing, as after the clock tree
-# The congestion picture routes with these settings in the open tool, which repairs nothing.
-if { ![info exists ::congestion_picture] } {
-  set_opt_config -keep_logic 1
+# Apply the router's own repair settings to the repair after global routing
+if { [info exists ::env(REPAIR_HOOK_TCL)] } {
+  source $::env(REPAIR_HOOK_TCL)
 }
 
 # Set the layers

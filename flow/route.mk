@@ -23,5 +23,6 @@ export OR_SEED = 1
 # Fill and final report
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/fill_trim.tcl
 # The platform's own settings come after these and name the stock technology, so this one overrides.
 override export KLAYOUT_TECH_FILE = $(WORK_HOME)/platform/sky130hd.lyt
