@@ -18,7 +18,11 @@ FLOW_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) OUTLINE=$(OUTLINE) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 SYNTH_NETLIST_FILES=$(FLOW_NETLIST) CTS_ARGS="$(FLOW_CTS_ARGS)" \
+	REPAIR_HOOK_TCL=$(FLOW_REPAIR_HOOK) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Settings that the flow's repair steps source from the router's own commands
+FLOW_REPAIR_HOOK = $(FLOW_ROOT)/tools/repair.tcl
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. 0.2 ns keeps every register
 # within the 300 ps that sign-off allows around the mean arrival at the ports.
@@ -33,10 +37,10 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,settings.m
 	scan_swap.tcl pins.tcl pins.csv floorplan.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl detail_place.tcl) \
 	$(if $(filter b,$(OUTLINE)),$(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_a/scan_chains.tsv)
-FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk cts_repair.tcl)
-FLOW_GRT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk global_route.tcl antennas.tcl)
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk cts_repair.tcl) $(FLOW_REPAIR_HOOK)
+FLOW_GRT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk global_route.tcl antennas.tcl) $(FLOW_REPAIR_HOOK)
 FLOW_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk eco.tcl)
-FLOW_FINISH_INPUTS = $(FLOW_ROOT)/flow/route.mk
+FLOW_FINISH_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk fill_trim.tcl)
 FLOW_GDS_INPUTS = $(addprefix $(FLOW_ROOT)/scripts/,klayout_tech.py gds_finish.py)
 FLOW_VIEW_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,views.mk final_timing.tcl views.tcl abstract.tcl) \
 	$(FLOW_ROOT)/scripts/lef_outline.py
