@@ -112,6 +112,7 @@ signoff:
 	$(MAKE) --no-print-directory four-state four-state-bad
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad OUTLINE=$(OUTLINE)
 	$(MAKE) --no-print-directory check-floorplan OUTLINE=$(OUTLINE) FLOORPLAN_STAGE=routed
+	$(MAKE) --no-print-directory check-abstract check-abstract-bad OUTLINE=$(OUTLINE)
 	$(SIGNOFF) $(SIGNOFF_ARGS)
 
 # Both outlines and the pin comparison between them

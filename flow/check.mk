@@ -19,7 +19,7 @@ CHECK = python3 $(FLOW_ROOT)/scripts/check_floorplan.py --outline $(OUTLINE) --s
 	--pins $(FLOW_ROOT)/flow/pins.csv $(addprefix --lef ,$(CHECK_LEFS))
 BAD_LOG = $(FLOW_WORK)/check_bad
 
-.PHONY: check-floorplan check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-bad check-abstract check-abstract-bad
 
 check-floorplan:
 	$(CHECK) --def $(PLACED_DEF) --settings $(FLOW_ROOT)/flow/settings.mk --config $(FLOW_ROOT)/flow/config.mk \
@@ -40,3 +40,32 @@ check-floorplan-bad:
 	@grep -A1 "FAIL routing layers" $(BAD_LOG)/layers.log | grep "MAX_ROUTING_LAYER is met6" \
 	|| { cat $(BAD_LOG)/layers.log; exit 1; }
 	@echo "both bad cases failed as they must"
+
+# Abstract check
+ABSTRACT_VIEW ?= $(STAGE_RESULTS)/views/rainfall_hdp.lef
+ABSTRACT_DEF ?= $(STAGE_RESULTS)/6_final.def
+ABSTRACT_CHECK = python3 $(FLOW_ROOT)/scripts/check_abstract.py --tech $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+ABSTRACT_CASE = $(FLOW_ROOT)/tests/cases/abstract/blocked_way_in
+
+check-abstract:
+	$(ABSTRACT_CHECK) --lef $(ABSTRACT_VIEW) --def $(ABSTRACT_DEF)
+
+# The blocked case must fail on its blocked strap, and the cut and the supply-free copies must not pass
+check-abstract-bad:
+	@mkdir -p $(BAD_LOG)
+	@echo "abstract check with a blocked way in, which must fail"
+	@if $(ABSTRACT_CHECK) --lef $(ABSTRACT_CASE).lef --def $(ABSTRACT_CASE).def > $(BAD_LOG)/abstract_blocked.log 2>&1; \
+	then cat $(BAD_LOG)/abstract_blocked.log; echo "the check passed a blocked way in"; exit 1; fi
+	@grep "^first blocked supply pin: VSS shape 10 28 50 29.6 on met5 is blocked from the east edge x=60" \
+	$(BAD_LOG)/abstract_blocked.log || { cat $(BAD_LOG)/abstract_blocked.log; exit 1; }
+	@echo "abstract check on a cut-off copy, which must fail"
+	@head -n 40 $(ABSTRACT_CASE).lef > $(BAD_LOG)/abstract_cut.lef
+	@if $(ABSTRACT_CHECK) --lef $(BAD_LOG)/abstract_cut.lef --def $(ABSTRACT_CASE).def > $(BAD_LOG)/abstract_cut.log 2>&1; \
+	then cat $(BAD_LOG)/abstract_cut.log; echo "the check passed a cut-off abstract"; exit 1; fi
+	@grep "cannot read" $(BAD_LOG)/abstract_cut.log
+	@echo "abstract check on a copy without supply pins, which must fail"
+	@sed -E 's/USE (POWER|GROUND)/USE SIGNAL/' $(ABSTRACT_CASE).lef > $(BAD_LOG)/abstract_signal.lef
+	@if $(ABSTRACT_CHECK) --lef $(BAD_LOG)/abstract_signal.lef --def $(ABSTRACT_CASE).def > $(BAD_LOG)/abstract_signal.log 2>&1; \
+	then cat $(BAD_LOG)/abstract_signal.log; echo "the check passed an abstract without supply pins"; exit 1; fi
+	@grep "no supply pins" $(BAD_LOG)/abstract_signal.log
+	@echo "the three bad abstracts failed as they must"

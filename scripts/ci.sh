@@ -55,6 +55,7 @@ step global_placement make --no-print-directory flow-gpl
 step floorplan_check make --no-print-directory check-floorplan FLOORPLAN_STAGE=global
 step compare_pins_bad make --no-print-directory compare-pins-bad
 step floorplan_check_bad make --no-print-directory check-floorplan-bad FLOORPLAN_STAGE=global
+step abstract_check_bad make --no-print-directory check-abstract-bad
 step equivalence make --no-print-directory eq-gpl
 step early_signoff run_signoff build/ci/early.out make --no-print-directory early-gpl
 
