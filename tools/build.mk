@@ -5,3 +5,4 @@ include tools/synth.mk
 include tools/sim.mk
 include tools/eqcheck/eqcheck.mk
 include tools/flow.mk
+include tools/handoff.mk
