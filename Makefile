@@ -9,9 +9,10 @@ SIGNOFF = signoff run $(SIGNOFF_CONFIG)
 
 include tools/build.mk
 include flow/check.mk
+include flow/handoff.mk
 include model/murphi/model.mk
 
-.PHONY: compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-both signoff-only
+.PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-both signoff-only
 
 help:
 	@echo "make setup        install the Debian packages that the project uses"
@@ -27,6 +28,8 @@ help:
 	@echo "make flow-views   LEF, Liberty by corner, netlist, SPEF and SDC of outline \$$OUTLINE"
 	@echo "make four-state   the reset runs of the bench from unknown register values"
 	@echo "make compare-pins compare the pins of outlines a and b after routing"
+	@echo "make handoff      checked hand-off files and manifest of both outlines in build/handoff/ (HANDOFF_RUN=rNN)"
+	@echo "make check-views  check the hand-off views of outline \$$OUTLINE against each other and the layout"
 	@echo "make signoff      rebuild outline \$$OUTLINE from the RTL and run the whole sign-off (outside CI)"
 	@echo "make signoff-both both outlines and the pin comparison (outside CI)"
 	@echo "make scan-shift   shift through every scan chain of outline \$$OUTLINE's final netlist"
@@ -97,6 +100,32 @@ compare-pins-bad:
 	  cat build/compare_pins_bad.log; echo "pins: the comparison passed a moved pin"; exit 1; fi
 	@grep "rec_valid on the east edge moved" build/compare_pins_bad.log
 	@echo "pins: the bad case failed as it must"
+
+# Hand-off to chip integration, outline A first, since outline B's manifest compares the two
+handoff:
+	$(MAKE) --no-print-directory handoff-a
+	$(MAKE) --no-print-directory handoff-b
+
+handoff-a handoff-b:
+	$(MAKE) --no-print-directory handoff-outline OUTLINE=$(subst handoff-,,$@)
+
+check-views: handoff-check
+
+# The check must fail on a copy of the views whose LEF moves irq[1] 5 um east and whose fast Liberty lacks rec_valid
+HANDOFF_BAD = $(HANDOFF_WORK)/bad_$(OUTLINE)
+check-views-bad: handoff-files
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@for file in $(HANDOFF_FILES); do ln -s $$file $(HANDOFF_BAD)/; done
+	@rm $(HANDOFF_BAD)/rainfall_hdp.lef $(HANDOFF_BAD)/rainfall_hdp_fast.lib
+	@awk '/^  PIN irq\[1\]$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 5; $$4 += 5} /^  END irq\[1\]$$/ {pin = 0} {print}' \
+	  $(HANDOFF_DIR)/rainfall_hdp.lef > $(HANDOFF_BAD)/rainfall_hdp.lef
+	@awk '/pin\("rec_valid"\)/ {skip = 1} skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) skip = 0; next} {print}' \
+	  $(HANDOFF_DIR)/rainfall_hdp_fast.lib > $(HANDOFF_BAD)/rainfall_hdp_fast.lib
+	@if $(HANDOFF_CHECK) --views $(HANDOFF_BAD) --work $(HANDOFF_BAD)/work > $(HANDOFF_BAD).log 2>&1; then \
+	  cat $(HANDOFF_BAD).log; echo "views: the check passed a broken copy"; exit 1; fi
+	@grep "rec_valid is in the LEF but missing from the fast Liberty" $(HANDOFF_BAD).log || { cat $(HANDOFF_BAD).log; exit 1; }
+	@grep "irq\[1\]: LEF shape .* is not in the DEF" $(HANDOFF_BAD).log || { cat $(HANDOFF_BAD).log; exit 1; }
+	@echo "views: the broken copy failed as it must"
 
 # CI: each step is counted, and the summary closes the log
 ci:

@@ -1,0 +1,75 @@
+# Hand-off of one outline to chip integration
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+OUTLINE ?= a
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+include $(FLOW_ROOT)/flow/views.mk
+
+HANDOFF_WORK ?= $(FLOW_ROOT)/build/handoff
+HANDOFF_DIR ?= $(HANDOFF_WORK)/outline_$(OUTLINE)
+HANDOFF_FROM = $(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_$(OUTLINE)
+HANDOFF_VIEWS = $(HANDOFF_FROM)/views
+HANDOFF_MACRO_LIBS = $(foreach master,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,\
+	$(FLOW_WORK)/sram_views/$(master)_TT_1p8V_25C.lib)
+
+# The sign-off run that the hand-off comes from, such as r14, and its report
+HANDOFF_RUN ?=
+HANDOFF_REPORT = $(FLOW_ROOT)/build/signoff/rainfall_hdp-$(OUTLINE)/report.json
+
+# Files of the hand-off
+HANDOFF_LAYOUT = 6_final.odb 6_final.def 6_final.gds
+HANDOFF_VIEW_FILES = rainfall_hdp.lef rainfall_hdp_slow.lib rainfall_hdp_fast.lib rainfall_hdp.v \
+	rainfall_hdp_slow.spef rainfall_hdp_fast.spef
+HANDOFF_BUILT = rainfall_hdp_pg.v rainfall_hdp_pins.csv \
+	$(foreach mode,func scan,$(foreach corner,slow fast,rainfall_hdp_$(mode)_$(corner).sdc))
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LAYOUT) $(HANDOFF_VIEW_FILES) $(HANDOFF_BUILT))
+
+# View check against flat timing of both modes, whose functional one also times the models
+HANDOFF_CHECK = python3 $(FLOW_ROOT)/scripts/check_views.py --cell-lib slow=$(VIEW_LIBS_slow) \
+	--cell-lib fast=$(VIEW_LIBS_fast) $(addprefix --macro-lib ,$(HANDOFF_MACRO_LIBS)) \
+	--mode-sdc func=$(FLOW_ROOT)/constraints/func.sdc --mode-sdc scan=$(FLOW_ROOT)/constraints/scan.sdc
+
+.PHONY: handoff-sources handoff-files handoff-check handoff-compare handoff-outline FORCE
+FORCE:
+
+# Copy the routed layout and its views as they stand. A hand-off never rebuilds the layout, which would then
+# differ from the one signed off, so a missing or stale view stops it instead.
+HANDOFF_SOURCE = $(if $(filter 6_final.%,$(@F)),$(HANDOFF_FROM),$(HANDOFF_VIEWS))/$(@F)
+
+handoff-sources:
+	@for name in $(HANDOFF_LAYOUT); do test -f $(HANDOFF_FROM)/$$name \
+	|| { echo "handoff: no $(HANDOFF_FROM)/$$name, which make flow-route OUTLINE=$(OUTLINE) builds"; exit 1; }; done
+	@for name in $(HANDOFF_VIEW_FILES); do test $(HANDOFF_VIEWS)/$$name -nt $(HANDOFF_FROM)/6_final.odb \
+	|| { echo "handoff: $$name is missing or older than 6_final.odb, make flow-views OUTLINE=$(OUTLINE)"; exit 1; }; done
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LAYOUT) $(HANDOFF_VIEW_FILES)): FORCE | handoff-sources
+	@mkdir -p $(@D)
+	@if ! cmp -s $(HANDOFF_SOURCE) $@; then echo "handoff: copying $(HANDOFF_SOURCE)"; \
+	cp $(HANDOFF_SOURCE) $@.tmp && mv $@.tmp $@; fi
+
+# Pin table of the routed layout
+$(HANDOFF_DIR)/rainfall_hdp_pins.csv: $(HANDOFF_DIR)/6_final.def $(FLOW_ROOT)/scripts/handoff_pins.py
+	python3 $(FLOW_ROOT)/scripts/handoff_pins.py $< $@
+
+handoff-files: $(HANDOFF_FILES)
+
+# Check the views against each other and the layout, and keep the log with them
+handoff-check: handoff-files
+	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check_$(OUTLINE) | tee $(HANDOFF_DIR)/views_check.log.tmp; \
+	test $${PIPESTATUS[0]} -eq 0
+	mv $(HANDOFF_DIR)/views_check.log.tmp $(HANDOFF_DIR)/views_check.log
+
+# Outline B's pins against outline A's hand-off
+HANDOFF_A_DEF = $(HANDOFF_WORK)/outline_a/6_final.def
+
+handoff-compare: handoff-files
+	@test -f $(HANDOFF_A_DEF) || { echo "handoff: outline A is not handed off yet, make handoff-a"; exit 1; }
+	python3 $(FLOW_ROOT)/scripts/compare_pins.py --a $(HANDOFF_A_DEF) --b $(HANDOFF_DIR)/6_final.def \
+	> $(HANDOFF_WORK)/compare_pins.log || { cat $(HANDOFF_WORK)/compare_pins.log; exit 1; }
+	cat $(HANDOFF_WORK)/compare_pins.log
+
+# Manifest of every file, written last
+handoff-outline: handoff-check $(if $(filter b,$(OUTLINE)),handoff-compare)
+	python3 $(FLOW_ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --outline $(OUTLINE) \
+	--run "$(HANDOFF_RUN)" --report $(HANDOFF_REPORT) \
+	$(if $(filter b,$(OUTLINE)),--outline-a-def $(HANDOFF_A_DEF) --compare-log $(HANDOFF_WORK)/compare_pins.log)
