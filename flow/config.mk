@@ -32,6 +32,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/margins.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = met1

@@ -242,15 +242,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# Keep met5 out of the margins
-# The chip's met5 straps cross the margin between the die edge and the core to reach the block's strap
-# pins, so no signal wire of the block may run there.
-set met5 [[ord::get_db_tech] findLayer met5]
-foreach margin [list [list 0 0 $core_left $die_top] [list 0 0 $notch_x $core_bottom] \
-                  [list 0 $core_top $width $die_top] [list $core_right $notch_y $width $die_top]] {
-  odb::dbObstruction_create $block $met5 {*}[lmap value $margin { ord::microns_to_dbu $value }]
-}
-
 # Keep cells three sites clear of the notch block
 # A pin in the last site column lies within met1 spacing of the block, and the router cannot mend that.
 set clear_box [lmap value [list [expr {$core_notch_x - 3 * $site_width}] $core_bottom $core_notch_x $core_notch_y] {
