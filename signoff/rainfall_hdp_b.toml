@@ -15,7 +15,7 @@ start = "build/flow/results/sky130hd/rainfall_hdp/outline_a/6_final.def"
 keep = ["logic", "pin_order"]
 reason = "Outline B is the frozen netlist of outline A in the outline without the north band."
 
-# outline B at 47% utilization on its L core: die bounding box
+# outline B at 47% utilization on its L core: die bounding box of 2,799 x 2,131.68 um
 [[goal]]
 figure = "die_area_um2"
-max = 5966572
+max = 5966572.32
