@@ -194,12 +194,65 @@ each is kept in the README.
      - minor
      - The reset gain is floor(65,536 / T).
      - ``+test=reset_core`` reads every register after the reset.
+   * - 21
+     - The integration notes gave the link's 4.0 ns input delay as the time inside
+       the block. A chip team that plans 6.0 ns of its own for the builder's
+       clock-to-output and wiring leaves the block 4.0 ns, where the constraints
+       time it with 6.0 ns.
+     - serious
+     - The table gives each input and output delay as the time outside the block
+       and the rest of the period as the block's.
+     - Sign-off slack on the port paths, with the input and output delays of
+       ``constraints/common.sdc``; ``make check-views`` compares the timing
+       models' port slacks with the flat figures.
+   * - 22
+     - The specification and README gave 37,000 cells as the plan, while the
+       frozen RTL at the longest template is 28,162 cells.
+     - minor
+     - The specification states the planned size as the frozen count at 12 taps,
+       with the unit table and the reason that the estimate was high.
+     - ``make syn`` (``build/syn/results.txt``); sign-off check ``size``.
+   * - 23
+     - Sign-off counted 28,871 excepted endpoints of 45,544 timed, and no document
+       showed which exception covered them or that no functional path inside one
+       clock was relaxed.
+     - moderate
+     - The specification lists every exception by mode, with the endpoints that it
+       covers, its reason, and whether it bounds or removes a check.
+     - Sign-off checks ``exceptions`` and ``constrained``; the timing audit's
+       counts in the run record.
+   * - 24
+     - The supply pins are met5 straps 10 um inside the die edge, and met5 is the
+       chip's top layer. The abstract blocked every layer over the whole L, so a
+       chip strap could not reach a pin without a spacing fault against the
+       abstract.
+     - serious
+     - The abstract leaves each strap pin and its way in from every die edge that
+       it meets square on free on met5, with the layer's spacing on each side.
+       The check of this fix also found the block's density fill in the notch and
+       across the ways in from the notch edge, so the fill is now kept inside
+       the L of the core (run 14).
+     - ``make check-abstract`` on each outline's abstract, and
+       ``make check-abstract-bad``.
+   * - 25
+     - The top Makefile named a tool in an include path.
+     - minor
+     - The Makefile includes one neutral make file, ``tools/build.mk``.
+     - Read from the Makefile.
+   * - 26
+     - The integration notes said that the chip's drop adds to the block's, but
+       not how much of the 3% the block uses.
+     - moderate
+     - The integration notes give the block's static drop per rail, the activity
+       that it rests on, and the chip's remaining share.
+     - Sign-off check ``ir`` on both outlines.
 
 Rows 14 to 16 come from a second review of the plan's subtraction loop, and rows 17 to
 20 from the review of the revised loop. The cases of rows 14 to 16 were run on the
 model and the RTL as they then stood and failed on both. The case of row 17 failed on
 the revised model before the D-cell rule, row 18 was run on the model, and row 20 was
-read from the register map.
+read from the register map. Rows 21 to 26 come from a review of the documents,
+constraints and run records after the freeze, in which nothing was run.
 
 The reviewers found these sound: the macro area (1.91 mm2) and the estimated outline
 at 42.3% (A) and 47.4% (B), the macro rows with their halos, pin counts against edge

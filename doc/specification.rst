@@ -186,6 +186,45 @@ Module             Function
 ``sync_cell``      Two-stage synchronizer
 ================== =============================================================
 
+Size
+~~~~
+
+The planned size is the frozen RTL's synthesized count at T = 12, the longest
+template that the block accepts: 28,162 cells, 8,105 of them registers, and 616
+clock gates (``make syn``, run 14). The 37,000 cells of the first estimate assumed
+heavier rank networks. ``os_cfar`` compares each new filter output once with the
+outputs that it will later be ranked against and carries the result bits along its
+window, which takes 44 comparators a word where the estimate counted 149
+(run 01). Before the freeze, the same RTL at T = 8 synthesized to 22,719 cells
+(run 01). Nothing was added to the design to reach a size, and no function was left
+out.
+
+================== ====== ==========
+Unit               Cells  Area (um2)
+================== ====== ==========
+``matched_filter`` 7,109  75,574
+``subtract_loop``  6,635  71,798
+``os_cfar``        6,335  82,140
+``record_out``     1,512  18,072
+``fit_unit``       958    10,366
+``hist_link_rx``   916    11,445
+``peak_select``    896    14,558
+``config_regs``    891    18,121
+``seq_divider``    608    5,759
+``bank_manager``   499    7,228
+``bank_xbar``      389    6,271
+``fill_writer``    357    4,170
+``bank_ram``       297    1,709,723
+``packet_parser``  202    2,454
+Other              558    207,576
+Total              28,162 2,245,255
+================== ====== ==========
+
+Other is the top level, ``first_pass``, ``detect_pipe``'s own cells, and the clock
+gate, synchronizer and walk table wrappers. The areas of ``bank_ram`` and of the rest
+include the six banks and the walk table (1.911 mm2 of macros together). Clock trees, repair buffers and taps add to the count
+in the layout.
+
 Detection datapath contract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -308,6 +347,82 @@ through a ``sync_cell`` in its own domain, and a synchronized copy of each reset
 empties the other side of the FIFO. In the ``scan`` mode both clock pins carry the
 25 MHz shift clock and ``scan_mode`` bypasses the reset synchronizers.
 
+Constraints
+~~~~~~~~~~~
+
+The constraints are written by mode in ``constraints/``. Sign-off times two modes,
+and the layout flow times a third, which joins the functional clocks to a free
+``scan_en``, so that the shift paths and the enable tree are repaired with the
+functional paths.
+
+======== ============================ ===================================================
+Mode     Clocks                       Test controls
+======== ============================ ===================================================
+``func`` clk_core 11.90 ns,           ``scan_mode`` and ``scan_en`` held at 0
+         clk_hist 10.00 ns
+``scan`` 40.0 ns on both clock pins   ``scan_mode`` held at 1, ``scan_en`` timed as an
+                                      input of both clocks (6.0 ns)
+flow     as ``func``                  ``scan_en`` timed as in ``scan``, ``scan_mode``
+                                      timed with no input delay
+======== ============================ ===================================================
+
+Every mode has 0.40 ns of setup and 0.05 ns of hold uncertainty, 5% derates on cells
+and nets and 10% on the SRAMs. The input and output delays are the time that the
+chip takes outside the block, counted from the mean clock arrival at the block's
+registers: 4.0 ns on the link (``hist_*``, in and out), 5.0 ns on the record port
+(``rec_*``), 6.5 ns on ``irq`` and 6.0 ns on the scan pins. The link therefore keeps
+6.0 ns of its 10.0 ns period inside the block, less setup and uncertainty.
+
+No exception relaxes a path that starts and ends on one clock. Each of the
+exceptions below starts at a reset pin, which has no clock, crosses between the two
+asynchronous clocks, or bounds ``scan_en`` more tightly than its clock would. The
+endpoints are those that each exception covers in outline A at the slow corner, of
+18,447 timed endpoints in ``func`` and 27,187 in ``scan``, as the sign-off timing
+audit of run 14 counts them.
+
+=========== ==================================================== ========== ============ ==========================================
+Mode        Exception                                            Endpoints  Effect       Reason
+=========== ==================================================== ========== ============ ==========================================
+both        ``set_max_delay 10.0 -ignore_clock_latency`` from    13 func,   adds a bound The resets have no clock, so they carry no
+            ``rst_core_n`` and ``rst_hist_n``                    1,238 scan              input delay. The bound keeps each release
+                                                                                         within one clk_hist cycle at every
+                                                                                         synchronizer. In ``scan`` the bypass
+                                                                                         takes the pins to every clear.
+both        ``set_false_path -hold`` from the reset pins         13 func,   removes hold The synchronizers take the release, and in
+                                                                 1,238 scan              ``scan`` the tester holds the resets
+                                                                                         steady through shift and capture.
+both        ``set_max_delay 10.0 -ignore_clock_latency`` from    36 func,   bounds a     The two clocks are asynchronous. Only
+            clk_hist to clk_core                                 8,461 scan crossing     the FIFO's Gray pointers, its words and
+                                                                                         the reset copies cross, into
+                                                                                         ``sync_cell`` or under a synchronized
+                                                                                         pointer. One clk_hist period lets at
+                                                                                         most one pointer bit change within a
+                                                                                         sampling window.
+both        The same from clk_core to clk_hist                   5 func,    bounds a     As above
+                                                                 315 scan   crossing
+both        ``set_false_path -hold`` from clk_hist to clk_core   36 func,   removes hold Hold between asynchronous clock trees
+                                                                 8,461 scan              means nothing at a synchronizer.
+both        The same from clk_core to clk_hist                   5 func,    removes hold As above
+                                                                 315 scan
+``func``    ``set_case_analysis 0`` on ``scan_mode`` and         all        holds a test Scan is idle in operation.
+            ``scan_en``                                                     input
+``scan``    ``set_case_analysis 1`` on ``scan_mode``             all        holds a test ``scan_mode`` is static for the whole
+                                                                            input        test and bypasses the reset
+                                                                                         synchronizers.
+``scan``    ``set_max_delay 20.0 -ignore_clock_latency`` from    310        tightens     The two clock trees are not balanced
+            ``scan_en`` to clk_hist                                                      against each other, so ``scan_en`` gets
+                                                                                         half the 40 ns period into each domain
+                                                                                         in place of the full period.
+``scan``    The same to clk_core                                 8,425      tightens     As above
+=========== ==================================================== ========== ============ ==========================================
+
+In ``scan`` the crossing exceptions cover far more endpoints than in ``func``,
+because ``scan_en`` carries an input delay against both clocks, so its paths into
+one domain count as launched by the other. For those paths the ``scan_en`` bound of
+20 ns applies, which is the more specific, and the hold check against the
+endpoint's own clock stays. No path in this table starts and ends on one clock
+except the ``scan_en`` paths, whose bound is tighter than the period.
+
 Clock gating and test
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -359,7 +474,8 @@ on the routed design. At RTL freeze the routed outline A holds 0.507 mm2 of cell
 need a core of 5.757 mm2, 0.2% larger, which is less than one step of the macro grid
 in either chain, so the outline above is kept as the 42% outline. Its die is 2,799 by
 2,352 um, with a bounding box of 6,583,248 um2. Outline B is 2,799 by 2,131.68 um,
-with a bounding box of 5,966,572 um2.
+with a bounding box of 5,966,572.32 um2. From a clean checkout the routed outlines
+hold 42.03% (A) and 46.80% (B) of their L cores (run 14).
 
 The north row holds bank0 to bank2, mirrored so that their read ports face south
 toward the datapath. bank5 stands on the west side and bank3 and bank4 on the south
@@ -381,7 +497,10 @@ macro x grid and four times the macro top grid, so every macro meets the straps 
 one of a few offsets, and the straps below the band are the same in both outlines.
 Over the macros only met5 runs, joined to their own supply pins. The straps use
 11.6% of the met4 and met5 tracks. The static drop limit is 3% on each rail with each
-SRAM counted at 4 mW. The block is flat, so the whole limit is this level's.
+SRAM counted at 4 mW. The chip's drop down to the strap pins adds to the block's,
+so the limit is shared between the two levels. The block's own drop, fed at every
+strap pin, is 0.021% on VDD and 0.022% on VSS (run 14), which leaves nearly all of
+the 3% to the chip; ``integration.rst`` gives the activity that it rests on.
 
 Verification
 ~~~~~~~~~~~~
