@@ -1,83 +1,327 @@
-Integration notes
-=================
+Rainfall-HDP integration
+========================
 
-Rainfall-HDP is delivered as one hard block, ``rainfall_hdp``, in two outlines with
-the same netlist. Outline A is the full L around the laser-timing delay line, and
-outline B removes a band of 220.32 um off the north edge for the builder's pile-up
-correction memory. This page tells you what the block expects from the chip around
-it. Ports, registers and packet formats are in ``interface.rst``.
+Rainfall-HDP is delivered as one flat hard block, ``rainfall_hdp``, in sky130hd. It
+comes in two outlines with the same netlist. Outline A is the full L around the
+laser-timing delay line, and outline B removes a band of 220.32 um off the north edge
+for the builder's pile-up correction memory. This page gives what the chip around the
+block must provide. Ports, packets, records and registers are in ``interface.rst``.
 
-Outline and pins
-----------------
+Outline
+-------
 
-========= ================================ ======================================
-Item      Outline A                        Outline B
-========= ================================ ======================================
-Die       L of 2,799 x 2,352 um, notch     L of 2,799 x 2,131.68 um, same notch
-          933 x 784 um at the south-east
-Core      the die inset by 10 um           the same
-========= ================================ ======================================
+The die runs (0, 0), (1,866, 0), (1,866, 784), (2,799, 784), (2,799, H), (0, H), with
+H = 2,352 um in A and 2,131.68 um in B.
 
-The notch holds no cell, wire or supply of the block; a routing obstruction covers it
-on every layer, with the 10 um margin beside it. The west, south and east pins keep
-their exact coordinates in both outlines, and the north pins move down with the edge
-in the same order and at the same x. ``flow/pins.csv`` gives every pin's edge,
-coordinate and layer. No west or east pin lies within 0.15 of the die height of the
-top edge, or within the band.
+============= ====================================== ======================================
+Item          Outline A                              Outline B
+============= ====================================== ======================================
+Die           L of 2,799 x 2,352 um                  L of 2,799 x 2,131.68 um
+Bounding box  6,583,248 um2                          5,966,572.32 um2
+Notch         933 x 784 um at the south-east         The same
+              corner, inner corner at (1,866, 784)
+Core          The die inset by 10 um, on the site    The same, with its top 220.32 um
+              grid                                   lower
+============= ====================================== ======================================
 
-=============== ============================================ ===============================
-Edge            Pins                                         Faces
-=============== ============================================ ===============================
-North           ``clk_hist``, ``rst_hist_n``, ``hist_*``     the histogram builder
-East            ``rec_*``, above the notch                   the record consumer
-South           ``irq[3:0]``, west of the notch              the interrupt controller
-West            ``clk_core``, ``rst_core_n``, ``scan_*``     clock, reset and test
-=============== ============================================ ===============================
+The notch belongs to the delay line. The block has no cell, wire, fill or supply in
+it, and the abstract has no obstruction there. The block's metal fill stays inside the
+L of its core, so the 10 um margin along every edge holds only the signal pins and
+their wires.
+
+Pins
+----
+
+Every signal pin sits on the die edge. The positions are pin centres along the edge,
+x on the north and south edges and y on the west and east edges.
+
+====== ================================================ ===== ====== ==========================
+Edge   Pins                                             Count Layer  Position (um)
+====== ================================================ ===== ====== ==========================
+North  ``clk_hist``, ``rst_hist_n``, ``hist_valid``,    36    met2   x = 871.47 to 1,032.47,
+       ``hist_ready``, ``hist_data[31:0]``                           4.6 pitch
+East   ``rec_ready``, ``rec_valid``, ``rec_data[63:0]`` 66    met3   y = 1,318.18 to 1,627.58,
+                                                                     4.76 pitch, above the
+                                                                     notch
+South  ``irq[3:0]``                                     4     met2   x = 1,797.91 to 1,811.71,
+                                                                     4.6 pitch, west of the
+                                                                     notch
+West   ``scan_in[k]`` and ``scan_out[k]`` side by side, 18    met3   y = 676.94 to 757.86,
+       k = 0 to 8                                                    4.76 pitch
+West   ``scan_mode``, ``scan_en``, ``rst_core_n``,      4     met3   y = 1,414.06 to 1,428.34,
+       ``clk_core``                                                  4.76 pitch
+====== ================================================ ===== ====== ==========================
+
+The west, south and east pins keep exactly the same coordinates in both outlines. The
+north pins lie on the top edge, so in B they move down by the band, in the same order
+and at the same x. The pin comparison of the two routed outlines found the 22 west, 4
+south and 66 east pins unchanged and the 36 north pins moved down by exactly 220.32 um
+(run 14). The hand-off table ``rainfall_hdp_pins.csv`` gives every pin's edge,
+position and layer.
 
 Supplies
 --------
 
-The block has one supply pair. Its pins are the met5 horizontal straps, 1.6 um wide at a 27.6 um pitch per net, which end at the
-core boundary, so no supply pin lies on a die edge. The straps below the band have the
-same pitch and offset in both outlines, so a chip grid drawn for B also meets A. The
-static drop limit of 3% on each rail, with each SRAM counted at 4 mW, is measured from
-these strap pins. Your grid's drop down to the straps adds to it, so the chip must
-budget its own share on top.
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the met5
+horizontal straps of its grid. They are 1.6 um wide at a pitch of 27.6 um for each
+net, with VDD 13.8 um above VSS, and they are offset from the core's lower-left corner
+(10.12, 10.88) by 13.8 um, so the first VSS strap is centred at y = 24.68 um and the
+first VDD strap at y = 38.48 um. The straps end at the core boundary, about 10 um
+inside the die edge, so no supply pin lies on a die edge. Outline A has 168 strap
+pins, 84 of each net, and the abstract gives the exact extent of each.
 
-Clocks, resets and timing budgets
----------------------------------
+met5 is also the chip's top layer, so the chip's grid can meet the block only on
+met5. You connect the block by running chip met5 straps in line with the block's
+straps, at the same y and width, across the margin from the die edge until they
+overlap the pins:
 
-``clk_core`` (84 MHz) and ``clk_hist`` (100 MHz) are asynchronous to each other. Both
-carry the 25 MHz shift clock in the scan mode. Port budgets count from the mean clock
-arrival at the block's registers:
+============================ =================================== ==========================
+Way in                       Straps                              Margin to cross
+============================ =================================== ==========================
+West edge                    Every strap                         10.12 um
+East edge                    The straps above the notch          10.02 um
+West edge of the notch       The straps below the notch          11.96 um
+============================ =================================== ==========================
 
-=============== ========== ========================= ==================================
-Ports           Clock      Budget inside the block   Left to the chip
-=============== ========== ========================= ==================================
-``hist_*``      clk_hist   4.0 ns in and out          6.0 ns of the 10.0 ns period
-``rec_*``       clk_core   5.0 ns in and out          6.9 ns of the 11.9 ns period
-``irq[3:0]``    clk_core   6.5 ns out                 5.4 ns
-``scan_*``      shift      6.0 ns in and out          34.0 ns of the 40.0 ns period
-=============== ========== ========================= ==================================
+The block keeps met5 free of its own wires in these margins, and the abstract leaves
+each strap pin and its way in free of obstructions on met5, with 1.6 um of spacing on
+each side. ``make check-abstract`` checks every way in on the abstract of each
+outline:
 
-The resets are asynchronous and active low, and each is released inside the block
-through its own synchronizers, so you may release them at any time. ``scan_mode`` is
-static: 0 in functional operation and 1 for the whole of a test.
+============================ ==================== ====================
+Way in                       Outline A, VDD / VSS Outline B, VDD / VSS
+============================ ==================== ====================
+West edge                    84 / 84              76 / 76
+East edge                    56 / 56              48 / 48
+West edge of the notch       27 / 28              27 / 28
+============================ ==================== ====================
+
+The VDD strap at y = 782.88 um crosses the level of the notch's top edge, so it is
+reached from the west edge only.
+
+The straps below the band keep their pitch and offset in B, so one chip grid serves
+both outlines. B keeps the 152 strap pins of A that lie below the band, unchanged
+(run 14).
+
+IR drop
+~~~~~~~
+
+The static drop limit is 3% on each rail, with each SRAM counted at 4 mW. The block's
+own drop, with its grid fed at every strap pin, is the same in both outlines
+(run 14):
+
+====== ============== ============== =============
+Rail   Worst drop     Share of 1.8 V Left to chip
+====== ============== ============== =============
+VDD    0.38 mV        0.021%         2.979%
+VSS    0.40 mV        0.022%         2.978%
+====== ============== ============== =============
+
+It rests on the activity of the testbench's ``workload`` run (four returns in every
+histogram, the link saturated), with 4 mW added for each SRAM, for a block power of
+57.5 mW in A and 57.6 mW in B, 31.2 mW of it in the SRAMs. It is an estimate, because
+the SRAM power rests on typical-only views and the activity comes from a run without
+cell delays. Your grid's drop down to the strap pins adds to the block's, so the chip
+may spend the rest of the 3% on each rail.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 84 MHz (11.9 ns) and ``clk_hist`` at 100 MHz (10.0 ns). The two
+are asynchronous to each other, and the link FIFO passes data between them through
+synchronizers. In the scan mode both clock pins carry the same
+25 MHz shift clock.
+
+``rst_core_n`` and ``rst_hist_n`` are asynchronous and active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in each domain that it
+clears, so you may assert and release either at any time, and the reset pins carry no
+timing budget. A reset acts on a pulse of any width, so the reset pins must be free of
+glitches. ``scan_mode`` and ``scan_en`` must be held at 0 in functional operation.
+
+========================= ================================== ==================================
+Reset asserted alone      Effect                             First access after the release
+========================= ================================== ==================================
+``rst_core_n``            The whole core is idle and every   You may offer beats once
+                          register returns to its reset      ``hist_ready`` is 1. After the
+                          value. ``rec_valid``, ``irq`` and  release the walk table is written
+                          ``hist_ready`` are 0, the link     with zero in all 1,024 entries,
+                          FIFO is emptied on both sides,     one a core cycle, and the parser
+                          every bank is freed, and           takes its first beat only after
+                          histograms in flight are lost      that. Earlier beats wait in the
+                          without records.                   link FIFO, and no record comes
+                                                             within 1,024 core cycles of the
+                                                             release. The parser hunts for a
+                                                             header, and the configuration
+                                                             must be written again.
+``rst_hist_n``            The link FIFO is emptied on both   You may offer beats once
+                          sides and ``hist_ready`` is 0.     ``hist_ready`` is 1. The parser
+                          The core discards a partly         hunts, so the next packet must
+                          received packet without a record   start with its header, and a
+                          or flag and frees its bank.        packet cut by the reset must be
+                          Histograms already received        sent again whole. The
+                          complete and are reported.         configuration stays in force.
+========================= ================================== ==================================
+
+``hist_ready`` stays 0 until both resets have been released and synchronized in both
+domains, and the first beat that you offer while it is 1 is accepted.
+
+Port budgets
+------------
+
+The SDC's input and output delays are the time taken outside the block, which the chip
+may use. An input delay runs from the clock edge at the block's registers to valid data
+at the input pin. An output delay runs from the output pin to the capturing clock edge,
+setup included. The block keeps the rest of the period, less its own register setup
+and the 0.40 ns setup uncertainty.
+
+============================== ========= ================== ====================
+Ports                          Clock     Outside the block  Kept by the block
+============================== ========= ================== ====================
+``hist_valid``, ``hist_data``  clk_hist  4.0 ns, input      6.0 of 10.0 ns
+``hist_ready``                 clk_hist  4.0 ns, output     6.0 of 10.0 ns
+``rec_ready``                  clk_core  5.0 ns, input      6.9 of 11.9 ns
+``rec_valid``, ``rec_data``    clk_core  5.0 ns, output     6.9 of 11.9 ns
+``irq``                        clk_core  6.5 ns, output     5.4 of 11.9 ns
+``scan_in``, ``scan_en``       shift     6.0 ns, input      34.0 of 40.0 ns
+``scan_out``                   shift     6.0 ns, output     34.0 of 40.0 ns
+============================== ========= ================== ====================
+
+The shift clock is the 40 ns clock of the scan mode on both pins. Chains 0 to 7 take
+it on ``clk_core`` and chain 8 on ``clk_hist``, and ``scan_en`` carries the budget
+against each of them. For hold, every external delay is 0 ns. An input must not change
+before the clock edge has reached the block's registers, and an output can change as
+soon as that edge has passed.
+
+Every budget counts from the mean clock arrival at the block's registers, not from the
+clock pin. For the chip, that moment is the arrival of its clock at the block's clock
+pin plus the block's insertion delay, which the timing models carry in their arcs
+(mean arrival at the registers, run 14):
+
+============ ================ ================ ================ ================
+Clock        A, ss            A, ff            B, ss            B, ff
+============ ================ ================ ================ ================
+clk_core     3.53 ns          1.31 ns          3.95 ns          1.49 ns
+clk_hist     1.22 ns          0.46 ns          1.24 ns          0.46 ns
+============ ================ ================ ================ ================
+
+At the slow corner the registers on the ``clk_core`` port paths lie within 0.151 ns
+(A) and 0.074 ns (B) of that mean (run 14).
+
+The budgets assume a ``sky130_fd_sc_hd__buf_4`` driving every input, clocks and
+resets included, and a load of 20 fF on every output. A weaker driver or a larger load
+comes out of the chip's share. The link has little margin to spare, because in B the
+worst setup slack of the functional mode, +0.301 ns at the slow corner (run 14), starts
+at ``hist_valid`` and ends at the link's write clock gate.
 
 Test
 ----
 
-The block has nine scan chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 7 are
-clocked by ``clk_core`` and chain 8 by ``clk_hist``. With ``scan_mode`` at 1 the reset
-synchronizers are bypassed, so the tester drives the resets from the pins, and with
-``scan_en`` at 1 every clock gate is open and every SRAM is deselected. The SRAMs
-themselves are not on a chain and have no built-in test.
+The block has full scan in nine chains, each from ``scan_in[k]`` to ``scan_out[k]``:
 
-Views
------
+====== ========== ===============================
+Chain  Clock      Registers (run 14)
+====== ========== ===============================
+0 to 7 clk_core   974 or 975 each
+8      clk_hist   309
+====== ========== ===============================
 
-The hand-off views are built by ``make`` from the routed database of each outline:
-GDS, LEF abstract, Liberty timing models for the slow, typical and fast corners,
-netlist, SPEF and SDC. Until the block is signed off, the README says which of them
-exist and from which run. The SRAMs have only a typical timing view, derated by 10% at
-every corner, so every figure that involves an SRAM is an estimate.
+The chains hold 8,105 registers in all (run 14), the same in both outlines.
+``scan_mode`` is static and held at 1 for the whole test. It bypasses the reset
+synchronizers, so the tester drives the resets straight from the pins. ``scan_en`` is
+the shift enable. While it is 1 every clock gate is open and every SRAM is deselected.
+The tester drives the same 25 MHz shift clock into ``clk_core`` and ``clk_hist``. The
+scan shift simulation of run 14 sent each bit on the falling edge and strobed
+``scan_out`` 2 ns before the next rising edge, with routed delays at the fast and slow
+corners, and every chain shifted. The SRAMs are not on a chain and have no built-in
+test.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of each outline in ``build/handoff/outline_a/`` and
+``build/handoff/outline_b/`` from the signed-off layout, and checks them against each
+other and against the layout (``make check-views``). It never rebuilds the layout.
+
+=================================== ==============================================
+File                                Content
+=================================== ==============================================
+``6_final.odb``, ``.def``, ``.gds`` The routed database, its DEF and the GDS
+``rainfall_hdp.lef``                Abstract with the pins, the supply straps and
+                                    the obstructions over the L
+``rainfall_hdp_slow.lib``           Timing model at ss, 1.60 V, 100 C, max RC
+``rainfall_hdp_fast.lib``           Timing model at ff, 1.95 V, -40 C, min RC
+``rainfall_hdp.v``                  Netlist without supply pins, for simulation
+``rainfall_hdp_pg.v``               Netlist with supply pins, for LVS
+``rainfall_hdp_slow.spef``,         Parasitics at each corner
+``rainfall_hdp_fast.spef``
+``rainfall_hdp_MODE_CORNER.sdc``    Constraints of ``func`` and ``scan`` at the slow
+                                    and fast corners, which source nothing
+``rainfall_hdp_pins.csv``           Every pin shape, with direction, use, edge and
+                                    layer
+``views_check.log``                 The result of ``make check-views``
+``MANIFEST.txt``                    Checksums and sizes, commit, sign-off run and
+                                    verdict. For B also the band height, the moved
+                                    north pins and the result of the pin comparison
+=================================== ==============================================
+
+The port budgets count from the mean clock arrival at the block's registers, which
+differs between the corners, so each SDC gives them against the register nearest
+that mean at its corner (``-reference_pin``). The check holds each timing model's
+port-to-register and register-to-port slacks within 50 ps of a flat analysis of the
+routed netlist at the same corner. Most of that difference comes from the driving
+cell, which sees the model's pin as one lumped load where the flat analysis sees the
+routed wire.
+
+To place the block and time it by its model in OpenROAD, you read the abstract and the
+Liberty model beside the kit's views::
+
+    read_lef $TECH_LEF
+    read_lef $CELL_LEF
+    read_lef outline_a/rainfall_hdp.lef
+    read_liberty $CELL_LIB_SS
+    read_liberty outline_a/rainfall_hdp_slow.lib
+    read_verilog chip.v
+    link_design chip
+    read_spef chip_slow.spef
+    read_sdc chip.sdc
+
+To time through the block's own netlist in OpenROAD or OpenSTA, you read its
+parasitics onto the block's instance (``u_hdp`` here) instead, with the kit's SRAM
+Liberty::
+
+    read_liberty $CELL_LIB_SS
+    read_liberty sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+    read_liberty sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+    read_verilog outline_a/rainfall_hdp.v
+    read_verilog chip.v
+    link_design chip
+    read_spef chip_slow.spef
+    read_spef -path u_hdp outline_a/rainfall_hdp_slow.spef
+    read_sdc chip.sdc
+
+In that case your SDC must carry the SRAM derates of ``constraints/common.sdc``. The
+kit's SRAM Liberty also sets a 0.04 ns transition limit on the address and mask pins,
+which no cell of the kit can drive. The block holds those pins to 1.0 ns instead, so
+expect them to be reported against the kit's own limit.
+
+SRAM views
+----------
+
+The block holds seven SRAM macros from the kit: six ``sky130_sram_2kbyte_1rw1r_32x512_8``
+(the histogram banks) and one ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (the walk table).
+The kit gives them a typical Liberty view only (1.8 V, 25 C). Their delays take a 10%
+derate, early and late, at every corner in place of the 5% of the cells
+(``constraints/common.sdc``). Every timing, power and IR figure that involves an SRAM,
+the block's timing models included, is therefore an estimate.
+
+Open items
+----------
+
+* The CFAR registers must be programmed for the template before use. With the flat
+  reset template and the reset rank and scale, a return's own filter outputs fill its
+  reference cells at 12 taps, so the reset settings detect no return (design-review
+  finding 18).
+* A return within D cells of a stronger one is not resolved, so the hidden return of
+  design-review finding 1 is not recovered.
+* At 6 taps an 8-bin pulse leaves lumps 4 cells from the subtracted return, and these
+  are listed as returns.
