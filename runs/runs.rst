@@ -28,6 +28,8 @@ r11   GDS, A and B     12     +0.288 (A) 0          +0.084 0        0     28,162
 r12   sign-off, B      12     +0.393     0          +0.091 0        0     28,155        46.89%
 r13   sign-off, A, B   12     +0.360 (A) 0          +0.083 0        0     28,155        42.06% (A)
                               +0.334 (B)            +0.076                              46.79% (B)
+r14   sign-off, A, B,  12     +0.304 (A) 0          +0.090 0        0     28,144        42.03% (A)
+      clean checkout          +0.301 (B)            +0.070                              46.80% (B)
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -35,15 +37,17 @@ The WNS of r03 is 0 because no endpoint fails; its worst path between registers 
 up to r07 on the placed design, from r10 on on the routed design before fill, which
 adds the clock trees and the repairs (the placed design of r10 gives 41.54%). The
 slack of r11 is the flow's own final report; r08 onward is the RTL frozen at commit
-``518246a``.
+``518246a``. From r14 on the repairs keep the synthesized logic, and the cell count
+after layout is the sign-off's ``logic_cells``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the
-figures that its ``record`` check compares later runs with (both outlines from run 13).
+figures that its ``record`` check compares later runs with (both outlines from run 14).
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``,
 ``r05_mutant_survivors.rst``, ``r06_route_a_b.rst``, ``r07_signoff_a.rst``,
 ``r08_subtraction_loop.rst``, ``r09_mutants.rst``, ``r10_signoff_a.rst``,
-``r11_route_b.rst``, ``r12_signoff_b.rst``, ``r13_signoff_a_b.rst``. The pictures
-``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png`` and
-``congestion_b.png`` show the layouts of run 13.
+``r11_route_b.rst``, ``r12_signoff_b.rst``, ``r13_signoff_a_b.rst``,
+``r14_clean_checkout.rst``. The pictures ``placed_a.png``, ``routed_a.png``,
+``routed_b.png``, ``congestion_a.png`` and ``congestion_b.png`` show the layouts of
+run 14.
