@@ -31,7 +31,7 @@ def git(root, *words):
     return done.stdout
 
 
-def signoff_lines(report_path, root, files):
+def signoff_lines(report_path, root, files, outline):
     """What the sign-off report says, or that there is none."""
     shown = os.path.relpath(report_path, root)
     if not os.path.isfile(report_path):
@@ -50,10 +50,12 @@ def signoff_lines(report_path, root, files):
     if report.get("not_run"):
         lines.append("sign-off checks not run: %s" % ", ".join(report["not_run"]))
 
-    # Compare the inputs that the report hashed with the files handed off
+    # Compare the layout files that the report hashed with the ones handed off
+    # Other inputs of the same name, such as the RTL top or outline A's DEF under B's frozen table, are
+    # different files.
     for path, sha in sorted((report.get("inputs") or {}).items()):
         name = os.path.basename(path)
-        if name in files and isinstance(sha, str):
+        if name in files and isinstance(sha, str) and "outline_%s/" % outline in path:
             same = "equals" if files[name][0] == sha else "differs from"
             lines.append("sign-off input %s %s the handed-off %s" % (path, same, name))
     return lines
@@ -98,7 +100,7 @@ def main():
              "block: rainfall_hdp",
              "written: %s" % datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC"),
              "sign-off run: %s" % (args.run or "not named (set HANDOFF_RUN)")]
-    lines += signoff_lines(os.path.abspath(args.report), root, files)
+    lines += signoff_lines(os.path.abspath(args.report), root, files, args.outline)
     commit = git(root, "rev-parse", "HEAD")
     changed = git(root, "status", "--porcelain")
     if commit is None or changed is None:
