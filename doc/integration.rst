@@ -270,7 +270,9 @@ that mean at its corner (``-reference_pin``). The check holds each timing model'
 port-to-register and register-to-port slacks within 50 ps of a flat analysis of the
 routed netlist at the same corner. Most of that difference comes from the driving
 cell, which sees the model's pin as one lumped load where the flat analysis sees the
-routed wire.
+routed wire. The largest difference in run 14 is on the hold slack of ``rec_ready`` in
+outline B at the slow corner, where the model gives 0.877 ns and the flat analysis
+0.830 ns.
 
 To place the block and time it by its model in OpenROAD, you read the abstract and the
 Liberty model beside the kit's views::

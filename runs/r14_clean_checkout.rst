@@ -181,6 +181,50 @@ Setup slack fell by 33 to 56 ps against run 13, because the repairs no longer re
 logic. Coverage (99.01% of lines, 98.13% of branches) and the mutants (28 of 30 and
 18 of 20) are those of run 13, since the RTL and the bench did not change.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=r14`` then built both hand-off folders from these layouts
+in 5 min 47 s, and ``make check-views-bad OUTLINE=a`` failed on its broken copy as it
+must:
+
+.. code-block:: text
+
+   outline a
+   ok   shapes: 296 pin shapes of the routed DEF, 168 of them supply straps, compared with the LEF's
+   ok   model slow: largest difference -0.0442 ns, tolerance 0.050 ns
+   ok   model fast: largest difference -0.0171 ns, tolerance 0.050 ns
+   9 passed, 0 failed
+   outline b
+   ok   shapes: 280 pin shapes of the routed DEF, 152 of them supply straps, compared with the LEF's
+   ok   model slow: largest difference +0.0466 ns, tolerance 0.050 ns
+   ok   model fast: largest difference -0.0197 ns, tolerance 0.050 ns
+   9 passed, 0 failed
+
+Outline B's slow model comes within 3.4 ps of the tolerance on the hold slack of
+``rec_ready``, which it gives as 0.877 ns against 0.830 ns flat. The input buffer of
+``rec_ready`` stands far from its pin in B, so the driving cell sees the routed wire in
+the flat analysis and a lumped pin in the model. The model is the optimistic one
+there, so a chip that times B by its model should keep that 47 ps in mind.
+
+Release runs
+------------
+
+``signoff run --release`` then ran on each configuration in the same clone, one
+after the other, at commit ``38ecb9b`` (11:35 to 12:22):
+
+.. code-block:: text
+
+   SIGNOFF PASS rainfall_hdp-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rainfall_hdp-b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``record`` passed in both, so every main figure stayed within 2% of the figures that
+the first runs wrote. ``make handoff-a`` and ``make handoff-b`` were run again with
+the release reports (``HANDOFF_REPORT``), and both manifests state that the handed-off
+DEF and GDS equal the ones that the release runs judged. The project's own row in
+``signoff/pending`` (the model's known miss of design-review finding 1) is not a check
+of the command, and the release bars did not read it.
+
 Not checked: the density rules (``[decks] density`` is off); the scan outputs in
 ``equiv`` and ``rtl``, which compare with ``scan_en`` = 0 (the scan shift simulation
 covers the chains); 400 of 24,787 compare points of ``rtl`` (the CFAR's rank
