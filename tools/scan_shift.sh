@@ -4,12 +4,13 @@ set -uo pipefail
 
 # Usage: scan_shift.sh OUT_DIR OUTLINE [break]
 # With break, one chain is cut short in a copy of the netlist, and the bench must then fail.
+# SCAN_RESULTS names another layout of the outline, such as an ECO's.
 # Exit 0: every corner passed. Exit 1: the bench failed a corner. Exit 2: the check did not run.
 cd "$(dirname "$0")/.."
 out=$1
 outline=$2
 mode=${3:-good}
-results=build/flow/results/sky130hd/rainfall_hdp/outline_$outline
+results=${SCAN_RESULTS:-build/flow/results/sky130hd/rainfall_hdp/outline_$outline}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd
 broken_chain=3
 
