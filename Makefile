@@ -11,6 +11,7 @@ include tools/build.mk
 include flow/check.mk
 include flow/handoff.mk
 include model/murphi/model.mk
+include eco/eco.mk
 
 .PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-both signoff-only
 
@@ -34,6 +35,10 @@ help:
 	@echo "make signoff-both both outlines and the pin comparison (outside CI)"
 	@echo "make scan-shift   shift through every scan chain of outline \$$OUTLINE's final netlist"
 	@echo "make ci           what CI runs"
+	@echo "make eco-bench    ECO 1 (eco/): the sign-off bench on the patched copy"
+	@echo "make eco-layout   ECO 1 on outline \$$OUTLINE's routed database, to GDS and views"
+	@echo "make eco-signoff  ECO 1 on outline \$$OUTLINE from a clean build, with its sign-off (outside CI)"
+	@echo "make eco-signoff-both  both outlines with ECO 1 and their pin comparison (outside CI)"
 
 # Debian packages of the checks that run outside the installed tools
 setup:

@@ -186,10 +186,12 @@ Address       Name             Bits  Reset      Meaning
                                                 bits 5:4, k = address bits 3:0. Taps
                                                 k >= T are not stored: writes are
                                                 ignored and reads return 0, without error
-0x040         ``CFAR_RANK``    4     0x4        The statistic is the (value + 1)-th
+0x040         ``CFAR_RANK``    4     0xC        The statistic is the (value + 1)-th
                                                 largest reference value
-0x041         ``CFAR_SCALE``   8     0x30       Threshold scale, unsigned, 4 fraction bits
-0x042         ``MIN_LEVEL``    24    0x000200   Lowest detection threshold
+0x041         ``CFAR_SCALE``   8     0x20       Threshold scale, unsigned, 4 fraction bits
+0x042         ``MIN_LEVEL``    24    see below  Lowest detection threshold. Reset value
+                                                1,536 T, the flat template's output over
+                                                96 photons a bin (0x004800 at T = 12)
 0x044-0x046   ``RATE_THR``     22    0x001000,  Photon-count thresholds 0 to 2
                                      0x004000,
                                      0x010000
@@ -208,6 +210,10 @@ Address       Name             Bits  Reset      Meaning
 ============= ================ ===== ========== ==========================================
 
 Any other address sets ``error`` in the echo and changes nothing.
+
+The reset values of ``CFAR_RANK``, ``CFAR_SCALE`` and ``MIN_LEVEL`` are those of
+release 1.1, derived in the specification's section on the CFAR reset values. Release
+1.0 reset them to 0x4, 0x30 and 0x000200.
 
 Interrupts
 ~~~~~~~~~~

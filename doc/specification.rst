@@ -115,8 +115,107 @@ Note that the CFAR rank, scale and guard cells must suit the template. A return
 spreads over 2T - 1 filter outputs, so with G below T - 1 its own outputs fill some
 of its reference cells. The return is detected only where the (``CFAR_RANK`` + 1)-th
 largest of its reference cells, scaled by ``CFAR_SCALE``/16, stays below its peak.
-The flat reset template with the reset rank and scale does not meet this at 12 taps,
-so the registers must be programmed before use.
+The reset values below meet this for the flat reset template at 12 taps. For any
+other template, program the three registers for it.
+
+CFAR reset values
+~~~~~~~~~~~~~~~~~
+
+Out of reset every template is flat (16 in each tap), so the reset values of
+``CFAR_RANK``, ``CFAR_SCALE`` and ``MIN_LEVEL`` decide what a block finds before its
+firmware programs it, or after a core reset in the field. Release 1.1 resets them to
+0xC, 0x20 and 1,536 T (0x004800 at 12 taps), derived here for T = 12 and G = 3.
+Release 1.0 reset them to 0x4, 0x30 and 0x000200, with which no return is found at
+12 taps: a lone return of 1,000 a bin peaks at 192,000 against a threshold of
+288,000. The addresses, widths and meaning of the registers are the same in both
+releases, so a block whose registers are programmed behaves the same in both.
+
+The flat template turns a return into a triangle of filter outputs. A flat pulse of
+T bins at a photons a bin, which is also what a saturated return becomes, peaks at
+``P = 16 T a``, and the output k cells from the peak is ``P (T - k) / T``. A
+background of b photons a bin adds ``B = 16 T b`` to every output. The reference
+cells lie G + 1 = 4 to G + 8 = 11 cells from the cell under test, so a lone return
+puts two outputs of each of ``8P/12``, ``7P/12`` and so on down to ``P/12`` into its
+own reference cells. With r = ``CFAR_RANK`` its statistic is::
+
+    Z = P (8 - floor(r / 2)) / 12 + B          (lone return)
+
+Two equal returns are resolved in the first pass only when they are more than T bins
+apart. Closer together, the outputs between them are as high as their peaks or higher
+(for flat pulses S bins apart they form a plateau of ``P (24 - S) / 12``), and the
+first pass lists one candidate. T + 1 = 13 bins is therefore the smallest spacing at
+which two equal returns are resolvable with the reset template. Whether the
+subtraction loop splits a closer pair depends on the pulses' shape, and the reset
+values do not promise it. At 13 bins the neighbour's triangle and the return's own add
+up to ``11P/12`` in each of the eight reference cells on the neighbour's side. These
+are the eight largest, so a rank below 8 takes its statistic from them and no scale
+above 1.09 leaves the peak above the threshold. From rank 8 on the statistic comes
+from the far side::
+
+    Z = P (16 - r) / 12 + B                    (equal pair, r >= 8)
+
+The ends of the histogram set a limit of their own. At cell 1018, six reference cells
+lie beyond bin 1023 and read 0, and two more hold outputs of 8 and 7 bins of
+background instead of 12. From rank 10 on the statistic there is 0, and at ranks 8
+and 9 it is about 2/3 of the background, so the threshold falls below the background
+and noise at the ends gives false returns. Only ``MIN_LEVEL`` holds the threshold
+there.
+
+The reset values follow from these three conditions:
+
+* ``CFAR_RANK`` = 12, the fourth smallest reference output. Beside an equal neighbour
+  13 bins away it skips the neighbour's eight cells and the return's own four largest
+  on the far side, which leaves ``4P/12 + B`` for the pair and ``2P/12 + B`` for a lone
+  return. Higher ranks take the statistic from fewer cells and follow the noise more.
+* ``CFAR_SCALE`` = 0x20, a factor of 2. A pair's threshold is then ``2P/3 + 2B``,
+  below its peak ``P + B`` while P > 3B, and a lone return's is ``P/3 + 2B``. Over
+  background alone the threshold is twice the fourth smallest background output, far
+  above the noise of the 12-bin sum, whose deviation is ``1 / sqrt(12 b)`` of the
+  mean (3.2% at 80 a bin).
+* ``MIN_LEVEL`` = 1,536 T, the flat template's output over 96 photons a bin. At the
+  ends it must clear the background of the highest level in the cases, 80 a bin,
+  whose output is 15,360 with a deviation of 496 at 12 taps. 18,432 lies 6.2
+  deviations above it. The value scales with T, so that it stands for the same
+  background at every template length.
+
+=============================== ================ ========================= ==================
+Case, flat pulses at 12 taps    Statistic Z      Threshold                 Found while
+=============================== ================ ========================= ==================
+Lone return                     2P/12 + B        max(18,432, P/3 + 2B)     P > 1.5B and
+                                                                           P + B > 18,432
+Two equal returns 13 bins apart 4P/12 + B        max(18,432, 2P/3 + 2B)    P > 3B and
+                                                                           P + B > 18,432
+Background alone, away from the about B          max(18,432, 2B)           never
+ends
+Background alone, at the ends   0                18,432                    B + noise > 18,432
+=============================== ================ ========================= ==================
+
+The values cost the following, as the model's checks of release 1.1 measure them
+(``test_reset_cost_*`` in ``model/test_model.py`` of the patched copy, see
+``eco/README.rst``), with template 0's pulse and no noise unless stated:
+
+* The weakest lone return found peaks at 178 photons a bin without background, 172
+  over 3 a bin and 148 over 16. The weakest return in the cases is 224 a bin.
+* Beside a stronger return of 1,000 or 4,095 a bin, a weaker one 13 bins away is found
+  down to 172 a bin over 3, the same floor as a lone return, because the stronger
+  return's outputs do not reach the weaker one's far reference cells. Within 7 to 11
+  bins of it, the flat template's subtraction leaves a residue that hides the weaker
+  return at every amplitude below the stronger one's.
+* Over background alone the threshold is 18,432 up to 48 photons a bin and twice the
+  background's output above that, but at the ends ``MIN_LEVEL`` alone holds it. Of 100
+  noisy histograms of background alone, none gave a return at 80 a bin, 5 did at 90
+  and 95 did at 100, all at the ends.
+
+The values meet the three targets of the change at 12 taps, each checked by the
+model and by the testbench's ``reset_core`` run, whose histograms after the core
+reset include them: a lone return at the weakest
+amplitude of the cases for its background, and a saturated one, is found; two equal
+returns 13 bins apart, of the weakest amplitude and saturated, give two records; and
+background alone at 3, 16, 40 and 80 a bin gives no return record. The model checks
+40 noisy draws of each target at each background (``test_reset_target_*``).
+
+Programming the registers for the template and background in use, as the cases do,
+lifts these limits.
 
 Fit
 ~~~

@@ -1,7 +1,6 @@
 # Rainfall-HDP sign-off settings of both outlines
 
 include = "signoff/rainfall_hdp.limits.toml"
-design = "design.json"
 
 [[mode]]
 name = "func"

@@ -1,6 +1,7 @@
 # Rainfall-HDP sign-off, outline A
 
 include = "signoff/rainfall_hdp.common.toml"
+design = "design.json"
 name = "rainfall_hdp-a"
 
 [files]

@@ -1,6 +1,7 @@
 # Rainfall-HDP sign-off, outline B
 
 include = "signoff/rainfall_hdp.common.toml"
+design = "design.json"
 name = "rainfall_hdp-b"
 
 [files]

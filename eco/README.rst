@@ -1,0 +1,88 @@
+ECO 1: CFAR reset values
+========================
+
+ECO 1 changes the reset values of ``CFAR_RANK``, ``CFAR_SCALE`` and ``MIN_LEVEL``
+from 0x4, 0x30 and 0x000200 to 0xC, 0x20 and 1,536 T (0x004800 at 12 taps), so that
+the block finds returns with its flat reset template before the registers are
+programmed. With release 1.0's values a block at 12 taps finds nothing until its
+firmware programs them, which fails a chip whose firmware starts the block first or
+resets the core in the field. The specification derives the new values and states
+what they cost (section CFAR reset values). Release 1.1 is release 1.0 with this ECO.
+
+The frozen design stays as it is: ``make signoff-both`` still builds release 1.0 from
+``rtl/`` and the flow. The ECO is applied to copies and to release 1.0's routed
+databases.
+
+Files
+-----
+
+====================== ==============================================================
+File                   Content
+====================== ==============================================================
+``reset_values.patch`` The change to the RTL (``rtl/config_regs.v``), the reference
+                       model's reset values and checks, the case generator's
+                       target histograms after a core reset, and the testbench's
+                       reset expectations
+``design.json``        The patched copy's design description, with its bench runs
+``eco.mk``             Make targets of the ECO
+``changes.py``         Finds the registers whose reset changes, from the two
+                       synthesized netlists, and proves their fan-in unchanged
+``eco1.tcl``           The ECO on a routed database
+``rename_chains.py``   The scan chain table with the replaced registers' names
+``compare_routes.py``  The routed nets and layers that differ between two DEF files
+``picture.tcl``,       The routed picture with the replaced registers ringed
+``mark_picture.py``
+====================== ==============================================================
+
+Building it
+-----------
+
+``make eco-source`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and
+``design.json`` to ``build/eco1/src``, applies the patch, writes the cases again from
+the patched model and runs the model's checks there. The cases of release 1.1 are
+therefore built, not committed. Every case that programs the registers comes out the
+same as in release 1.0. Only ``reset_core_c``, whose histograms follow a core reset,
+changes: its records follow the new reset values, and it gains nine histograms that
+hold them to their targets.
+
+``make eco-syn`` synthesizes the copy into ``build/eco1/syn/rainfall_hdp.v``, and
+``make eco-bench`` runs the sign-off bench on it. ``make eco-changes`` compares that
+netlist with release 1.0's and writes ``build/eco1/changes.tsv``. Synthesis of the
+copy restructures some logic (28,150 cells against 28,162), so the comparison pairs
+registers by name and evaluates each changed register's input cones over all values
+of their leaves. It stops if any cone differs.
+
+``make eco-layout OUTLINE=a`` (or ``b``) builds release 1.0's layout of the outline if
+it is not current and then runs the ECO on its ``6_final.odb``:
+
+1. The metal fill is removed, and so are the filler cells in the row of each changed
+   register, within ten sites of it.
+2. Each register is replaced by the scan flip-flop of the other reset kind and the
+   same drive (``sdfrtp`` and ``sdfstp``), under its name in the new netlist, with the
+   same nets and its reset pin moved between ``RESET_B`` and ``SET_B``.
+3. Every other cell is locked while the new registers are legalized, so that only
+   they move.
+4. The wires of the nets on the new registers' pins are removed and those nets are
+   routed again, incrementally, then checked for antennas.
+5. Filler cells, metal fill, the final database, GDS, views and picture are made
+   again by the flow's own steps, under the flow variant ``outline_a_eco1``.
+
+``make eco-signoff OUTLINE=a`` does all of this from a clean build and then runs the
+project's own checks and the sign-off command with ``signoff/rainfall_hdp_eco1.toml``
+(``signoff/rainfall_hdp_b_eco1.toml`` for outline B). ``make eco-signoff-both`` runs
+both outlines and the pin comparison between them.
+
+Planned change
+--------------
+
+Five registers change their reset: ``cfar_rank[3]`` (reset to set),
+``cfar_scale[4]`` (set to reset), and ``min_level[9]`` (set to reset),
+``min_level[11]`` and ``min_level[14]`` (reset to set). Each outline therefore loses
+five cells and gains five, moves no other cell, and routes again the 28 nets on the
+new registers' signal pins (data, scan data, scan enable, clock, reset and output),
+plus any neighbours that the router moves out of their way. The goals of each
+sign-off configuration hold the frozen figures to this plan.
+
+The 1.0 layout holds no spare cells, so a metal-only ECO was not possible: a set
+flip-flop cannot be made from a reset one by wiring. The change therefore touches the
+base layers at the five registers and the routing layers of the rerouted nets.
