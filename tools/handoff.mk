@@ -1,6 +1,6 @@
 # Hand-off netlist and constraints from router sessions
 
-HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff/outline_$(OUTLINE)
+HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff/$(HANDOFF_VARIANT)
 HANDOFF_SESSION = OUTLINE=$(OUTLINE) $(LAYPNR) -threads 4 -no_splash -exit
 FLOW_HANDOFF_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,handoff_netlist.tcl handoff_sdc.tcl) \
 	$(addprefix $(FLOW_ROOT)/constraints/,func.sdc scan.sdc common.sdc) /opt/signoff/sdc.tcl
