@@ -29,7 +29,7 @@ help:
 	@echo "make flow-views   LEF, Liberty by corner, netlist, SPEF and SDC of outline \$$OUTLINE"
 	@echo "make four-state   the reset runs of the bench from unknown register values"
 	@echo "make compare-pins compare the pins of outlines a and b after routing"
-	@echo "make handoff      checked hand-off files and manifest of both outlines in build/handoff/ (HANDOFF_RUN=rNN)"
+	@echo "make handoff      checked hand-off files and manifest of both outlines, with and without ECO 1, in build/handoff/ (HANDOFF_RUN=rNN)"
 	@echo "make check-views  check the hand-off views of outline \$$OUTLINE against each other and the layout"
 	@echo "make signoff      rebuild outline \$$OUTLINE from the RTL and run the whole sign-off (outside CI)"
 	@echo "make signoff-both both outlines and the pin comparison (outside CI)"
@@ -39,6 +39,7 @@ help:
 	@echo "make eco-layout   ECO 1 on outline \$$OUTLINE's routed database, to GDS and views"
 	@echo "make eco-signoff  ECO 1 on outline \$$OUTLINE from a clean build, with its sign-off (outside CI)"
 	@echo "make eco-signoff-both  both outlines with ECO 1 and their pin comparison (outside CI)"
+	@echo "make eco-check-views  check the hand-off views of outline \$$OUTLINE with ECO 1"
 
 # Debian packages of the checks that run outside the installed tools
 setup:
@@ -106,10 +107,12 @@ compare-pins-bad:
 	@grep "rec_valid on the east edge moved" build/compare_pins_bad.log
 	@echo "pins: the bad case failed as it must"
 
-# Hand-off to chip integration, outline A first, since outline B's manifest compares the two
+# Hand-off to chip integration, outline A first, since outline B's manifest compares the two, then both
+# outlines with ECO 1
 handoff:
 	$(MAKE) --no-print-directory handoff-a
 	$(MAKE) --no-print-directory handoff-b
+	$(MAKE) --no-print-directory eco-handoff
 
 handoff-a handoff-b:
 	$(MAKE) --no-print-directory handoff-outline OUTLINE=$(subst handoff-,,$@)

@@ -174,11 +174,19 @@ each is kept in the README.
        equal returns 5 to 10 bins apart, or a saturated return, can be missed at
        rank 4.
      - serious
-     - Open. The specification states the rule that the CFAR settings must meet
-       and that the registers must be programmed before use. A CFAR that does not
-       mask itself needs about T - 1 guard cells, which the cycle budget does not
-       allow with the plan's window.
-     - Listed as open in the README.
+     - Closed in release 1.1 by ECO 1 (``eco/``). The reset values are now
+       ``CFAR_RANK`` = 0xC, ``CFAR_SCALE`` = 0x20 and ``MIN_LEVEL`` = 1,536 T,
+       derived in the specification for the flat template at 12 taps. Out of reset
+       the block finds a lone return of the weakest amplitude of the cases and a
+       saturated one, resolves two equal returns 13 bins apart, and reports nothing
+       over background alone at the cases' levels. The specification lists what the
+       values cost, among them false returns at the histogram's ends above about 90
+       photons a bin, and release 1.0 keeps the old values. A CFAR that does not
+       mask itself would still need about T - 1 guard cells.
+     - Model checks ``test_reset_target_*`` and ``test_reset_cost_*`` of the patched
+       model; ``+test=reset_core`` on the patched RTL, whose histograms after the
+       core reset hold each target; the sign-off runs of ``rainfall_hdp-a-eco1``
+       and ``rainfall_hdp-b-eco1``.
    * - 19
      - The budget at 12 taps is about 696 of 700 cycles, and holds only if the
        windows take priority over the stream and the loop's own latency overlaps
@@ -207,7 +215,8 @@ each is kept in the README.
        models' port slacks with the flat figures.
    * - 22
      - The specification and README gave 37,000 cells as the plan, while the
-       frozen RTL at the longest template is 28,162 cells.
+       frozen RTL at the longest template is 28,155 standard cells and seven
+       macros.
      - minor
      - The specification states the planned size as the frozen count at 12 taps,
        with the unit table and the reason that the estimate was high.

@@ -289,8 +289,11 @@ Size
 ~~~~
 
 The planned size is the frozen RTL's synthesized count at T = 12, the longest
-template that the block accepts: 28,162 cells, 8,105 of them registers, and 616
-clock gates (``make syn``, run 14). The 37,000 cells of the first estimate assumed
+template that the block accepts: 28,155 standard cells and the seven SRAM macros,
+with 8,105 registers and 616 clock gates among the cells (``make syn``, run 14). This
+is the count that the sign-off command reports as ``synth_cells`` and that every
+document uses. Synthesis's own report and the unit table below count the macros as
+cells too, which gives 28,162. The 37,000 cells of the first estimate assumed
 heavier rank networks. ``os_cfar`` compares each new filter output once with the
 outputs that it will later be ranked against and carries the result bits along its
 window, which takes 44 comparators a word where the estimate counted 149
@@ -321,8 +324,10 @@ Total              28,162 2,245,255
 
 Other is the top level, ``first_pass``, ``detect_pipe``'s own cells, and the clock
 gate, synchronizer and walk table wrappers. The areas of ``bank_ram`` and of the rest
-include the six banks and the walk table (1.911 mm2 of macros together). Clock trees, repair buffers and taps add to the count
-in the layout.
+include the six banks and the walk table (1.911 mm2 of macros together). Clock trees,
+repair buffers and taps add to the count in the layout. ECO 1 synthesizes to 28,143
+standard cells, because synthesis of the patched RTL restructures some decode logic,
+but its layout keeps release 1.0's cells and replaces five registers (``eco/``).
 
 Detection datapath contract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

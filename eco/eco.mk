@@ -84,3 +84,17 @@ eco-signoff-both:
 eco-compare-pins:
 	python3 scripts/compare_pins.py --a $(PIN_RESULTS)/outline_a_$(ECO_NAME)/6_final.def \
 	  --b $(PIN_RESULTS)/outline_b_$(ECO_NAME)/6_final.def --report $(FLOW_WORK)/pins_a_$(ECO_NAME).csv
+
+# Hand-off of both outlines with the ECO, outline A first, since outline B's manifest compares the two
+ECO_TITLE = eco1, the CFAR reset values of release 1.1 (eco/README.rst)
+ECO_HANDOFF = HANDOFF_VARIANT=outline_$(1)_$(ECO_NAME) HANDOFF_ECO="$(ECO_TITLE)" \
+	HANDOFF_REPORT=$(CURDIR)/build/signoff/rainfall_hdp-$(1)-$(ECO_NAME)/report.json \
+	HANDOFF_A_DEF=$(CURDIR)/build/handoff/outline_a_$(ECO_NAME)/6_final.def
+
+.PHONY: eco-handoff eco-check-views
+eco-handoff:
+	$(MAKE) --no-print-directory handoff-outline OUTLINE=a $(call ECO_HANDOFF,a)
+	$(MAKE) --no-print-directory handoff-outline OUTLINE=b $(call ECO_HANDOFF,b)
+
+eco-check-views:
+	$(MAKE) --no-print-directory handoff-check OUTLINE=$(OUTLINE) $(call ECO_HANDOFF,$(OUTLINE))

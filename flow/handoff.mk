@@ -6,15 +6,17 @@ FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 include $(FLOW_ROOT)/flow/views.mk
 
 HANDOFF_WORK ?= $(FLOW_ROOT)/build/handoff
-HANDOFF_DIR ?= $(HANDOFF_WORK)/outline_$(OUTLINE)
-HANDOFF_FROM = $(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_$(OUTLINE)
+HANDOFF_VARIANT ?= outline_$(OUTLINE)
+HANDOFF_DIR ?= $(HANDOFF_WORK)/$(HANDOFF_VARIANT)
+HANDOFF_FROM = $(FLOW_WORK)/results/sky130hd/rainfall_hdp/$(HANDOFF_VARIANT)
 HANDOFF_VIEWS = $(HANDOFF_FROM)/views
 HANDOFF_MACRO_LIBS = $(foreach master,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8,\
 	$(FLOW_WORK)/sram_views/$(master)_TT_1p8V_25C.lib)
 
-# The sign-off run that the hand-off comes from, such as r14, and its report
+# The sign-off run that the hand-off comes from, such as r14, its report, and the ECO that the layout carries
 HANDOFF_RUN ?=
 HANDOFF_REPORT = $(FLOW_ROOT)/build/signoff/rainfall_hdp-$(OUTLINE)/report.json
+HANDOFF_ECO ?=
 
 # Files of the hand-off
 HANDOFF_LAYOUT = 6_final.odb 6_final.def 6_final.gds
@@ -38,9 +40,9 @@ HANDOFF_SOURCE = $(if $(filter 6_final.%,$(@F)),$(HANDOFF_FROM),$(HANDOFF_VIEWS)
 
 handoff-sources:
 	@for name in $(HANDOFF_LAYOUT); do test -f $(HANDOFF_FROM)/$$name \
-	|| { echo "handoff: no $(HANDOFF_FROM)/$$name, which make flow-route OUTLINE=$(OUTLINE) builds"; exit 1; }; done
+	|| { echo "handoff: no $(HANDOFF_FROM)/$$name, which the layout of $(HANDOFF_VARIANT) builds"; exit 1; }; done
 	@for name in $(HANDOFF_VIEW_FILES); do test $(HANDOFF_VIEWS)/$$name -nt $(HANDOFF_FROM)/6_final.odb \
-	|| { echo "handoff: $$name is missing or older than 6_final.odb, make flow-views OUTLINE=$(OUTLINE)"; exit 1; }; done
+	|| { echo "handoff: $$name is missing or older than 6_final.odb, build the views of $(HANDOFF_VARIANT)"; exit 1; }; done
 
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LAYOUT) $(HANDOFF_VIEW_FILES)): FORCE | handoff-sources
 	@mkdir -p $(@D)
@@ -55,21 +57,21 @@ handoff-files: $(HANDOFF_FILES)
 
 # Check the views against each other and the layout, and keep the log with them
 handoff-check: handoff-files
-	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check_$(OUTLINE) | tee $(HANDOFF_DIR)/views_check.log.tmp; \
+	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check_$(HANDOFF_VARIANT) | tee $(HANDOFF_DIR)/views_check.log.tmp; \
 	test $${PIPESTATUS[0]} -eq 0
 	mv $(HANDOFF_DIR)/views_check.log.tmp $(HANDOFF_DIR)/views_check.log
 
 # Outline B's pins against outline A's hand-off
-HANDOFF_A_DEF = $(HANDOFF_WORK)/outline_a/6_final.def
+HANDOFF_A_DEF ?= $(HANDOFF_WORK)/outline_a/6_final.def
 
 handoff-compare: handoff-files
 	@test -f $(HANDOFF_A_DEF) || { echo "handoff: outline A is not handed off yet, make handoff-a"; exit 1; }
 	python3 $(FLOW_ROOT)/scripts/compare_pins.py --a $(HANDOFF_A_DEF) --b $(HANDOFF_DIR)/6_final.def \
-	> $(HANDOFF_WORK)/compare_pins.log || { cat $(HANDOFF_WORK)/compare_pins.log; exit 1; }
-	cat $(HANDOFF_WORK)/compare_pins.log
+	> $(HANDOFF_WORK)/compare_pins_$(HANDOFF_VARIANT).log || { cat $(HANDOFF_WORK)/compare_pins_$(HANDOFF_VARIANT).log; exit 1; }
+	cat $(HANDOFF_WORK)/compare_pins_$(HANDOFF_VARIANT).log
 
 # Manifest of every file, written last
 handoff-outline: handoff-check $(if $(filter b,$(OUTLINE)),handoff-compare)
 	python3 $(FLOW_ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --outline $(OUTLINE) \
-	--run "$(HANDOFF_RUN)" --report $(HANDOFF_REPORT) \
-	$(if $(filter b,$(OUTLINE)),--outline-a-def $(HANDOFF_A_DEF) --compare-log $(HANDOFF_WORK)/compare_pins.log)
+	--variant $(HANDOFF_VARIANT) --eco "$(HANDOFF_ECO)" --run "$(HANDOFF_RUN)" --report $(HANDOFF_REPORT) \
+	$(if $(filter b,$(OUTLINE)),--outline-a-def $(HANDOFF_A_DEF) --compare-log $(HANDOFF_WORK)/compare_pins_$(HANDOFF_VARIANT).log)

@@ -31,7 +31,7 @@ def git(root, *words):
     return done.stdout
 
 
-def signoff_lines(report_path, root, files, outline):
+def signoff_lines(report_path, root, files, variant):
     """What the sign-off report says, or that there is none."""
     shown = os.path.relpath(report_path, root)
     if not os.path.isfile(report_path):
@@ -55,7 +55,7 @@ def signoff_lines(report_path, root, files, outline):
     # different files.
     for path, sha in sorted((report.get("inputs") or {}).items()):
         name = os.path.basename(path)
-        if name in files and isinstance(sha, str) and "outline_%s/" % outline in path:
+        if name in files and isinstance(sha, str) and "/%s/" % variant in path:
             same = "equals" if files[name][0] == sha else "differs from"
             lines.append("sign-off input %s %s the handed-off %s" % (path, same, name))
     return lines
@@ -85,6 +85,8 @@ def main():
     parser.add_argument("--outline", required=True, choices=["a", "b"])
     parser.add_argument("--run", default="", help="sign-off run that the hand-off comes from")
     parser.add_argument("--report", required=True, help="sign-off report.json of the outline")
+    parser.add_argument("--variant", help="flow variant of the layout, outline_a or outline_b unless an ECO's")
+    parser.add_argument("--eco", default="", help="the ECO that the layout carries, if any")
     parser.add_argument("--outline-a-def", help="outline A's routed DEF, for outline B")
     parser.add_argument("--compare-log", help="log of the pin comparison with outline A, for outline B")
     args = parser.parse_args()
@@ -96,11 +98,15 @@ def main():
     files = {name: (digest(os.path.join(args.dir, name)), os.path.getsize(os.path.join(args.dir, name))) for name in names}
 
     # Name the source
-    lines = ["Rainfall-HDP hand-off, outline %s" % args.outline.upper(), "",
+    variant = args.variant or "outline_%s" % args.outline
+    title = "Rainfall-HDP hand-off, outline %s" % args.outline.upper()
+    lines = [title + (", with %s" % args.eco.split(",")[0] if args.eco else ""), "",
              "block: rainfall_hdp",
+             "layout: %s" % variant,
+             "ECO: %s" % (args.eco or "none, the layout of the routed flow"),
              "written: %s" % datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC"),
              "sign-off run: %s" % (args.run or "not named (set HANDOFF_RUN)")]
-    lines += signoff_lines(os.path.abspath(args.report), root, files, args.outline)
+    lines += signoff_lines(os.path.abspath(args.report), root, files, variant)
     commit = git(root, "rev-parse", "HEAD")
     changed = git(root, "status", "--porcelain")
     if commit is None or changed is None:
