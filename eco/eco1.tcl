@@ -62,6 +62,11 @@ foreach change $changes {
   lassign $change old_name new_name old_cell new_cell old_reset new_reset
   set old [$block findInst $old_name]
   set old_master [[$old getMaster] getName]
+
+  # Write the new name with the brackets escaped, as the database holds the old one
+  if { [string first "\\\[" [$old getName]] >= 0 } {
+    set new_name [string map {"[" "\\[" "]" "\\]"} $new_name]
+  }
   if { ![regexp {^sky130_fd_sc_hd__sdf([rs])tp_(\d+)$} $old_master -> kind drive] } {
     utl::error FLW 974 "$old_name is a $old_master, not a scan flip-flop with one reset."
   }

@@ -21,6 +21,9 @@ set marks [open $::env(PICTURE_MARKS) w]
 foreach name $::env(PICTURE_MARK) {
   set inst [$block findInst $name]
   if { $inst == "NULL" } {
+    set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $name]]
+  }
+  if { $inst == "NULL" } {
     error "picture: no instance $name"
   }
   set box [$inst getBBox]
