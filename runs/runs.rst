@@ -20,15 +20,15 @@ r05   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   n/a   
 r06   GDS, A and B     12     +0.263 (A) 0          +0.088 0        0     25,809        41.12% (A)
                               +0.291 (B)                                                45.83% (B)
 r07   sign-off, A      12     +0.263     0          +0.088 0        0     25,802        41.12%
-r08   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   28,162        n/a
+r08   bench, mutants   12     n/a        n/a        n/a    n/a      n/a   28,155        n/a
 r09   mutants          12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
-r10   sign-off, A      12     +0.353     0          +0.083 0        0     28,144        42.07%
-r11   GDS, A and B     12     +0.288 (A) 0          +0.084 0        0     28,162        42.07% (A)
+r10   sign-off, A      12     +0.353     0          +0.083 0        0     28,155        42.07%
+r11   GDS, A and B     12     +0.288 (A) 0          +0.084 0        0     28,155        42.07% (A)
                               +0.329 (B)            +0.094                              46.89% (B)
 r12   sign-off, B      12     +0.393     0          +0.091 0        0     28,155        46.89%
 r13   sign-off, A, B   12     +0.360 (A) 0          +0.083 0        0     28,155        42.06% (A)
                               +0.334 (B)            +0.076                              46.79% (B)
-r14   sign-off, A, B,  12     +0.304 (A) 0          +0.090 0        0     28,144        42.03% (A)
+r14   sign-off, A, B,  12     +0.304 (A) 0          +0.090 0        0     28,155        42.03% (A)
       clean checkout          +0.301 (B)            +0.070                              46.80% (B)
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
@@ -37,8 +37,10 @@ The WNS of r03 is 0 because no endpoint fails; its worst path between registers 
 up to r07 on the placed design, from r10 on on the routed design before fill, which
 adds the clock trees and the repairs (the placed design of r10 gives 41.54%). The
 slack of r11 is the flow's own final report; r08 onward is the RTL frozen at commit
-``518246a``. From r14 on the repairs keep the synthesized logic, and the cell count
-after layout is the sign-off's ``logic_cells``.
+``518246a``. From r14 on the repairs keep the synthesized logic. Cells (synth) is
+synthesis's own count up to r07, which includes the seven SRAM macros, and from r08
+on the sign-off figure ``synth_cells``, the standard cells of the synthesized netlist
+without the macros (28,155 for the frozen RTL, where synthesis reports 28,162).
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the
 figures that its ``record`` check compares later runs with (both outlines from run 14).
