@@ -51,6 +51,8 @@ step four_state make --no-print-directory four-state
 step four_state_bad make --no-print-directory four-state-bad
 step bench run_signoff build/ci/bench.out make --no-print-directory bench-ci
 step synthesis make --no-print-directory syn
+step eco_bench run_signoff build/ci/eco_bench.out make --no-print-directory eco-bench
+step eco_changes make --no-print-directory eco-changes
 step global_placement make --no-print-directory flow-gpl
 step floorplan_check make --no-print-directory check-floorplan FLOORPLAN_STAGE=global
 step compare_pins_bad make --no-print-directory compare-pins-bad
