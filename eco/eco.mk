@@ -10,7 +10,7 @@ ECO_CONFIG_a = signoff/rainfall_hdp_eco1.toml
 ECO_CONFIG_b = signoff/rainfall_hdp_b_eco1.toml
 ECO_SIGNOFF = signoff run $(ECO_CONFIG_$(OUTLINE))
 
-.PHONY: eco-source eco-syn eco-bench eco-changes eco-layout eco-signoff eco-signoff-both eco-four-state FORCE
+.PHONY: eco-source eco-syn eco-bench eco-changes eco-changes-bad eco-layout eco-signoff eco-signoff-both eco-four-state FORCE
 
 # Record the content of the patch and of the trees that it applies to
 $(ECO_WORK)/source.sha256: FORCE
@@ -50,6 +50,20 @@ $(ECO_WORK)/changes.tsv: $(SYN_DIR)/rainfall_hdp.v eco/changes.py eco-syn
 	if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
 eco-changes: $(ECO_WORK)/changes.tsv
+
+# The comparison must fail on a copy of the patched netlist whose cfar_rank[3] takes bit 2 of the value
+ECO_BAD = $(ECO_WORK)/bad
+eco-changes-bad: eco-syn
+	@mkdir -p $(ECO_BAD)
+	@awk '/u_config.cfar_rank\[3\]\$$_DFFE/ {cell = 1} cell && /\.D\(/ {sub(/value\[3\]/, "value[2]"); cell = 0} {print}' \
+	  $(ECO_NETLIST) > $(ECO_BAD)/rainfall_hdp.v
+	@if cmp -s $(ECO_NETLIST) $(ECO_BAD)/rainfall_hdp.v; then echo "eco: the bad copy was not changed"; exit 1; fi
+	@if python3 eco/changes.py --frozen $(SYN_DIR)/rainfall_hdp.v --patched $(ECO_BAD)/rainfall_hdp.v \
+	  --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --out $(ECO_BAD)/changes.tsv > $(ECO_BAD).log 2>&1; then \
+	  cat $(ECO_BAD).log; echo "eco: the comparison passed a changed fan-in"; exit 1; fi
+	@grep "u_config.cfar_rank\[3\]/D over 2 leaves: CHANGED" $(ECO_BAD).log || { cat $(ECO_BAD).log; exit 1; }
+	@echo "eco: the bad case failed as it must"
 
 # The four-state reset check on the patched copy, with its own bench and cases
 eco-four-state: eco-source
