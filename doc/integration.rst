@@ -241,6 +241,11 @@ Hand-off views
 ``make handoff`` builds the views of each outline in ``build/handoff/outline_a/`` and
 ``build/handoff/outline_b/`` from the signed-off layout, and checks them against each
 other and against the layout (``make check-views``). It never rebuilds the layout.
+Release 1.1, which carries ECO 1 (the CFAR reset values), is handed off in
+``build/handoff/outline_a_eco1/`` and ``outline_b_eco1/`` with the same files, and
+each manifest names the ECO. Its pins, outline and abstract are those of release 1.0,
+and only five registers and the wires of 28 nets differ in its layout, so a chip that
+has integrated release 1.0 can take release 1.1 in its place.
 
 =================================== ==============================================
 File                                Content
@@ -319,10 +324,10 @@ the block's timing models included, is therefore an estimate.
 Open items
 ----------
 
-* The CFAR registers must be programmed for the template before use. With the flat
-  reset template and the reset rank and scale, a return's own filter outputs fill its
-  reference cells at 12 taps, so the reset settings detect no return (design-review
-  finding 18).
+* Program the CFAR registers for the template in use. In release 1.0 the reset
+  values detect no return at 12 taps (design-review finding 18). Release 1.1's reset
+  values detect returns with the flat reset template, within the limits that the
+  specification lists for them (section CFAR reset values).
 * A return within D cells of a stronger one is not resolved, so the hidden return of
   design-review finding 1 is not recovered.
 * At 6 taps an 8-bin pulse leaves lumps 4 cells from the subtracted return, and these

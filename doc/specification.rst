@@ -157,7 +157,7 @@ from the far side::
 The ends of the histogram set a limit of their own. At cell 1018, six reference cells
 lie beyond bin 1023 and read 0, and two more hold outputs of 8 and 7 bins of
 background instead of 12. From rank 10 on the statistic there is 0, and at ranks 8
-and 9 it is about 2/3 of the background, so the threshold falls below the background
+and 9 it is 8/12 or 7/12 of the background, so the threshold falls below the background
 and noise at the ends gives false returns. Only ``MIN_LEVEL`` holds the threshold
 there.
 
@@ -200,7 +200,7 @@ The values cost the following, as the model's checks of release 1.1 measure them
   down to 172 a bin over 3, the same floor as a lone return, because the stronger
   return's outputs do not reach the weaker one's far reference cells. Within 7 to 11
   bins of it, the flat template's subtraction leaves a residue that hides the weaker
-  return at every amplitude below the stronger one's.
+  return at every amplitude tried, in steps of 20 a bin up to the stronger one's.
 * Over background alone the threshold is 18,432 up to 48 photons a bin and twice the
   background's output above that, but at the ends ``MIN_LEVEL`` alone holds it. Of 100
   noisy histograms of background alone, none gave a return at 80 a bin, 5 did at 90

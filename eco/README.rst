@@ -50,7 +50,14 @@ hold them to their targets.
 netlist with release 1.0's and writes ``build/eco1/changes.tsv``. Synthesis of the
 copy restructures some logic (28,150 cells against 28,162), so the comparison pairs
 registers by name and evaluates each changed register's input cones over all values
-of their leaves. It stops if any cone differs.
+of their leaves. It stops if any cone differs, and ``make eco-changes-bad`` shows it
+doing so on a copy whose ``cfar_rank[3]`` takes the wrong bit. CI runs the bench, the
+comparison and its bad case.
+
+The values are derived for 12 taps, the length that ships. The patched generator
+writes the cases at 6 and 8 taps with them too, but holds only the 12-tap cases to
+the targets. ``make eco-bench-taps`` runs the testbench at 6 and 8 taps on the
+patched copy, outside CI (24 of 24 runs passed, run 16).
 
 ``make eco-layout OUTLINE=a`` (or ``b``) builds release 1.0's layout of the outline if
 it is not current and then runs the ECO on its ``6_final.odb``:

@@ -10,7 +10,7 @@ ECO_CONFIG_a = signoff/rainfall_hdp_eco1.toml
 ECO_CONFIG_b = signoff/rainfall_hdp_b_eco1.toml
 ECO_SIGNOFF = signoff run $(ECO_CONFIG_$(OUTLINE))
 
-.PHONY: eco-source eco-syn eco-bench eco-changes eco-changes-bad eco-layout eco-signoff eco-signoff-both eco-four-state FORCE
+.PHONY: eco-source eco-syn eco-bench eco-bench-taps eco-changes eco-changes-bad eco-layout eco-signoff eco-signoff-both eco-four-state FORCE
 
 # Record the content of the patch and of the trees that it applies to
 $(ECO_WORK)/source.sha256: FORCE
@@ -41,6 +41,10 @@ eco-syn: eco-source
 # The sign-off bench on the patched copy
 eco-bench: eco-source
 	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/$(ECO_NAME)_bench
+
+# The bench at 6 and 8 taps on the patched copy
+eco-bench-taps: eco-source
+	cd $(ECO_SOURCE) && bash $(CURDIR)/scripts/bench_taps.sh 6 8
 
 # Registers whose reset value changes, found by comparing the two netlists. The list keeps its date
 # while its content stays, so that the layout ECO is not redone.
