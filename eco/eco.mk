@@ -29,6 +29,8 @@ $(ECO_SOURCE)/design.json: $(ECO_WORK)/source.sha256
 	tail -n 1 $(CURDIR)/$(ECO_WORK)/model_test.log | grep -q ", 0 failed, 1 known miss" \
 	|| { cat $(CURDIR)/$(ECO_WORK)/model_test.log; echo "eco: the patched model fails its checks"; exit 1; }
 	@grep "test_reset" $(ECO_WORK)/model_test.log
+	@echo "eco: case files that differ from release 1.0's:"
+	@diff -rq tests/cases $(ECO_SOURCE)/tests/cases | sed 's/^/  /' || true
 	touch $@
 
 eco-source: $(ECO_SOURCE)/design.json
@@ -38,8 +40,8 @@ eco-source: $(ECO_SOURCE)/design.json
 eco-syn: eco-source
 	$(MAKE) --no-print-directory syn DESIGN_JSON=eco/design.json SYN_DIR=$(ECO_WORK)/syn
 
-# The sign-off bench on the patched copy
-eco-bench: eco-source
+# The sign-off bench on the patched copy, once it synthesizes
+eco-bench: eco-syn
 	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/$(ECO_NAME)_bench
 
 # The bench at 6 and 8 taps on the patched copy
