@@ -1,5 +1,6 @@
 # Hand-off netlist and constraints from router sessions
 
+HANDOFF_VARIANT ?= outline_$(OUTLINE)
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff/$(HANDOFF_VARIANT)
 HANDOFF_SESSION = OUTLINE=$(OUTLINE) $(LAYPNR) -threads 4 -no_splash -exit
 FLOW_HANDOFF_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,handoff_netlist.tcl handoff_sdc.tcl) \
