@@ -30,6 +30,10 @@ r13   sign-off, A, B   12     +0.360 (A) 0          +0.083 0        0     28,155
                               +0.334 (B)            +0.076                              46.79% (B)
 r14   sign-off, A, B,  12     +0.304 (A) 0          +0.090 0        0     28,155        42.03% (A)
       clean checkout          +0.301 (B)            +0.070                              46.80% (B)
+r15   sign-off, A, B,  12     +0.304 (A) 0          +0.090 0        0     28,155        42.03% (A)
+      release 1.0             +0.301 (B)            +0.070                              46.80% (B)
+r16   sign-off, 1.0    12     +0.304 (A) 0          +0.090 0        0     28,155        42.03% (A)
+      and 1.1 (ECO 1)         +0.301 (B)            +0.070                              46.80% (B)
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -42,14 +46,20 @@ synthesis's own count up to r07, which includes the seven SRAM macros, and from 
 on the sign-off figure ``synth_cells``, the standard cells of the synthesized netlist
 without the macros (28,155 for the frozen RTL, where synthesis reports 28,162).
 
+The slack and cells of r16 are those of both releases, which agree to within a
+picosecond; release 1.1's synthesized netlist has 28,143 cells, while its layouts keep
+release 1.0's cells but for five registers.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the
-figures that its ``record`` check compares later runs with (both outlines from run 14).
+figures that its ``record`` check compares later runs with (both outlines of release
+1.0 from run 14, both of release 1.1 from run 16).
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``,
 ``r05_mutant_survivors.rst``, ``r06_route_a_b.rst``, ``r07_signoff_a.rst``,
 ``r08_subtraction_loop.rst``, ``r09_mutants.rst``, ``r10_signoff_a.rst``,
 ``r11_route_b.rst``, ``r12_signoff_b.rst``, ``r13_signoff_a_b.rst``,
-``r14_clean_checkout.rst``. The pictures ``placed_a.png``, ``routed_a.png``,
-``routed_b.png``, ``congestion_a.png`` and ``congestion_b.png`` show the layouts of
-run 14.
+``r14_clean_checkout.rst``, ``r15_release_1_0_again.rst``, ``r16_eco1.rst``. The
+pictures ``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png``
+and ``congestion_b.png`` show the layouts of run 14, and ``routed_a_eco1.png`` outline
+A of release 1.1 in run 16, with the five replaced registers ringed.

@@ -13,6 +13,20 @@ rainfall_hdp-a,setup_slack_ns,0.303586
 rainfall_hdp-a,synth_cells,28155
 rainfall_hdp-a,timed_endpoints,45544
 rainfall_hdp-a,wire_length_um,2.7028e+06
+rainfall_hdp-a-eco1,bench_cycles_per_histogram,694
+rainfall_hdp-a-eco1,cell_area_um2,451279
+rainfall_hdp-a-eco1,core_area_um2,6.47763e+06
+rainfall_hdp-a-eco1,die_area_um2,6.58325e+06
+rainfall_hdp-a-eco1,excepted_endpoints,28871
+rainfall_hdp-a-eco1,exceptions,11
+rainfall_hdp-a-eco1,hold_slack_ns,0.089769
+rainfall_hdp-a-eco1,max_delays_ns,30
+rainfall_hdp-a-eco1,period_ns,11.9
+rainfall_hdp-a-eco1,power_mw,57.5347
+rainfall_hdp-a-eco1,setup_slack_ns,0.303754
+rainfall_hdp-a-eco1,synth_cells,28143
+rainfall_hdp-a-eco1,timed_endpoints,45544
+rainfall_hdp-a-eco1,wire_length_um,2.70283e+06
 rainfall_hdp-b,bench_cycles_per_histogram,694
 rainfall_hdp-b,cell_area_um2,449043
 rainfall_hdp-b,core_area_um2,5.8654e+06
@@ -27,3 +41,17 @@ rainfall_hdp-b,setup_slack_ns,0.301452
 rainfall_hdp-b,synth_cells,28155
 rainfall_hdp-b,timed_endpoints,45544
 rainfall_hdp-b,wire_length_um,2.84544e+06
+rainfall_hdp-b-eco1,bench_cycles_per_histogram,694
+rainfall_hdp-b-eco1,cell_area_um2,449046
+rainfall_hdp-b-eco1,core_area_um2,5.8654e+06
+rainfall_hdp-b-eco1,die_area_um2,5.96657e+06
+rainfall_hdp-b-eco1,excepted_endpoints,28871
+rainfall_hdp-b-eco1,exceptions,11
+rainfall_hdp-b-eco1,hold_slack_ns,0.070285
+rainfall_hdp-b-eco1,max_delays_ns,30
+rainfall_hdp-b-eco1,period_ns,11.9
+rainfall_hdp-b-eco1,power_mw,57.6479
+rainfall_hdp-b-eco1,setup_slack_ns,0.301452
+rainfall_hdp-b-eco1,synth_cells,28143
+rainfall_hdp-b-eco1,timed_endpoints,45544
+rainfall_hdp-b-eco1,wire_length_um,2.84547e+06
