@@ -105,10 +105,12 @@ eco-compare-pins:
 	python3 scripts/compare_pins.py --a $(PIN_RESULTS)/outline_a_$(ECO_NAME)/6_final.def \
 	  --b $(PIN_RESULTS)/outline_b_$(ECO_NAME)/6_final.def --report $(FLOW_WORK)/pins_a_$(ECO_NAME).csv
 
-# Hand-off of both outlines with the ECO, outline A first, since outline B's manifest compares the two
+# Hand-off of both outlines with the ECO, outline A first, since outline B's manifest compares the two.
+# ECO_RELEASE=1 ties each manifest to the release run's report in build/signoff/release_a_eco1 or _b_eco1.
 ECO_TITLE = eco1, the CFAR reset values of release 1.1 (eco/README.rst)
+ECO_REPORT = build/signoff/$(if $(ECO_RELEASE),release_$(1)_$(ECO_NAME),rainfall_hdp-$(1)-$(ECO_NAME))/report.json
 ECO_HANDOFF = HANDOFF_VARIANT=outline_$(1)_$(ECO_NAME) HANDOFF_ECO="$(ECO_TITLE)" \
-	HANDOFF_REPORT=$(CURDIR)/build/signoff/rainfall_hdp-$(1)-$(ECO_NAME)/report.json \
+	HANDOFF_REPORT=$(CURDIR)/$(call ECO_REPORT,$(1)) \
 	HANDOFF_A_DEF=$(CURDIR)/build/handoff/outline_a_$(ECO_NAME)/6_final.def
 
 .PHONY: eco-handoff eco-check-views
