@@ -40,6 +40,8 @@ help:
 	@echo "make eco-signoff  ECO 1 on outline \$$OUTLINE from a clean build, with its sign-off (outside CI)"
 	@echo "make eco-signoff-both  both outlines with ECO 1 and their pin comparison (outside CI)"
 	@echo "make eco-check-views  check the hand-off views of outline \$$OUTLINE with ECO 1"
+	@echo "make eco-bench-taps  ECO 1's bench at 6 and 8 taps"
+	@echo "make eco-changes  ECO 1's change list from the two netlists (eco-changes-bad breaks a copy)"
 
 # Debian packages of the checks that run outside the installed tools
 setup:

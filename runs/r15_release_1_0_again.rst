@@ -19,9 +19,9 @@ commit still rebuilds as it was signed off.
 The project's own checks passed on both outlines as in run 14: the four-state check
 and its bad case, the scan shift through all nine chains at both corners and its bad
 case, the floorplan and scan check on the routed design (42.03% and 46.80%), the
-abstract check and its bad cases, and the pin comparison and its bad case. The clone
-had no copy of the locked limits beside it, so the ``lock`` check had nothing to
-compare and reported itself not applicable. Run 16 had the copy.
+abstract check and its bad cases, and the pin comparison and its bad case. The
+``lock`` check found no locked limits to compare in this clone and reported itself not
+applicable; in run 16 it compared them and passed.
 
 =========================== ============== ============== ============== ==============
 Figure                      A, run 14      A, run 15      B, run 14      B, run 15

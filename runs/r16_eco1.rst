@@ -2,8 +2,8 @@ Run 16: release 1.0 and release 1.1 (ECO 1) from a fresh clone
 ===============================================================
 
 Run 16 signed off both releases from one fresh clone of commit ``7b05d80``, with
-``build/`` linked to an empty folder and a copy of the locked limits beside the clone,
-so that the ``lock`` check compared them this time. Release 1.1 is release 1.0 with
+``build/`` linked to an empty folder. This time the ``lock`` check found the locked
+limits and compared them with ``signoff/rainfall_hdp.limits.toml`` (passed). Release 1.1 is release 1.0 with
 ECO 1, which changes the reset values of ``CFAR_RANK``, ``CFAR_SCALE`` and
 ``MIN_LEVEL`` (``eco/README.rst``). The commands were::
 
@@ -155,3 +155,29 @@ What failed on the way
   by its layout variant, and the rules in ``tools/handoff.mk`` named it before the
   variant was set, unless the command line set it. Commit ``57979d8`` sets it first,
   and the hand-off was run again in the same clone at that commit.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=r16``, run again at commit ``57979d8``, built all four
+folders and checked each, and ``make check-views-bad`` failed on its broken copy as it
+must.
+
+.. code-block:: text
+
+   17:50:55 9 passed, 0 failed      (outline_a)
+   17:53:49 9 passed, 0 failed      (outline_b)
+   17:53:58   3 passed, 0 failed    (outline_b's pin comparison with outline_a)
+   17:57:16 9 passed, 0 failed      (outline_a_eco1)
+   17:59:31 9 passed, 0 failed      (outline_b_eco1)
+   17:59:36   3 passed, 0 failed    (outline_b_eco1's pin comparison with outline_a_eco1)
+   17:59:40 views: the broken copy failed as it must
+
+The timing models' port slacks lie within 44 ps (A) and 47 ps (B) of flat timing in
+both releases, against the view check's 50 ps, as in run 14. Each manifest names its
+layout and ECO, and each handed-off DEF equals the one that its sign-off judged. So
+does each GDS but release 1.0's outline A, whose GDS make merged again by date after
+its sign-off, once outline B's flow had written the shared KLayout technology file
+(an open item since run 14, where two merges of outline A differed only in their time
+stamps; this run did not compare the two GDS files).
+
