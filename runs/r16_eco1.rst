@@ -181,3 +181,22 @@ its sign-off, once outline B's flow had written the shared KLayout technology fi
 (an open item since run 14, where two merges of outline A differed only in their time
 stamps; this run did not compare the two GDS files).
 
+Release runs
+------------
+
+The release bars, on the same layouts and with ``runs/signoff.csv`` holding the
+figures that the run had just recorded, passed on both configurations of release
+1.1, ``record`` and ``frozen`` among them:
+
+.. code-block:: text
+
+   18:18:56 PASS  record       16 of 16 items passed, 0 s
+   18:18:58 SIGNOFF PASS rainfall_hdp-a-eco1: 31 passed; not applicable: rebuilt, levels, faults
+   18:44:26 SIGNOFF PASS rainfall_hdp-b-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``make eco-handoff ECO_RELEASE=1 HANDOFF_RUN=r16``, at commit ``41bc78c``, then
+checked both hand-off folders of release 1.1 again (9 of 9 each) and tied their
+manifests to these release reports. Each handed-off DEF and GDS of release 1.1 equals
+the one that its release run judged. The whole run took 2 h 54 min of wall time,
+most of it in the six sign-off runs.
+
