@@ -248,6 +248,42 @@ histogram ahead of it on the link has entered the output FIFO, so no histogram s
 part of a change, and its echo is queued right then. Every histogram behind the
 packet uses the new values.
 
+Block revision
+~~~~~~~~~~~~~~
+
+Bits 23:16 of ``INFO`` (address 0x052) hold the block revision. Bits 15:8 and 7:0
+keep their meaning, ``T`` and ``G`` (``interface.rst``). Both outlines of a release
+read the same revision.
+
+=============== ===============
+Release         ``INFO[23:16]``
+=============== ===============
+1.0 and 1.1     0x01
+1.2             0x12
+=============== ===============
+
+From release 1.2 on, the high nibble is the major release and the low nibble the
+minor release, so later releases read 0x13, 0x14 and so on. The value 0x01 predates
+this scheme and cannot be one of its values, because no release 0.1 exists. It
+stands for release 1.0 or 1.1. Firmware that must tell these two apart reads the
+reset value of ``CFAR_RANK``, ``CFAR_SCALE`` or ``MIN_LEVEL`` before it programs
+them. Release 1.0 resets them to 0x4, 0x30 and 0x000200, and release 1.1 to the
+values of the section CFAR reset values.
+
+The revision is read only. A write to ``INFO`` is ignored without error, as in the
+earlier releases, and its echo carries the unchanged value.
+
+In the RTL the revision is a constant (a localparam), so synthesis folds it into the
+read logic. Release 1.2 sets it by ECO 3 on the routed database, and its layout keeps
+the structure that the ECO builds. Each of the eight revision bits is selected onto
+the configuration echo by a two-input multiplexer (``mux2_1``) taken from the spare
+cells (see Spare cells). Its select is asserted while an echo of ``INFO`` is pushed
+into the record FIFO, and its data input is wired to the high or the low output of
+the tie cell (``conb_1``) of its spare cluster. A later revision moves the data input
+of each bit that changes from one tie output to the other, which is a change on metal
+and vias only. The equivalence check compares functions, not structure, so it holds
+the layout's multiplexers against the folded constant of the RTL.
+
 Hardware
 --------
 
@@ -605,6 +641,106 @@ SRAM counted at 4 mW. The chip's drop down to the strap pins adds to the block's
 so the limit is shared between the two levels. The block's own drop, fed at every
 strap pin, is 0.021% on VDD and 0.022% on VSS (run 14), which leaves nearly all of
 the 3% to the chip; ``integration.rst`` gives the activity that it rests on.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 on, the layout of each outline holds clusters of spare cells, so
+that later changes can be made on metal alone, the block revision first. The layouts
+of releases 1.0 and 1.1 hold none. ECO 2 places the spares into filler sites of
+release 1.1's routed database. It moves and resizes no existing cell, but it changes
+the base layers where the spares go.
+
+Every cluster holds the same 18 cells:
+
+============= ====== ===========================================================
+Cell          Count  Use
+============= ====== ===========================================================
+``sdfrtp_1``  1      Scan flip-flop with reset, or a plain register with its
+                     reset tied off
+``sdfstp_1``  1      Scan flip-flop with set
+``sdlclkp_1`` 1      Clock gate with test enable
+``inv_1``     2
+``buf_2``     1      Drives a longer wire
+``nand2_1``   2
+``nor2_1``    2
+``and2_1``    1
+``or2_1``     1
+``a21oi_1``   1
+``o21ai_1``   1
+``xor2_1``    1
+``mux2_1``    2      Stands in for a selection gate (a22o, a22oi, mux2)
+``conb_1``    1      Ties the cluster's unused inputs
+============= ====== ===========================================================
+
+The mix follows the synthesized netlist of release 1.1 (``build/eco1/syn/cells.txt``,
+28,143 standard cells), counted over every drive and inverted-input variant:
+
+===================== ====== ==================================================
+Function              Cells  Kinds
+===================== ====== ==================================================
+Flip-flops            8,105  1,133 with reset, 92 with set, the rest plain
+Selection gates       3,919  a22o 2,584, a22oi 1,332, mux2 3
+NAND2                 2,452  nand2 2,333, nand2b 119
+Full adders           2,055  fa
+INV                   1,573  inv
+NOR2                  1,414  nor2 1,234, nor2b 180
+OAI21                 1,310  o21ai 1,263, o21bai 47
+AOI21                 830    a21oi 714, a21boi 116
+XOR and XNOR          828    xor2 365, xnor2 463
+Clock gates           616    sdlclkp_1
+AND2                  407    and2, and2b
+OR2                   200    or2, or2b
+===================== ====== ==================================================
+
+The two most used gates (NAND2 and NOR2), the inverter and the selection function get
+two cells each, and the others one. The flip-flops are the two scan kinds that ECO 1
+had to place, at the smallest drive. A reset flip-flop with its reset tied off also
+serves as a plain register, which most of the design's flip-flops are. The clock gate
+is the design's only gate kind. Full adders are not spared, because an adder fix can
+be made from ``xor2_1``, ``nand2_1`` and ``o21ai_1``. The buffer is ``buf_2`` rather
+than ``buf_1``, because a spare buffer is usually needed to drive a longer wire. A
+cluster covers 168.9 um2 of cell area.
+
+Every input of a spare gate goes to the LO output of its cluster's ``conb_1``, and so
+do ``D``, ``SCD``, ``SCE`` and ``CLK`` of the spare flip-flops and ``GATE``, ``SCE``
+and ``CLK`` of the spare clock gate. ``SET_B`` and ``RESET_B`` go to the HI output,
+where they are inactive. Outputs stay open. Each cluster therefore adds two nets,
+``spare_NN_hi`` and ``spare_NN_lo``. A spare cell is named ``spare_NN_KIND_K``, with
+NN the cluster (for example ``spare_07_nand2_1``), and is marked ``dont_touch`` in
+the database, so that no later repair removes or resizes it.
+
+The spare flip-flops are on no scan chain, and their clock is held low. The project's
+scan check lists them as spares on no chain, and it fails on any other flip-flop that
+is on no chain.
+
+The clusters are placed by a query of each outline's routed logic in release 1.1.
+Logic cells are the placed standard cells other than fillers, decaps, tap cells,
+antenna diodes and spares.
+
+1. The core is cut into tiles of 300 by 300 um. Each tile that holds at least 20 logic
+   cells gets one cluster at the centroid of its logic cells.
+2. One more cluster goes to the centroid of the configuration registers
+   (``u_config``), so that the revision multiplexers have spares close by.
+3. While any logic cell lies more than 300 um from every cluster, measured Manhattan
+   from cell centre to cluster centre, a cluster is added at the centroid of the
+   uncovered cells within 300 um of the first such cell.
+4. The cells of each cluster go into the free (filler) sites nearest its point, with
+   every existing cell locked. Fillers are then put back in the remaining gaps.
+
+Every logic cell thus lies within 300 um of a cluster. At the slow corner a spare x1
+gate that drives 300 um of wire adds roughly 0.5 ns, against the 11.9 ns period, and
+a fix stays within reach of a few clusters.
+
+The tile count of release 1.1's placement plans about 57 clusters on outline A and 53
+on outline B. That is about 1,000 spare cells on each outline, about 3.6% of the
+28,155 standard cells of synthesis and under 0.2% of the core area. Outline B gets its
+own clusters from its own placement, so the two outlines differ in their counts. The
+exact counts are those of the run record of ECO 2.
+
+``eco/spare_report.py`` measures the count, mix, ties and reach of the spares on the
+routed DEF of each outline, and it fails on a copy from which one cluster has been
+removed. Its figures are given in the run record.
 
 Verification
 ~~~~~~~~~~~~
