@@ -12,7 +12,7 @@ each is kept in the README.
    :header-rows: 1
    :widths: 4 30 8 30 28
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
@@ -255,13 +255,24 @@ each is kept in the README.
      - The integration notes give the block's static drop per rail, the activity
        that it rests on, and the chip's remaining share.
      - Sign-off check ``ir`` on both outlines.
+   * - 27
+     - Release 1.1 changes what firmware reads after reset (the CFAR reset values),
+       but ``INFO`` still reads 0x01, so software cannot tell 1.0 and 1.1 apart
+       from ``INFO``.
+     - moderate
+     - ``INFO[23:16]`` is defined as the block revision, 0x12 in release 1.2 by
+       ECO 3 on spare cells.
+     - The testbench's ``INFO`` read-back (``check_info``) on release 1.2's copy,
+       and release 1.1's bench failing on release 1.2 at that read
+       (``make eco3-bench-old``).
 
 Rows 14 to 16 come from a second review of the plan's subtraction loop, and rows 17 to
 20 from the review of the revised loop. The cases of rows 14 to 16 were run on the
 model and the RTL as they then stood and failed on both. The case of row 17 failed on
 the revised model before the D-cell rule, row 18 was run on the model, and row 20 was
 read from the register map. Rows 21 to 26 come from a review of the documents,
-constraints and run records after the freeze, in which nothing was run.
+constraints and run records after the freeze, in which nothing was run. Row 27 follows
+from release 1.1, which changed reset values while ``INFO`` stayed the same.
 
 The reviewers found these sound: the macro area (1.91 mm2) and the estimated outline
 at 42.3% (A) and 47.4% (B), the macro rows with their halos, pin counts against edge

@@ -235,6 +235,27 @@ scan shift simulation of run 14 sent each bit on the falling edge and strobed
 corners, and every chain shifted. The SRAMs are not on a chain and have no built-in
 test.
 
+From release 1.2 on, the layout also holds spare flip-flops. They are on no chain, and
+their clock input is tied low.
+
+Block revision
+--------------
+
+Your firmware can tell the releases apart by ``INFO[23:16]`` (address 0x052). It reads
+0x12 in release 1.2, with the major release in the high nibble and the minor release
+in the low one, and 0x01 in releases 1.0 and 1.1. Both outlines of a release read the
+same value. To tell release 1.0 from 1.1, read ``CFAR_RANK`` before you program it,
+which resets to 0x4 in release 1.0 and to 0xC in 1.1. The specification gives the
+numbering (section Block revision).
+
+Release 1.2 is release 1.1 with two ECOs on its routed databases. ECO 2 places spare
+cells into filler sites, so the base layers of release 1.2 differ from those of
+release 1.1 by the spare cells, while no existing cell is moved or resized. ECO 3 then
+maps the revision onto spare gates and tie cells, and it alone is metal-only. The
+hand-off of release 1.2 contains a spare-cell table, which gives for each spare cell
+its name, cell, location, cluster and whether it is used or free. Use it to plan the
+chip's later metal-only changes of the block.
+
 Hand-off views
 --------------
 
