@@ -722,19 +722,23 @@ antenna diodes and spares.
    cells gets one cluster at the centroid of its logic cells.
 2. One more cluster goes to the centroid of the configuration registers
    (``u_config``), so that the revision multiplexers have spares close by.
-3. While any logic cell lies more than 300 um from every cluster, measured Manhattan
-   from cell centre to cluster centre, a cluster is added at the centroid of the
-   uncovered cells within 300 um of the first such cell.
-4. The cells of each cluster go into the free (filler) sites nearest its point, with
+3. While any logic cell lies more than 280 um from every cluster point, measured
+   Manhattan from cell centre to point, a cluster is added at the centroid of the
+   uncovered cells within 280 um of the first such cell.
+4. Each point is moved to the centre of the logic cell nearest to it, so that no
+   cluster starts over a macro.
+5. The cells of each cluster go into the free (filler) sites nearest its point, with
    every existing cell locked. Fillers are then put back in the remaining gaps.
 
-Every logic cell thus lies within 300 um of a cluster. At the slow corner a spare x1
+The 20 um between the planned 280 um and the stated 300 um allow for the spread of a
+cluster's cells around its point. Every logic cell thus lies within 300 um of a
+cluster's centre. At the slow corner a spare x1
 gate that drives 300 um of wire adds roughly 0.5 ns, against the 11.9 ns period, and
 a fix stays within reach of a few clusters.
 
-The tile count of release 1.1's placement plans about 57 clusters on outline A and 53
-on outline B. That is about 1,000 spare cells on each outline, about 3.6% of the
-28,155 standard cells of synthesis and under 0.2% of the core area. Outline B gets its
+On release 1.1's placement, the rule plans 60 clusters on outline A and 59 on outline
+B. That is 1,080 and 1,062 spare cells, 3.8% of the 28,143 standard cells of release
+1.1's synthesis, and under 0.2% of the core area. Outline B gets its
 own clusters from its own placement, so the two outlines differ in their counts. The
 exact counts are those of the run record of ECO 2.
 
