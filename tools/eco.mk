@@ -5,23 +5,32 @@ ECO_VARIANT = outline_$(OUTLINE)_$(ECO_NAME)
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/rainfall_hdp/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/sky130hd/rainfall_hdp/$(ECO_VARIANT)
 ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_SCRIPT = $(FLOW_ROOT)/eco/$(ECO_NAME).tcl
+ECO_SCRIPT ?= $(FLOW_ROOT)/eco/$(ECO_NAME).tcl
 ECO_CHANGES = $(FLOW_ROOT)/build/$(ECO_NAME)/changes.tsv
 
-$(FLOW_STAMPS)/$(ECO_NAME).sum: INPUTS = $(ECO_SCRIPT) $(ECO_CHANGES)
+# A later ECO starts from an earlier one's database, with its own inputs, settings and scan chain step.
+# The defaults are those of ECO 1, which starts from the outline's own routed database.
+ECO_START ?= $(FLOW_RESULTS)/6_final.odb
+ECO_INPUTS ?= $(ECO_CHANGES)
+ECO_ENV ?= ECO_CHANGES=$(ECO_CHANGES) ECO_TOUCHED=$(ECO_REPORTS)/touched_nets.txt
+ECO_CHAINS ?= python3 $(FLOW_ROOT)/eco/rename_chains.py $(ECO_CHANGES)
+ECO_MARKS ?= cut -f2 $(ECO_CHANGES) | tail -n +2
+ECO_START_DIR = $(dir $(ECO_START))
+
+$(FLOW_STAMPS)/$(ECO_NAME).sum: INPUTS = $(ECO_SCRIPT) $(ECO_INPUTS)
 
 .PHONY: eco-route eco-views
 
-# Replace the registers on outline's signed-off database and route the touched nets
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_CHANGES) $(FLOW_STAMPS)/$(ECO_NAME).sum
+# Apply the ECO's script to its start database and route the touched nets
+$(ECO_RESULTS)/5_route.odb: $(ECO_START) $(ECO_INPUTS) $(FLOW_STAMPS)/$(ECO_NAME).sum
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	STAGE_DB=$< ECO_CHANGES=$(ECO_CHANGES) ECO_DB=$@ ECO_TOUCHED=$(ECO_REPORTS)/touched_nets.txt \
+	STAGE_DB=$(ECO_START) ECO_DB=$@ $(ECO_ENV) \
 	REPORTS_DIR=$(ECO_REPORTS) CORNER_LIBS="$(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS)" \
 	$(FLOW_SESSION) $(ECO_SCRIPT) > $(ECO_REPORTS)/$(ECO_NAME).log 2>&1 || { tail -30 $(ECO_REPORTS)/$(ECO_NAME).log; exit 1; }
 	grep -E "^ECO:|violations" $(ECO_REPORTS)/$(ECO_NAME).log
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(FLOW_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv.tmp
-	python3 $(FLOW_ROOT)/eco/rename_chains.py $(ECO_CHANGES) $(ECO_RESULTS)/scan_chains.tsv.tmp $(ECO_RESULTS)/scan_chains.tsv
+	cp $(ECO_START_DIR)5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_START_DIR)scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv.tmp
+	$(ECO_CHAINS) $(ECO_RESULTS)/scan_chains.tsv.tmp $(ECO_RESULTS)/scan_chains.tsv
 	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(FLOW_SESSION) $(FLOW_ROOT)/flow/write_def.tcl
 
 # Metal fill, the final database and the GDS, by the flow's own steps
@@ -58,10 +67,10 @@ $(ECO_VIEWS)/rainfall_hdp.lef: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/views.s
 	python3 $(FLOW_ROOT)/scripts/lef_outline.py $(ECO_RESULTS)/6_final_abstract.lef $(ECO_RESULTS)/6_final.def $@
 	grep -E "^(worst slack|tns)" $(ECO_REPORTS)/final_slow.rpt $(ECO_REPORTS)/final_fast.rpt
 
-# Routed picture with the replaced registers marked, drawn by the open tool
+# Routed picture with the ECO's cells marked, drawn by the open tool
 $(ECO_REPORTS)/routed.png: $(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/eco/picture.tcl $(FLOW_ROOT)/eco/mark_picture.py
 	STAGE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(@:.png=_plain.png) PICTURE_MARKS=$(@:.png=_marks.tsv) \
-	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_LEFS) PICTURE_MARK="$$(cut -f2 $(ECO_CHANGES) | tail -n +2 | tr '\n' ' ')" \
+	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_LEFS) PICTURE_MARK="$$($(ECO_MARKS) | tr '\n' ' ')" \
 	$(FLOW_PICTURE_TOOL) -no_splash -exit $(FLOW_ROOT)/eco/picture.tcl
 	python3 $(FLOW_ROOT)/eco/mark_picture.py $(@:.png=_plain.png) $(@:.png=_marks.tsv) $@
 
