@@ -12,6 +12,7 @@ include flow/check.mk
 include flow/handoff.mk
 include model/murphi/model.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 .PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-both signoff-only
 
@@ -42,6 +43,10 @@ help:
 	@echo "make eco-check-views  check the hand-off views of outline \$$OUTLINE with ECO 1"
 	@echo "make eco-bench-taps  ECO 1's bench at 6 and 8 taps"
 	@echo "make eco-changes  ECO 1's change list from the two netlists (eco-changes-bad breaks a copy)"
+	@echo "make eco2-layout  ECO 2, spare cells on outline \$$OUTLINE's release 1.1 database, to GDS and views"
+	@echo "make eco2-spares  count, mix, ties and reach of ECO 2's spares (eco2-spares-bad drops a cluster)"
+	@echo "make eco2-signoff ECO 2 on outline \$$OUTLINE from a clean build, with its sign-off (outside CI)"
+	@echo "make eco2-signoff-both  both outlines with ECO 2 and their pin comparison (outside CI)"
 
 # Debian packages of the checks that run outside the installed tools
 setup:

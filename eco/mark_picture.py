@@ -9,6 +9,10 @@ RADIUS = 18
 WIDTH = 3
 COLOUR = (0, 255, 255)
 
+# Spare clusters, marked by their tie cells, get a smaller ring of their own colour
+CLUSTER_RADIUS = 10
+CLUSTER_COLOUR = (255, 160, 0)
+
 
 def read_png(path):
     data = open(path, "rb").read()
@@ -72,11 +76,12 @@ def main():
         x, y = int(x), int(y)
         if not (0 <= x < width and 0 <= y < height):
             sys.exit(f"mark_picture: {name} lies outside the picture")
-        for py in range(y - RADIUS, y + RADIUS + 1):
-            for px in range(x - RADIUS, x + RADIUS + 1):
+        radius, ring = (CLUSTER_RADIUS, CLUSTER_COLOUR) if name.endswith("_tie") else (RADIUS, COLOUR)
+        for py in range(y - radius, y + radius + 1):
+            for px in range(x - radius, x + radius + 1):
                 edge = max(abs(px - x), abs(py - y))
-                if RADIUS - WIDTH < edge <= RADIUS and 0 <= px < width and 0 <= py < height:
-                    rows[py][px * step:px * step + 3] = bytes(COLOUR)
+                if radius - WIDTH < edge <= radius and 0 <= px < width and 0 <= py < height:
+                    rows[py][px * step:px * step + 3] = bytes(ring)
         count += 1
     if count == 0:
         sys.exit(f"mark_picture: {marks} lists no position")

@@ -772,9 +772,25 @@ def check_layers(report, config, design):
     report.result("routing layers", faults, "%s to %s" % (lowest, highest))
 
 
+def spare_cells(design, netlist):
+    """Spare cells whose clock and scan enable still sit on their cluster's low tie net."""
+    spares = set()
+    for name in design["components"]:
+        found = re.match(r"^spare_(\d+)_", name)
+        if not found:
+            continue
+        pins = netlist.master(name)["pins"]
+        tie = "spare_%s_lo" % found.group(1)
+        if all(netlist.net_of.get((name, pin)) == tie for pin in ("CLK", "SCE") if pin in pins):
+            spares.add(name)
+    return spares
+
+
 def check_scan(report, design, netlist):
     faults = []
-    registers = [name for name in design["components"] if netlist.is_scan_register(name)]
+    spares = spare_cells(design, netlist)
+    registers = [name for name in design["components"] if netlist.is_scan_register(name) and name not in spares]
+    spare_registers = sorted(name for name in spares if netlist.is_scan_register(name))
     on_chain = {}
     lengths = []
     for k, clock in enumerate(CHAIN_CLOCKS):
@@ -821,17 +837,24 @@ def check_scan(report, design, netlist):
     for name in registers:
         if name not in on_chain:
             faults.append("%s is on no chain" % name)
+    for name in spare_registers:
+        if name in on_chain:
+            faults.append("spare %s is on chain %d" % (name, on_chain[name]))
     report.result("scan chains", faults, "%d chains of %s registers, %d scan registers in all"
                   % (len(CHAIN_CLOCKS), "/".join(str(n) for n in lengths), len(registers)))
+    if spare_registers:
+        print("     %d spare flip-flops on no chain, clock and scan enable tied low (%s ... %s)"
+              % (len(spare_registers), spare_registers[0], spare_registers[-1]))
 
 
 def check_enables(report, design, netlist):
     faults = []
     gates = 0
     registers = 0
+    spares = spare_cells(design, netlist)
     for name in design["components"]:
         pins = netlist.master(name)["pins"]
-        if "SCE" not in pins:
+        if "SCE" not in pins or name in spares:
             continue
         if "GCLK" in pins:
             gates += 1
@@ -843,6 +866,8 @@ def check_enables(report, design, netlist):
                                                          " inverted" if inversions % 2 else ""))
     report.result("scan enables", faults, "SCE of %d clock gates and %d scan registers on scan_en"
                   % (gates, registers))
+    if spares:
+        print("     %d spare cells with SCE tied low are not counted" % len([n for n in spares if "SCE" in netlist.master(n)["pins"]]))
 
 
 def main():
