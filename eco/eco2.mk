@@ -65,3 +65,20 @@ eco2-signoff-both:
 eco2-compare-pins:
 	python3 scripts/compare_pins.py --a $(PIN_RESULTS)/outline_a_eco2/6_final.def \
 	  --b $(PIN_RESULTS)/outline_b_eco2/6_final.def --report $(FLOW_WORK)/pins_a_eco2.csv
+
+# The spare check on a small layout of two clusters, which must pass, and on a copy without cluster 01,
+# which must fail for the missing cells and the reach. CI runs both, since it builds no routed layout.
+SPARE_CASE = tests/cases/spares
+SPARE_CASE_CHECK = python3 eco/spare_report.py --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	--plan $(SPARE_CASE)/plan.tsv --cells 1000
+
+.PHONY: spares-case
+spares-case:
+	$(SPARE_CASE_CHECK) --def $(SPARE_CASE)/case.def
+	@mkdir -p build/spares_case
+	@grep -v "^ *- spare_01_" $(SPARE_CASE)/case.def > build/spares_case/bad.def
+	@if $(SPARE_CASE_CHECK) --def build/spares_case/bad.def > build/spares_case/bad.log 2>&1; then \
+	  cat build/spares_case/bad.log; echo "spares: the check passed a layout without cluster 01"; exit 1; fi
+	@grep "spare_01_tie (sky130_fd_sc_hd__conb_1) is planned but missing" build/spares_case/bad.log
+	@grep "from the nearest cluster (02), over 300 um" build/spares_case/bad.log || { cat build/spares_case/bad.log; exit 1; }
+	@echo "spares: the bad case failed as it must"
