@@ -13,6 +13,7 @@ include flow/handoff.mk
 include model/murphi/model.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 .PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-both signoff-only
 
@@ -47,6 +48,12 @@ help:
 	@echo "make eco2-spares  count, mix, ties and reach of ECO 2's spares (eco2-spares-bad drops a cluster)"
 	@echo "make eco2-signoff ECO 2 on outline \$$OUTLINE from a clean build, with its sign-off (outside CI)"
 	@echo "make eco2-signoff-both  both outlines with ECO 2 and their pin comparison (outside CI)"
+	@echo "make eco3-source   ECO 3 (eco/): patch a copy with ECO 1 and the INFO revision, write its cases and check the model"
+	@echo "make eco3-syn      synthesize ECO 3's copy into build/eco3/syn"
+	@echo "make eco3-bench    the sign-off bench on ECO 3's copy"
+	@echo "make eco3-bench-old  release 1.1's bench on ECO 3's RTL, which must fail at the INFO read-back"
+	@echo "make eco3-bench-taps  ECO 3's bench at 6 and 8 taps"
+	@echo "make eco3-four-state  the four-state reset check on ECO 3's copy"
 
 # Debian packages of the checks that run outside the installed tools
 setup:

@@ -1,0 +1,85 @@
+# Functional ECO 3, the block revision in INFO
+
+ECO3_NAME = eco3
+ECO3_WORK = build/$(ECO3_NAME)
+ECO3_SOURCE = $(ECO3_WORK)/src
+ECO3_PATCHES = $(ECO_PATCH) eco/revision.patch
+ECO3_DESIGN = eco/design_eco3.json
+ECO3_CONFIG_a = signoff/rainfall_hdp_eco3.toml
+ECO3_CONFIG_b = signoff/rainfall_hdp_b_eco3.toml
+ECO3_SIGNOFF = signoff run $(ECO3_CONFIG_$(OUTLINE))
+
+.PHONY: eco3-source eco3-syn eco3-bench eco3-bench-old eco3-bench-taps eco3-four-state
+
+# Record the content of both patches and of the trees that they apply to
+$(ECO3_WORK)/source.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO3_PATCHES) design.json; find $(ECO_TREES) -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco3: sources changed"; fi
+
+# Count the INFO echoes (type 3, address 0x052) in a copy's records by their revision byte
+ECO3_CASE_REVISIONS = grep -hoE '^[c-f][0-9a-f]{3}052[0-9a-f]{6}000$$' $(1)/tests/cases/t*/*.records.hex \
+	| cut -c8-9 | sort | uniq -c
+
+# Apply ECO 1 and then the revision to a copy, write the cases again and run the model's checks on it.
+# Release 1.1's copy must exist, because its cases are listed against these.
+$(ECO3_SOURCE)/design.json: $(ECO3_WORK)/source.sha256 | $(ECO_SOURCE)/design.json
+	rm -rf $(ECO3_SOURCE) && mkdir -p $(ECO3_SOURCE)
+	cp -r --parents $(ECO_TREES) design.json $(ECO3_SOURCE)/
+	for patch in $(ECO3_PATCHES); do (cd $(ECO3_SOURCE) && patch -s -p1 --fuzz=0 < $(CURDIR)/$$patch) || exit 1; done
+	cd $(ECO3_SOURCE) && python3 model/make_cases.py > $(CURDIR)/$(ECO3_WORK)/cases.log
+	cd $(ECO3_SOURCE) && python3 model/test_model.py > $(CURDIR)/$(ECO3_WORK)/model_test.log; \
+	tail -n 1 $(CURDIR)/$(ECO3_WORK)/model_test.log | grep -q ", 0 failed, 1 known miss" \
+	|| { cat $(CURDIR)/$(ECO3_WORK)/model_test.log; echo "eco3: the patched model fails its checks"; exit 1; }
+	@grep -E "^test_(reset_values|info_follows_parameters|ignored_and_unmapped_writes) " $(ECO3_WORK)/model_test.log
+	@tail -n 1 $(ECO3_WORK)/model_test.log
+	@$(call ECO3_CASE_REVISIONS,$(ECO3_SOURCE)) > $(ECO3_WORK)/case_revisions.txt
+	@echo "eco3: INFO echoes in the cases, by revision:" && cat $(ECO3_WORK)/case_revisions.txt
+	@test "$$(awk '{print $$2}' $(ECO3_WORK)/case_revisions.txt)" = "12" \
+	|| { echo "eco3: the cases do not carry revision 12 alone"; exit 1; }
+	@echo "eco3: case files that differ from release 1.1's:"
+	@diff -rq $(ECO_SOURCE)/tests/cases $(ECO3_SOURCE)/tests/cases | sed 's/^/  /' || true
+	touch $@
+
+eco3-source: $(ECO3_SOURCE)/design.json
+
+# Synthesis of the patched copy, by the same rule as release 1.1's
+eco3-syn: eco3-source
+	$(MAKE) --no-print-directory syn DESIGN_JSON=$(ECO3_DESIGN) SYN_DIR=$(ECO3_WORK)/syn
+
+# The sign-off bench on the patched copy, once it synthesizes
+eco3-bench: eco3-syn
+	$(ECO3_SIGNOFF) --only lock,design,bench --out build/signoff/$(ECO3_NAME)_bench
+
+# Release 1.1's bench and cases on release 1.2's RTL. Every run must fail, and only at the INFO
+# read-back that opens it, since the old bench expects revision 0x01 there.
+ECO3_OLD_OUT = build/signoff/$(ECO3_NAME)_bench_old
+ECO3_OLD_LOG = $(ECO3_WORK)/bench_old.log
+ECO3_OLD_FAIL = BENCH FAIL: the echo of the INFO read shows INFO = 12[0-9a-f]{4}, outside the allowed sizes
+
+eco3-bench-old: eco3-source
+	@echo "eco3: release 1.1's bench on release 1.2's RTL, which must fail"
+	@if signoff run signoff/rainfall_hdp_eco3_bench_old.toml --only bench --out $(ECO3_OLD_OUT) > $(ECO3_OLD_LOG) 2>&1; then \
+	  cat $(ECO3_OLD_LOG); echo "eco3: release 1.1's bench passed release 1.2's RTL"; exit 1; fi
+	@tail -n 1 $(ECO3_OLD_LOG) | grep -q "^SIGNOFF FAIL" || { cat $(ECO3_OLD_LOG); echo "eco3: the run gave no verdict"; exit 1; }
+	@runs=$$(ls $(ECO3_OLD_OUT)/bench/run.*.log | wc -l); \
+	plusargs=$$(python3 -c 'import json; print(len(json.load(open("eco/design_eco3_bench_old.json"))["bench"]["plusargs"]))'); \
+	fails=$$(grep -c "BENCH FAIL" $(ECO3_OLD_OUT)/bench/run.*.log | grep -c ":1$$"); \
+	info=$$(grep -lE "^$(ECO3_OLD_FAIL)" $(ECO3_OLD_OUT)/bench/run.*.log | wc -l); \
+	grep -hE "^$(ECO3_OLD_FAIL)" $(ECO3_OLD_OUT)/bench/run.*.log | sort | uniq -c | tee -a $(ECO3_OLD_LOG); \
+	echo "eco3: $$runs of $$plusargs runs, $$fails with one failure, $$info at the INFO read-back" | tee -a $(ECO3_OLD_LOG); \
+	test "$$runs" -eq "$$plusargs" -a "$$fails" -eq "$$runs" -a "$$info" -eq "$$runs" \
+	|| { grep -h "BENCH FAIL" $(ECO3_OLD_OUT)/bench/run.*.log; echo "eco3: the old bench failed elsewhere"; exit 1; }
+	@echo "eco3: the old bench failed at the INFO read-back as it must"
+
+# The bench at 6 and 8 taps on the patched copy
+eco3-bench-taps: eco3-source
+	cd $(ECO3_SOURCE) && bash $(CURDIR)/scripts/bench_taps.sh 6 8
+
+# The four-state reset check on the patched copy, with its own bench and cases
+eco3-four-state: eco3-source
+	cd $(ECO3_SOURCE) && bash $(CURDIR)/tools/four_state.sh $(CURDIR)/build/sim/four_state_$(ECO3_NAME)
+
+# Layout
+# The spare-cell mapping of ECO 3 on each outline's routed database belongs here, writing the
+# outline_a_eco3 and outline_b_eco3 variants that the two configurations name.
