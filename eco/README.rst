@@ -93,3 +93,68 @@ sign-off configuration hold the frozen figures to this plan.
 The 1.0 layout holds no spare cells, so a metal-only ECO was not possible: a set
 flip-flop cannot be made from a reset one by wiring. The change therefore touches the
 base layers at the five registers and the routing layers of the rerouted nets.
+
+ECO 3: block revision
+=====================
+
+Release 1.2 defines bits 23:16 of ``INFO`` (0x052) as the block revision, with the
+major release in the high nibble and the minor release in the low one, and gives
+them 0x12. Releases 1.0 and 1.1 read 0x01 there, a value that predates the scheme
+and stands for both. ``T`` and ``G`` in bits 15:0 and the rest of the register map
+are unchanged, so firmware can tell release 1.2 from the earlier ones by its first
+``INFO`` read. Release 1.2 is release 1.1 with ECO 2, the spare cells, and this ECO.
+Releases 1.0 and 1.1 are built as before.
+
+Files
+-----
+
+================================ ==========================================================
+File                             Content
+================================ ==========================================================
+``revision.patch``               The change to the RTL (``rtl/config_regs.v``), the
+                                 reference model, the model's checks and the testbench,
+                                 applied after ``reset_values.patch``
+``design_eco3.json``             The description of release 1.2's copy, with its bench runs
+``design_eco3_bench_old.json``   Release 1.2's RTL with release 1.1's testbench and cases
+``eco3.mk``                      Make targets of ECO 3
+================================ ==========================================================
+
+The sign-off configurations of release 1.2 are ``signoff/rainfall_hdp_eco3.toml`` and
+``signoff/rainfall_hdp_b_eco3.toml``. ``signoff/rainfall_hdp_eco3_bench_old.toml``
+serves only the old bench's check below.
+
+The patch is written by ``diff -u`` from an edited copy of the trees after
+``reset_values.patch``, one file at a time with ``--label a/FILE --label b/FILE``, so
+that it holds no dates. To change it, you edit such a copy and write the patch again in
+the same way.
+
+Building it
+-----------
+
+``make eco3-source`` copies the trees as ``make eco-source`` does to
+``build/eco3/src``, applies ``reset_values.patch`` and then ``revision.patch`` without
+fuzz, writes the cases again and runs the model's checks. These must end with
+``0 failed, 1 known miss``, as release 1.1's do. Every echo of an ``INFO`` access in
+the new cases must then carry revision 0x12, and the case files that differ from
+release 1.1's copy are listed. Only those echoes change, 12 records in the record files
+of ``barrier``, ``reset_core_c`` and ``reset_hist_c`` at each template length. No beat
+file changes. The case generator needs no edit, because it takes ``INFO`` from the
+model.
+
+``make eco3-syn`` synthesizes the copy into ``build/eco3/syn/rainfall_hdp.v``, and
+``make eco3-bench`` runs the sign-off bench on it. The patched testbench reports a
+wrong revision on a line of its own. In the logic, the ECO changes three constant bits
+of the ``INFO`` read value: bit 16 from 1 to 0, and bits 17 and 20 from 0 to 1.
+Synthesis restructures some other logic, as it does for release 1.1, and gave 28,005
+standard cells against release 1.1's 28,143, with the same 8,105 registers.
+
+``make eco3-bench-old`` shows that release 1.1's bench sees the change. It runs that
+bench with release 1.1's cases (``build/eco1/src``) on release 1.2's RTL, and passes
+only when each of the 12 runs fails once, at the ``INFO`` read that opens it::
+
+    BENCH FAIL: the echo of the INFO read shows INFO = 120c03, outside the allowed sizes
+
+CI runs ``make eco3-bench`` and ``make eco3-bench-old``. Outside CI,
+``make eco3-bench-taps`` runs the bench at 6 and 8 taps on the copy (24 of 24 runs
+passed), and ``make eco3-four-state`` runs the four-state reset check (both reset runs
+passed).
