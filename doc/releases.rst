@@ -34,12 +34,13 @@ Every landing runs the checks of::
 
 That runs the reference model's checks, the four-state reset check and its bad case,
 the testbench with mutants and coverage through the sign-off command, synthesis,
-ECO 1's bench on the patched copy and its change list with that list's bad case, the
-layout flow through global placement of outline A with its floorplan and scan checks
-and their bad cases, the pin comparison's bad case, the equivalence check of the
-globally placed netlist against the RTL, the early sign-off of that layout and the
-abstract check's bad case. It ends with a count of passed and failed steps (15 of 15
-in about six minutes from a fresh clone). The model's checks print
+ECO 1's bench on the patched copy and its change list with that list's bad case,
+ECO 3's bench on its patched copy and release 1.1's bench on ECO 3's RTL, which must
+fail, the layout flow through global placement of outline A with its floorplan and
+scan checks and their bad cases, the pin comparison's bad case, the equivalence check
+of the globally placed netlist against the RTL, the early sign-off of that layout and
+the abstract check's bad case. It ends with a count of passed and failed steps (17 of
+17 from a fresh clone, in about ten minutes on four cores). The model's checks print
 ``test_model: FAIL, ..., 0 failed, 1 known miss``, because the test of design-review
 finding 1 stays in as a known miss. CI passes that step when nothing else fails and
 the miss is listed in ``signoff/pending``.
@@ -103,6 +104,10 @@ Target                    What it does
 ``make eco-check-views``  The hand-off views of one outline with ECO 1
 ``make eco-bench-taps``   ECO 1's bench at 6 and 8 taps
 ``make eco-changes``      ECO 1's change list (``eco-changes-bad`` breaks a copy)
+``make eco3-bench``       ECO 3: patch a copy with ECO 1 and the ``INFO`` revision,
+                          synthesize it and run the sign-off bench
+``make eco3-bench-old``   Release 1.1's bench on ECO 3's RTL, which must fail at the
+                          ``INFO`` read-back
 ========================= ==========================================================
 
 The repository holds:
