@@ -15,7 +15,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
 
-.PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-both signoff-only
+.PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-outline signoff-both signoff-only
 
 help:
 	@echo "make setup        install the Debian packages that the project uses"
@@ -33,8 +33,9 @@ help:
 	@echo "make compare-pins compare the pins of outlines a and b after routing"
 	@echo "make handoff      checked hand-off files and manifest of both outlines, with and without ECO 1, in build/handoff/ (HANDOFF_RUN=rNN)"
 	@echo "make check-views  check the hand-off views of outline \$$OUTLINE against each other and the layout"
-	@echo "make signoff      rebuild outline \$$OUTLINE from the RTL and run the whole sign-off (outside CI)"
-	@echo "make signoff-both both outlines and the pin comparison (outside CI)"
+	@echo "make signoff      every release and ECO on both outlines from the RTL, each with its sign-off (outside CI)"
+	@echo "make signoff-outline  release 1.0's outline \$$OUTLINE from the RTL with the whole sign-off (outside CI)"
+	@echo "make signoff-both release 1.0 on both outlines and the pin comparison (outside CI)"
 	@echo "make scan-shift   shift through every scan chain of outline \$$OUTLINE's final netlist"
 	@echo "make ci           what CI runs"
 	@echo "make eco-bench    ECO 1 (eco/): the sign-off bench on the patched copy"
@@ -54,6 +55,11 @@ help:
 	@echo "make eco3-bench-old  release 1.1's bench on ECO 3's RTL, which must fail at the INFO read-back"
 	@echo "make eco3-bench-taps  ECO 3's bench at 6 and 8 taps"
 	@echo "make eco3-four-state  the four-state reset check on ECO 3's copy"
+	@echo "make eco3-layout  ECO 3, the revision byte on spare multiplexers of outline \$$OUTLINE's ECO 2 database"
+	@echo "make eco3-spares  the spares of release 1.2, with the revision byte's multiplexers in use"
+	@echo "make eco3-signoff ECO 3 (release 1.2) on outline \$$OUTLINE from a clean build, with its sign-off (outside CI)"
+	@echo "make eco3-signoff-both  both outlines of release 1.2 and their pin comparison (outside CI)"
+	@echo "make spares-case  the spare check on a small two-cluster layout, good and broken (in CI)"
 
 # Debian packages of the checks that run outside the installed tools
 setup:
@@ -153,9 +159,21 @@ check-views-bad: handoff-files
 ci:
 	bash scripts/ci.sh
 
-# Full sign-off of one outline from a clean build, outside CI: synthesis, layout to GDS and views, the
-# project's own scripts, then the sign-off command
+# Every level from a clean build, outside CI: releases 1.0 and 1.1, the spares (ECO 2) and release 1.2
+# (ECO 3), each on both outlines with its pin comparison. SIGNOFF_RECORD names the ECOs whose runs write
+# their figures to runs/signoff.csv, for example SIGNOFF_RECORD="eco2 eco3".
+SIGNOFF_RECORD ?=
+
 signoff:
+	$(MAKE) --no-print-directory signoff-both
+	$(MAKE) --no-print-directory eco-signoff-both
+	$(MAKE) --no-print-directory eco2-signoff-both $(if $(filter eco2,$(SIGNOFF_RECORD)),SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record")
+	$(MAKE) --no-print-directory eco3-signoff-both $(if $(filter eco3,$(SIGNOFF_RECORD)),SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record")
+	@echo "signoff: releases 1.0, 1.1 and 1.2 and ECO 2 passed on both outlines"
+
+# Full sign-off of one outline of release 1.0 from a clean build: synthesis, layout to GDS and views, the
+# project's own scripts, then the sign-off command
+signoff-outline:
 	@test -n "$(SIGNOFF_CONFIG)" || { echo "signoff: no configuration for outline $(OUTLINE)"; exit 1; }
 	$(MAKE) --no-print-directory syn
 	$(if $(filter b,$(OUTLINE)),$(MAKE) --no-print-directory flow-route OUTLINE=a)
@@ -168,8 +186,8 @@ signoff:
 
 # Both outlines and the pin comparison between them
 signoff-both:
-	$(MAKE) --no-print-directory signoff OUTLINE=a
-	$(MAKE) --no-print-directory signoff OUTLINE=b
+	$(MAKE) --no-print-directory signoff-outline OUTLINE=a
+	$(MAKE) --no-print-directory signoff-outline OUTLINE=b
 	$(MAKE) --no-print-directory compare-pins compare-pins-bad
 
 signoff-only:

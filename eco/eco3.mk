@@ -80,6 +80,69 @@ eco3-bench-taps: eco3-source
 eco3-four-state: eco3-source
 	cd $(ECO3_SOURCE) && bash $(CURDIR)/tools/four_state.sh $(CURDIR)/build/sim/four_state_$(ECO3_NAME)
 
-# Layout
-# The spare-cell mapping of ECO 3 on each outline's routed database belongs here, writing the
-# outline_a_eco3 and outline_b_eco3 variants that the two configurations name.
+# Layout: the revision byte on spare multiplexers of ECO 2's database, metal only
+
+REVISION_RESULTS = $(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_$(OUTLINE)_eco3
+REVISION_REPORTS = $(FLOW_WORK)/reports/sky130hd/rainfall_hdp/outline_$(OUTLINE)_eco3
+REVISION_START = $(SPARE_RESULTS)/6_final.odb
+REVISION_MAP = $(CURDIR)/$(ECO3_WORK)/revision_map_$(OUTLINE).tsv
+ECO3_NETLIST = $(ECO3_WORK)/syn/rainfall_hdp.v
+REVISION_CONFIG_a = signoff/rainfall_hdp_eco3.toml
+REVISION_CONFIG_b = signoff/rainfall_hdp_b_eco3.toml
+REVISION_SIGNOFF = signoff run $(REVISION_CONFIG_$(OUTLINE))
+REVISION_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# The ECO's own settings for the shared ECO rules
+REVISION_ECO = ECO_NAME=eco3 ECO_SCRIPT=$(CURDIR)/eco/revision.tcl ECO_START=$(REVISION_START) \
+	ECO_INPUTS=$(REVISION_MAP) ECO_CHAINS=cp \
+	ECO_ENV="REVISION_MAP=$(REVISION_MAP) ECO_TOUCHED=$(REVISION_REPORTS)/touched_nets.txt" \
+	ECO_MARKS="{ grep -o '^spare_[0-9]*_tie' $(SPARE_PLAN); cut -f10 $(REVISION_MAP) | tail -n +2; }"
+
+.PHONY: eco3-layout eco3-map eco3-spares eco3-signoff eco3-signoff-both eco3-compare-pins
+
+# Map the changed bits onto the nearest free spare multiplexers. The map keeps its date while its
+# content stays, so that the layout ECO is not redone.
+$(REVISION_MAP): $(SPARE_RESULTS)/6_final.def $(SPARE_REPORTS)/spares.tsv $(ECO3_NETLIST) $(ECO_NETLIST) eco/revision_map.py
+	set -o pipefail; python3 eco/revision_map.py --layout $(SPARE_RESULTS)/6_final.v --def $(SPARE_RESULTS)/6_final.def \
+	  --spares $(SPARE_REPORTS)/spares.tsv --frozen $(ECO_NETLIST) --patched $(ECO3_NETLIST) \
+	  --liberty $(REVISION_LIBERTY) --out $@.tmp | tee $(ECO3_WORK)/revision_map_$(OUTLINE).log
+	if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+
+$(SPARE_REPORTS)/spares.tsv: $(SPARE_RESULTS)/6_final.def $(SPARE_PLAN) eco/spare_report.py
+	$(MAKE) --no-print-directory eco2-spares OUTLINE=$(OUTLINE)
+
+eco3-map: $(REVISION_MAP)
+
+# The revision byte on ECO 2's database, to GDS and views
+eco3-layout:
+	$(MAKE) --no-print-directory eco2-layout OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory eco3-syn eco3-map OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory eco-route eco-views OUTLINE=$(OUTLINE) $(REVISION_ECO)
+
+# The spares after the ECO: the same plan, with the multiplexers of the revision byte in use
+eco3-spares:
+	set -o pipefail; $(SPARE_CHECK) --def $(REVISION_RESULTS)/6_final.def --table $(REVISION_REPORTS)/spares.tsv | tee $(REVISION_REPORTS)/spares.log
+
+# Sign-off of one outline with the revision byte, from a clean build: releases 1.0 and 1.1, the spares and
+# the revision byte of the outline, the project's own scripts on the patched copy and the new layout, then
+# the sign-off command
+eco3-signoff:
+	@test -n "$(REVISION_CONFIG_$(OUTLINE))" || { echo "eco3: no configuration for outline $(OUTLINE)"; exit 1; }
+	$(MAKE) --no-print-directory syn
+	$(if $(filter b,$(OUTLINE)),$(MAKE) --no-print-directory flow-route OUTLINE=a)
+	$(MAKE) --no-print-directory eco3-layout OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory eco3-spares OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory eco3-four-state
+	SCAN_RESULTS=$(REVISION_RESULTS) $(MAKE) --no-print-directory scan-shift scan-shift-bad OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory check-floorplan OUTLINE=$(OUTLINE) FLOORPLAN_STAGE=routed STAGE_RESULTS=$(REVISION_RESULTS)
+	$(MAKE) --no-print-directory check-abstract OUTLINE=$(OUTLINE) STAGE_RESULTS=$(REVISION_RESULTS)
+	$(REVISION_SIGNOFF) $(SIGNOFF_ARGS)
+
+eco3-signoff-both:
+	$(MAKE) --no-print-directory eco3-signoff OUTLINE=a
+	$(MAKE) --no-print-directory eco3-signoff OUTLINE=b
+	$(MAKE) --no-print-directory eco3-compare-pins
+
+eco3-compare-pins:
+	python3 scripts/compare_pins.py --a $(PIN_RESULTS)/outline_a_eco3/6_final.def \
+	  --b $(PIN_RESULTS)/outline_b_eco3/6_final.def --report $(FLOW_WORK)/pins_a_eco3.csv
