@@ -56,6 +56,7 @@ step eco_changes make --no-print-directory eco-changes
 step eco_changes_bad make --no-print-directory eco-changes-bad
 step eco3_bench run_signoff build/ci/eco3_bench.out make --no-print-directory eco3-bench
 step eco3_bench_old make --no-print-directory eco3-bench-old
+step spares_case make --no-print-directory spares-case
 step global_placement make --no-print-directory flow-gpl
 step floorplan_check make --no-print-directory check-floorplan FLOORPLAN_STAGE=global
 step compare_pins_bad make --no-print-directory compare-pins-bad
