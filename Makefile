@@ -161,14 +161,18 @@ ci:
 
 # Every level from a clean build, outside CI: releases 1.0 and 1.1, the spares (ECO 2) and release 1.2
 # (ECO 3), each on both outlines with its pin comparison. SIGNOFF_RECORD names the ECOs whose runs write
-# their figures to runs/signoff.csv, for example SIGNOFF_RECORD="eco2 eco3".
+# their figures to runs/signoff.csv, and SIGNOFF_RELEASE those whose runs apply the release bars, for
+# example SIGNOFF_RECORD=eco2 SIGNOFF_RELEASE=eco3. A release run compares the recorded figures, so an ECO
+# is recorded in an earlier run.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
+SIGNOFF_EXTRA = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record) $(if $(filter $(1),$(SIGNOFF_RELEASE)),--release)
 
 signoff:
 	$(MAKE) --no-print-directory signoff-both
-	$(MAKE) --no-print-directory eco-signoff-both
-	$(MAKE) --no-print-directory eco2-signoff-both $(if $(filter eco2,$(SIGNOFF_RECORD)),SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record")
-	$(MAKE) --no-print-directory eco3-signoff-both $(if $(filter eco3,$(SIGNOFF_RECORD)),SIGNOFF_ARGS="$(SIGNOFF_ARGS) --record")
+	$(MAKE) --no-print-directory eco-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco1)"
+	$(MAKE) --no-print-directory eco2-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco2)"
+	$(MAKE) --no-print-directory eco3-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco3)"
 	@echo "signoff: releases 1.0, 1.1 and 1.2 and ECO 2 passed on both outlines"
 
 # Full sign-off of one outline of release 1.0 from a clean build: synthesis, layout to GDS and views, the
