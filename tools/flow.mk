@@ -155,8 +155,18 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.s
 	$(FLOW_MAKE) do-6_final.sdc do-6_report
 
 # Fill layers mapped in a run-time copy of the platform's KLayout technology
-$(FLOW_WORK)/platform/sky130hd.lyt: $(FLOW_STAMPS)/gds.sum
-	python3 $(FLOW_ROOT)/scripts/klayout_tech.py $(FLOW_HOME)/platforms/sky130hd $(@D)
+# Every outline and ECO variant merges its GDS with this one copy. The copy is written aside and replaces
+# the old one only if it differs, so that one outline's build leaves the other outlines' merges current.
+FLOW_TECH_NEW = $(FLOW_WORK)/platform/new_$(OUTLINE)
+
+$(FLOW_WORK)/platform/sky130hd.lyt: $(FLOW_STAMPS)/gds.sum $(addprefix $(FLOW_HOME)/platforms/sky130hd/,sky130hd.lyt sky130hd.lyp)
+	rm -rf $(FLOW_TECH_NEW)
+	python3 $(FLOW_ROOT)/scripts/klayout_tech.py $(FLOW_HOME)/platforms/sky130hd $(FLOW_TECH_NEW)
+	@for name in sky130hd.lyt sky130hd.lyp; do \
+	  if cmp -s $(FLOW_TECH_NEW)/$$name $(@D)/$$name; then echo "flow: $$name unchanged, kept with its date"; \
+	  else mv $(FLOW_TECH_NEW)/$$name $(@D)/$$name || exit 1; echo "flow: $$name changed"; fi; \
+	done
+	rm -rf $(FLOW_TECH_NEW)
 
 # GDS merged by the open tools, with the pin shapes copied to drawing
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/platform/sky130hd.lyt $(FLOW_STAMPS)/gds.sum
