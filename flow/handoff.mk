@@ -31,7 +31,7 @@ HANDOFF_CHECK = python3 $(FLOW_ROOT)/scripts/check_views.py --cell-lib slow=$(VI
 	--cell-lib fast=$(VIEW_LIBS_fast) $(addprefix --macro-lib ,$(HANDOFF_MACRO_LIBS)) \
 	--mode-sdc func=$(FLOW_ROOT)/constraints/func.sdc --mode-sdc scan=$(FLOW_ROOT)/constraints/scan.sdc
 
-.PHONY: handoff-sources handoff-files handoff-check handoff-compare handoff-outline FORCE
+.PHONY: handoff-sources handoff-files handoff-check handoff-compare handoff-outline handoff-manifest-bad FORCE
 FORCE:
 
 # Copy the routed layout and its views as they stand. A hand-off never rebuilds the layout, which would then
@@ -75,3 +75,28 @@ handoff-outline: handoff-check $(if $(filter b,$(OUTLINE)),handoff-compare)
 	python3 $(FLOW_ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --outline $(OUTLINE) \
 	--variant $(HANDOFF_VARIANT) --eco "$(HANDOFF_ECO)" --run "$(HANDOFF_RUN)" --report $(HANDOFF_REPORT) \
 	$(if $(filter b,$(OUTLINE)),--outline-a-def $(HANDOFF_A_DEF) --compare-log $(HANDOFF_WORK)/compare_pins_$(HANDOFF_VARIANT).log)
+
+# The manifest must fail on a GDS other than the one that the sign-off judged, and on a missing one
+MANIFEST_BAD = $(HANDOFF_WORK)/bad_manifest
+MANIFEST_BAD_FROM = build/flow/results/sky130hd/rainfall_hdp/outline_a
+MANIFEST_BAD_RUN = python3 $(FLOW_ROOT)/scripts/handoff_manifest.py --dir $(MANIFEST_BAD)/outline_a --outline a \
+	--report $(MANIFEST_BAD)/report.json
+
+handoff-manifest-bad:
+	@rm -rf $(MANIFEST_BAD) && mkdir -p $(MANIFEST_BAD)/outline_a
+	@echo "routed" > $(MANIFEST_BAD)/outline_a/6_final.def
+	@echo "merged again" > $(MANIFEST_BAD)/outline_a/6_final.gds
+	@printf '{"name": "bad", "verdict": "PASS", "inputs": {"%s/6_final.def": "%s", "%s/6_final.gds": "%s"}}\n' \
+	  $(MANIFEST_BAD_FROM) $$(sha256sum < $(MANIFEST_BAD)/outline_a/6_final.def | cut -c1-64) \
+	  $(MANIFEST_BAD_FROM) $$(echo "judged" | sha256sum | cut -c1-64) > $(MANIFEST_BAD)/report.json
+	@echo "manifest of a GDS merged again after its sign-off, which must fail"
+	@if $(MANIFEST_BAD_RUN) > $(MANIFEST_BAD)/different.log 2>&1; then \
+	  cat $(MANIFEST_BAD)/different.log; echo "handoff: the manifest passed a GDS that the sign-off did not judge"; exit 1; fi
+	@grep "^6_final.gds: different" $(MANIFEST_BAD)/different.log || { cat $(MANIFEST_BAD)/different.log; exit 1; }
+	@echo "manifest without a GDS, which must fail"
+	@rm $(MANIFEST_BAD)/outline_a/6_final.gds
+	@if $(MANIFEST_BAD_RUN) > $(MANIFEST_BAD)/missing.log 2>&1; then \
+	  cat $(MANIFEST_BAD)/missing.log; echo "handoff: the manifest passed a missing GDS"; exit 1; fi
+	@grep "6_final.gds is missing" $(MANIFEST_BAD)/missing.log || { cat $(MANIFEST_BAD)/missing.log; exit 1; }
+	@test ! -f $(MANIFEST_BAD)/outline_a/MANIFEST.txt || { echo "handoff: a failed run left a manifest"; exit 1; }
+	@echo "handoff: both bad manifests failed as they must"

@@ -14,6 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from handoff_pins import Unreadable, edge_of, natural, read_def_pins  # noqa: E402
 
 MANIFEST = "MANIFEST.txt"
+# Layout files that the sign-off hashes
+JUDGED = ("6_final.def", "6_final.gds")
 
 
 def digest(path):
@@ -32,17 +34,18 @@ def git(root, *words):
 
 
 def signoff_lines(report_path, root, files, variant):
-    """What the sign-off report says, or that there is none."""
+    """What the sign-off report says, and the layout files that are not the ones it judged."""
     shown = os.path.relpath(report_path, root)
+    uncompared = ["%s: not compared, for want of a sign-off report" % name for name in JUDGED]
     if not os.path.isfile(report_path):
-        return ["sign-off report: no sign-off report was found at %s" % shown]
+        return ["sign-off report: no sign-off report was found at %s" % shown] + uncompared, []
     try:
         report = json.load(open(report_path))
     except (OSError, ValueError) as error:
-        return ["sign-off report: %s cannot be read (%s)" % (shown, error)]
+        return ["sign-off report: %s cannot be read (%s)" % (shown, error)] + uncompared, []
     verdict = report.get("verdict")
     if not verdict:
-        return ["sign-off report: %s has no verdict" % shown]
+        return ["sign-off report: %s has no verdict" % shown] + uncompared, []
     if not str(verdict).startswith("SIGNOFF"):
         verdict = "SIGNOFF %s" % verdict
     lines = ["sign-off report: %s (%s)" % (shown, report.get("name", "no name")),
@@ -51,14 +54,23 @@ def signoff_lines(report_path, root, files, variant):
         lines.append("sign-off checks not run: %s" % ", ".join(report["not_run"]))
 
     # Compare the layout files that the report hashed with the ones handed off
-    # Other inputs of the same name, such as the RTL top or outline A's DEF under B's frozen table, are
-    # different files.
-    for path, sha in sorted((report.get("inputs") or {}).items()):
-        name = os.path.basename(path)
-        if name in files and isinstance(sha, str) and "/%s/" % variant in path:
-            same = "equals" if files[name][0] == sha else "differs from"
-            lines.append("sign-off input %s %s the handed-off %s" % (path, same, name))
-    return lines
+    # Other inputs of the same name, such as outline A's DEF under B's frozen table, are different files.
+    inputs = report.get("inputs") or {}
+    faults = []
+    for name in JUDGED:
+        judged = [(path, sha) for path, sha in sorted(inputs.items()) if path.endswith("/%s/%s" % (variant, name))]
+        if len(judged) != 1 or not isinstance(judged[0][1], str):
+            lines.append("%s: not judged, the report holds no checksum of %s/%s" % (name, variant, name))
+            faults.append("the sign-off report did not judge %s/%s" % (variant, name))
+            continue
+        path, sha = judged[0]
+        if files[name][0] == sha:
+            lines.append("%s: equal to the sign-off input %s (sha256 %s)" % (name, path, sha))
+        else:
+            lines.append("%s: different from the sign-off input %s (sha256 %s handed off, %s judged)"
+                         % (name, path, files[name][0], sha))
+            faults.append("the handed-off %s differs from the one that the sign-off judged" % name)
+    return lines, faults
 
 
 def band_lines(def_a, def_b):
@@ -92,10 +104,19 @@ def main():
     args = parser.parse_args()
     root = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
+    # Remove the last manifest, so that a failed run leaves none behind
+    manifest = os.path.join(args.dir, MANIFEST)
+    if os.path.exists(manifest):
+        os.remove(manifest)
+
     # Hash every file
     print("manifest: hashing %s" % args.dir)
     names = sorted(name for name in os.listdir(args.dir) if name != MANIFEST and not name.endswith(".tmp"))
     files = {name: (digest(os.path.join(args.dir, name)), os.path.getsize(os.path.join(args.dir, name))) for name in names}
+    for name in JUDGED:
+        if files.get(name, (None, 0))[1] == 0:
+            print("manifest: %s is missing or empty in %s" % (name, args.dir))
+            return 1
 
     # Name the source
     variant = args.variant or "outline_%s" % args.outline
@@ -106,7 +127,8 @@ def main():
              "ECO: %s" % (args.eco or "none, the layout of the routed flow"),
              "written: %s" % datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC"),
              "sign-off run: %s" % (args.run or "not named (set HANDOFF_RUN)")]
-    lines += signoff_lines(os.path.abspath(args.report), root, files, variant)
+    report_lines, faults = signoff_lines(os.path.abspath(args.report), root, files, variant)
+    lines += report_lines
     commit = git(root, "rev-parse", "HEAD")
     changed = git(root, "status", "--porcelain")
     if commit is None or changed is None:
@@ -136,10 +158,17 @@ def main():
             print("manifest: no pin comparison: %s" % error)
             return 1
 
+    # Stop on a layout that the sign-off did not judge
+    if faults:
+        print("\n".join(lines))
+        for fault in faults:
+            print("manifest: %s, so no manifest is written" % fault)
+        return 1
+
     # List the files
     lines += ["", "files:", "  %-64s %12s  %s" % ("sha256", "bytes", "name")]
     lines += ["  %s %12d  %s" % (files[name][0], files[name][1], name) for name in names]
-    open(os.path.join(args.dir, MANIFEST), "w").write("\n".join(line.rstrip() for line in lines) + "\n")
+    open(manifest, "w").write("\n".join(line.rstrip() for line in lines) + "\n")
     print("\n".join(lines[:lines.index("files:")]))
     print("manifest: %d files in %s" % (len(names), os.path.join(args.dir, MANIFEST)))
     return 0
