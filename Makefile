@@ -31,7 +31,7 @@ help:
 	@echo "make flow-views   LEF, Liberty by corner, netlist, SPEF and SDC of outline \$$OUTLINE"
 	@echo "make four-state   the reset runs of the bench from unknown register values"
 	@echo "make compare-pins compare the pins of outlines a and b after routing"
-	@echo "make handoff      checked hand-off files and manifest of both outlines, with and without ECO 1, in build/handoff/ (HANDOFF_RUN=rNN)"
+	@echo "make handoff      checked hand-off files and manifests of both outlines of releases 1.0, 1.1 and 1.2 in build/handoff/ (HANDOFF_RUN=rNN)"
 	@echo "make check-views  check the hand-off views of outline \$$OUTLINE against each other and the layout"
 	@echo "make signoff      every release and ECO on both outlines from the RTL, each with its sign-off (outside CI)"
 	@echo "make signoff-outline  release 1.0's outline \$$OUTLINE from the RTL with the whole sign-off (outside CI)"
@@ -128,11 +128,12 @@ compare-pins-bad:
 	@echo "pins: the bad case failed as it must"
 
 # Hand-off to chip integration, outline A first, since outline B's manifest compares the two, then both
-# outlines with ECO 1
+# outlines of release 1.1 and of release 1.2
 handoff:
 	$(MAKE) --no-print-directory handoff-a
 	$(MAKE) --no-print-directory handoff-b
 	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory eco3-handoff
 
 handoff-a handoff-b:
 	$(MAKE) --no-print-directory handoff-outline OUTLINE=$(subst handoff-,,$@)

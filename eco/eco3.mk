@@ -120,8 +120,10 @@ eco3-layout:
 	$(MAKE) --no-print-directory eco-route eco-views OUTLINE=$(OUTLINE) $(REVISION_ECO)
 
 # The spares after the ECO: the same plan, with the multiplexers of the revision byte in use
+REVISION_SPARES = $(REVISION_REPORTS)/rainfall_hdp_spares.tsv
+
 eco3-spares:
-	set -o pipefail; $(SPARE_CHECK) --def $(REVISION_RESULTS)/6_final.def --table $(REVISION_REPORTS)/spares.tsv | tee $(REVISION_REPORTS)/spares.log
+	set -o pipefail; $(SPARE_CHECK) --def $(REVISION_RESULTS)/6_final.def --table $(REVISION_SPARES) | tee $(REVISION_REPORTS)/spares.log
 
 # Sign-off of one outline with the revision byte, from a clean build: releases 1.0 and 1.1, the spares and
 # the revision byte of the outline, the project's own scripts on the patched copy and the new layout, then
@@ -146,3 +148,22 @@ eco3-signoff-both:
 eco3-compare-pins:
 	python3 scripts/compare_pins.py --a $(PIN_RESULTS)/outline_a_eco3/6_final.def \
 	  --b $(PIN_RESULTS)/outline_b_eco3/6_final.def --report $(FLOW_WORK)/pins_a_eco3.csv
+
+# Hand-off of release 1.2 on both outlines, outline A first, since outline B's manifest compares the two.
+# Each manifest names the sign-off run of its configuration, which make signoff runs with the release bars
+# (SIGNOFF_RELEASE=eco3), and the folder carries the spare cell table for later metal-only changes.
+REVISION_TITLE = ECOs 1 to 3 of release 1.2: the CFAR reset values, the spare cells and the block revision (eco/README.rst)
+REVISION_HANDOFF = HANDOFF_VARIANT=outline_$(1)_eco3 HANDOFF_ECO="$(REVISION_TITLE)" \
+	HANDOFF_REPORT=$(CURDIR)/build/signoff/rainfall_hdp-$(1)-eco3/report.json \
+	HANDOFF_A_DEF=$(CURDIR)/build/handoff/outline_a_eco3/6_final.def \
+	HANDOFF_EXTRA=$(FLOW_WORK)/reports/sky130hd/rainfall_hdp/outline_$(1)_eco3/rainfall_hdp_spares.tsv
+
+.PHONY: eco3-handoff eco3-check-views
+eco3-handoff:
+	$(MAKE) --no-print-directory eco3-spares OUTLINE=a
+	$(MAKE) --no-print-directory eco3-spares OUTLINE=b
+	$(MAKE) --no-print-directory handoff-outline OUTLINE=a $(call REVISION_HANDOFF,a)
+	$(MAKE) --no-print-directory handoff-outline OUTLINE=b $(call REVISION_HANDOFF,b)
+
+eco3-check-views:
+	$(MAKE) --no-print-directory handoff-check OUTLINE=$(OUTLINE) $(call REVISION_HANDOFF,$(OUTLINE))

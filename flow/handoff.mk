@@ -31,7 +31,7 @@ HANDOFF_CHECK = python3 $(FLOW_ROOT)/scripts/check_views.py --cell-lib slow=$(VI
 	--cell-lib fast=$(VIEW_LIBS_fast) $(addprefix --macro-lib ,$(HANDOFF_MACRO_LIBS)) \
 	--mode-sdc func=$(FLOW_ROOT)/constraints/func.sdc --mode-sdc scan=$(FLOW_ROOT)/constraints/scan.sdc
 
-.PHONY: handoff-sources handoff-files handoff-check handoff-compare handoff-outline handoff-manifest-bad FORCE
+.PHONY: handoff-sources handoff-files handoff-extra handoff-check handoff-compare handoff-outline handoff-manifest-bad FORCE
 FORCE:
 
 # Copy the routed layout and its views as they stand. A hand-off never rebuilds the layout, which would then
@@ -55,6 +55,13 @@ $(HANDOFF_DIR)/rainfall_hdp_pins.csv: $(HANDOFF_DIR)/6_final.def $(FLOW_ROOT)/sc
 
 handoff-files: $(HANDOFF_FILES)
 
+# Files that a variant adds to its hand-off, such as release 1.2's spare cell table, copied by content
+HANDOFF_EXTRA ?=
+
+handoff-extra: handoff-files
+	@for source in $(HANDOFF_EXTRA); do test -s $$source || { echo "handoff: no $$source"; exit 1; }; \
+	  cmp -s $$source $(HANDOFF_DIR)/$$(basename $$source) || { echo "handoff: copying $$source"; cp $$source $(HANDOFF_DIR)/; }; done
+
 # Check the views against each other and the layout, and keep the log with them
 handoff-check: handoff-files
 	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check_$(HANDOFF_VARIANT) | tee $(HANDOFF_DIR)/views_check.log.tmp; \
@@ -71,7 +78,7 @@ handoff-compare: handoff-files
 	cat $(HANDOFF_WORK)/compare_pins_$(HANDOFF_VARIANT).log
 
 # Manifest of every file, written last
-handoff-outline: handoff-check $(if $(filter b,$(OUTLINE)),handoff-compare)
+handoff-outline: handoff-check handoff-extra $(if $(filter b,$(OUTLINE)),handoff-compare)
 	python3 $(FLOW_ROOT)/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --outline $(OUTLINE) \
 	--variant $(HANDOFF_VARIANT) --eco "$(HANDOFF_ECO)" --run "$(HANDOFF_RUN)" --report $(HANDOFF_REPORT) \
 	$(if $(filter b,$(OUTLINE)),--outline-a-def $(HANDOFF_A_DEF) --compare-log $(HANDOFF_WORK)/compare_pins_$(HANDOFF_VARIANT).log)

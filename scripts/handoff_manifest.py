@@ -50,6 +50,7 @@ def signoff_lines(report_path, root, files, variant):
         verdict = "SIGNOFF %s" % verdict
     lines = ["sign-off report: %s (%s)" % (shown, report.get("name", "no name")),
              "sign-off verdict: %s" % verdict]
+    lines.append("release bars: %s" % ("applied, a run with --release" if report.get("release") else "not applied"))
     if report.get("not_run"):
         lines.append("sign-off checks not run: %s" % ", ".join(report["not_run"]))
 
