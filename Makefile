@@ -169,12 +169,15 @@ SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_EXTRA = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record) $(if $(filter $(1),$(SIGNOFF_RELEASE)),--release)
 
+# A level that fails does not stop the later ones, whose layouts build on its layout, not on its sign-off.
 signoff:
-	$(MAKE) --no-print-directory signoff-both
-	$(MAKE) --no-print-directory eco-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco1)"
-	$(MAKE) --no-print-directory eco2-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco2)"
-	$(MAKE) --no-print-directory eco3-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco3)"
-	@echo "signoff: releases 1.0, 1.1 and 1.2 and ECO 2 passed on both outlines"
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-both || failed="$$failed 1.0"; \
+	$(MAKE) --no-print-directory eco-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco1)" || failed="$$failed 1.1"; \
+	$(MAKE) --no-print-directory eco2-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco2)" || failed="$$failed eco2"; \
+	$(MAKE) --no-print-directory eco3-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco3)" || failed="$$failed 1.2"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: releases 1.0, 1.1 and 1.2 and ECO 2 passed on both outlines"
 
 # Full sign-off of one outline of release 1.0 from a clean build: synthesis, layout to GDS and views, the
 # project's own scripts, then the sign-off command
