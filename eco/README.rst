@@ -94,6 +94,60 @@ The 1.0 layout holds no spare cells, so a metal-only ECO was not possible: a set
 flip-flop cannot be made from a reset one by wiring. The change therefore touches the
 base layers at the five registers and the routing layers of the rerouted nets.
 
+ECO 2: spare cells
+==================
+
+ECO 2 gives both outlines of release 1.1 clusters of spare cells, so that later
+changes can be made on metal alone. The specification gives the rule (section Spare
+cells): 18 cells a cluster, every input tied to the cluster's ``conb_1``, outputs
+open, clusters placed by query from the routed logic so that every logic cell lies
+within 300 um of one. The netlist of synthesis does not change, so the sign-off
+configurations ``signoff/rainfall_hdp_eco2.toml`` and
+``signoff/rainfall_hdp_b_eco2.toml`` compare the layout with release 1.1's synthesized
+netlist. ECO 2 is no release of its own: release 1.2 is ECO 3 on its databases.
+
+====================== ==============================================================
+File                   Content
+====================== ==============================================================
+``spares.tcl``         The ECO on a routed database: plan, place, tie and route
+``spare_report.py``    Count, mix, ties and reach of the spares, with their table
+``eco2.mk``            Make targets of the ECO
+====================== ==============================================================
+
+``make eco2-layout OUTLINE=a`` builds release 1.1's layout of the outline if it is not
+current and runs ``spares.tcl`` on its ``6_final.odb``:
+
+1. The logic cells are collected, the core is cut into 300 um tiles, and each tile with
+   20 logic cells or more gets a cluster at their centroid. One more goes to the
+   centroid of the configuration registers, and clusters are added until every logic
+   cell lies within 280 um of a cluster's point. Each point moves to the nearest
+   logic cell.
+2. The metal fill is removed, and so are the filler cells within 100 um across and
+   40 um up and down of each point.
+3. The cells of each cluster are created at its point with their tie nets
+   (``spare_NN_hi``, ``spare_NN_lo``), marked ``dont_touch``, and legalized with every
+   other cell locked. The script stops if a spare lands more than 60 um from its
+   point.
+4. The tie nets are routed incrementally and checked for antennas, the filler cells
+   are put back, and metal fill, the final database, GDS, views and picture are made
+   by the flow's own steps under the flow variant ``outline_a_eco2``.
+
+``make eco2-spares`` runs ``spare_report.py`` on the result against the plan that
+the script wrote. It fails on a missing or extra spare, a cluster of the wrong mix, a
+spare input off its tie net, a spare flip-flop or clock gate in use, or a logic cell
+beyond 300 um. ``make eco2-spares-bad`` shows it failing on a copy without cluster 01,
+and ``make spares-case``, which CI runs, does the same on a small layout of two
+clusters in ``tests/cases/spares``. ``make eco2-signoff OUTLINE=a`` does all of this
+from a clean build and then runs the project's own checks and the sign-off command.
+
+Run 17 placed 60 clusters (1,080 cells) on outline A and 59 (1,062) on outline B,
+3.8% of release 1.1's 28,143 standard cells. The farthest logic cell lies 271.7 um
+from a cluster on outline A and 278.6 um on B. No cell moved or changed size, and the
+sign-off's placement check found no moved cell. The tie nets took 120 and 118 new
+nets, and the router moved 157 and 160 existing nets aside, so 277 and 278 nets were
+routed again. The base layers change where the spares sit, so ECO 2 is no metal-only
+change.
+
 ECO 3: block revision
 =====================
 
@@ -105,8 +159,8 @@ are unchanged, so firmware can tell release 1.2 from the earlier ones by its fir
 ``INFO`` read. Release 1.2 is release 1.1 with ECO 2, the spare cells, and this ECO.
 Releases 1.0 and 1.1 are built as before.
 
-Files
------
+Patch and scripts
+-----------------
 
 ================================ ==========================================================
 File                             Content
@@ -117,6 +171,8 @@ File                             Content
 ``design_eco3.json``             The description of release 1.2's copy, with its bench runs
 ``design_eco3_bench_old.json``   Release 1.2's RTL with release 1.1's testbench and cases
 ``eco3.mk``                      Make targets of ECO 3
+``revision_map.py``              The map of the revision bits onto spare multiplexers
+``revision.tcl``                 The metal-only ECO on ECO 2's routed database
 ================================ ==========================================================
 
 The sign-off configurations of release 1.2 are ``signoff/rainfall_hdp_eco3.toml`` and
@@ -128,8 +184,8 @@ The patch is written by ``diff -u`` from an edited copy of the trees after
 that it holds no dates. To change it, you edit such a copy and write the patch again in
 the same way.
 
-Building it
------------
+Building the copy
+-----------------
 
 ``make eco3-source`` copies the trees as ``make eco-source`` does to
 ``build/eco3/src``, applies ``reset_values.patch`` and then ``revision.patch`` without
@@ -158,3 +214,47 @@ CI runs ``make eco3-bench`` and ``make eco3-bench-old``. Outside CI,
 ``make eco3-bench-taps`` runs the bench at 6 and 8 taps on the copy (24 of 24 runs
 passed), and ``make eco3-four-state`` runs the four-state reset check (both reset runs
 passed).
+
+Layout
+------
+
+``make eco3-layout OUTLINE=a`` builds ECO 2's layout of the outline if it is not
+current, synthesizes the copy, and maps the change onto spare cells of ECO 2's
+database. ``revision_map.py`` reads release 1.1's and release 1.2's synthesized
+netlists and ECO 2's routed netlist:
+
+1. It reads the revision byte from each netlist, by evaluating the FIFO's record bits
+   28 to 35 while an ``INFO`` echo is pushed (0x01 in release 1.1 and in the layout,
+   0x12 in release 1.2).
+2. It finds the net of the layout that is asserted, or its complement, exactly while
+   an echo of ``INFO`` enters the record FIFO (the config address, the state, the FIFO
+   count and ``echo_error`` as leaves, every combination evaluated).
+3. For each of the eight bits it takes the net that feeds that bit of all eight FIFO
+   entries, and checks on random patterns that a multiplexer between that net and the
+   new bit gives release 1.2's function. This is a sample, and the sign-off's ``equiv``
+   check is the proof.
+4. It matches the bits to free spare ``mux2_1`` cells so that the farthest is as close
+   as it can be, and picks the free spare ``buf_2`` nearest the select net's driver.
+
+``revision.tcl`` then makes the change on the routed database, by connections alone.
+The buffer takes the select net and drives ``revision_select``. Each multiplexer takes
+the old net on ``A1``, ``revision_select`` on ``S`` and the high or low output of its
+cluster's tie cell on ``A0``, and drives ``revision_NN``, which takes over the FIFO
+entries' ``D`` pins. The touched nets are routed again incrementally. Antennas may be
+repaired only with metal jumpers, and the script stops if a diode would be needed,
+because that would change the base layers. No cell is added, removed, moved or
+resized, and the filler cells stay.
+
+A later revision changes only the ``A0`` connections of the bits that change, from one
+tie output of the same cell to the other, and ``rainfall_hdp_spares.tsv`` in the
+hand-off shows which spares are in use.
+
+Without the buffer, the select net's driver took the eight multiplexers' wire as well
+(0.274 pF), and the flow's slack on outline A fell from 0.137 ns to 0.000 ns on the
+path through it into the FIFO. With it the slack is back to 0.134 ns.
+
+``make eco3-spares`` runs the spare check on the result, which lists the nine spares
+in use. ``make eco3-signoff OUTLINE=a`` does all of this from a clean build and then
+runs the project's own checks and the sign-off command with
+``signoff/rainfall_hdp_eco3.toml``, whose frozen table also keeps the base layers.
+``make eco3-handoff`` hands off both outlines of release 1.2.
