@@ -230,17 +230,25 @@ netlists and ECO 2's routed netlist:
    an echo of ``INFO`` enters the record FIFO (the config address, the state, the FIFO
    count and ``echo_error`` as leaves, every combination evaluated).
 3. For each of the eight bits it takes the net that feeds that bit of all eight FIFO
-   entries, and checks on random patterns that a multiplexer between that net and the
-   new bit gives release 1.2's function. This is a sample, and the sign-off's ``equiv``
-   check is the proof.
+   entries, and checks on random patterns that a multiplexer there gives release 1.2's
+   function. This is a sample, and the sign-off's ``equiv`` check is the proof. Where
+   that net's driver and the cell before it are both buffers or inverters, the
+   multiplexer goes ahead of the driver, with the tie value inverted behind an
+   inverter, so that the column keeps its driver and a repeater drives the wire to the
+   multiplexer. Otherwise the multiplexer drives the column, and a multiplexer more
+   than 250 um from its column drives it through its cluster's buffer.
 4. It matches the bits to free spare ``mux2_1`` cells so that the farthest is as close
-   as it can be, and picks the free spare ``buf_2`` nearest the select net's driver.
+   as it can be, with a multiplexer at a column counting its distance half again. It
+   then builds a tree of free spare ``buf_2`` cells from the buffer nearest the select
+   net's driver to the multiplexers' clusters, in which each cluster's own buffer
+   drives its multiplexers and at most two more buffers.
 
 ``revision.tcl`` then makes the change on the routed database, by connections alone.
-The buffer takes the select net and drives ``revision_select``. Each multiplexer takes
-the old net on ``A1``, ``revision_select`` on ``S`` and the high or low output of its
-cluster's tie cell on ``A0``, and drives ``revision_NN``, which takes over the FIFO
-entries' ``D`` pins. The touched nets are routed again incrementally. Antennas may be
+Each buffer of the tree takes its parent's net and drives ``revision_select_NN``
+(NN its cluster). Each multiplexer takes the old net on ``A1``, its cluster's select
+net on ``S`` and the high or low output of its cluster's tie cell on ``A0``, and drives
+``revision_NN`` (NN the ``INFO`` bit), which takes over the column driver's input or
+the column. The touched nets are routed again incrementally. Antennas may be
 repaired only with metal jumpers, and the script stops if a diode would be needed,
 because that would change the base layers. No cell is added, removed, moved or
 resized, and the filler cells stay.
@@ -249,12 +257,18 @@ A later revision changes only the ``A0`` connections of the bits that change, fr
 tie output of the same cell to the other, and ``rainfall_hdp_spares.tsv`` in the
 hand-off shows which spares are in use.
 
-Without the buffer, the select net's driver took the eight multiplexers' wire as well
+Without buffers, the select net's driver took the eight multiplexers' wire as well
 (0.274 pF), and the flow's slack on outline A fell from 0.137 ns to 0.000 ns on the
-path through it into the FIFO. With it the slack is back to 0.134 ns.
+path through it into the FIFO. One buffer near the driver restored the slack but drove
+280 fF, over its 198.7 fF limit, and left 45 pins over the slew limit. A chain of
+buffers through the clusters kept each net short, but multiplexers that drove their
+FIFO column from up to 346 um away left 29 ``D`` pins at 1.105 ns of slew, over the
+1 ns limit. Multiplexers ahead of every column driver then put a weak gate
+(``o2111ai_1``) on a 268 um wire, and setup failed by 1.05 ns. The tree, the insertion
+rule and the column buffer above answer all three (run 17).
 
-``make eco3-spares`` runs the spare check on the result, which lists the nine spares
-in use. ``make eco3-signoff OUTLINE=a`` does all of this from a clean build and then
+``make eco3-spares`` runs the spare check on the result, which lists the spares in
+use. ``make eco3-signoff OUTLINE=a`` does all of this from a clean build and then
 runs the project's own checks and the sign-off command with
 ``signoff/rainfall_hdp_eco3.toml``, whose frozen table also keeps the base layers.
 ``make eco3-handoff`` hands off both outlines of release 1.2.

@@ -1,7 +1,8 @@
 # Functional ECO 1, the CFAR reset values
 
 ECO_NAME = eco1
-ECO_WORK = build/$(ECO_NAME)
+# Fixed, since later ECOs call the shared rules with their own ECO_NAME
+ECO_WORK = build/eco1
 ECO_SOURCE = $(ECO_WORK)/src
 ECO_PATCH = eco/reset_values.patch
 ECO_TREES = rtl tb model tests/cases

@@ -28,8 +28,11 @@ eco2-layout:
 # Count, mix, ties and reach of the spares, and their table for the hand-off
 SPARE_CHECK = python3 eco/spare_report.py --lef $(SPARE_LEFS) --plan $(SPARE_PLAN) --cells $(SPARE_BASE_CELLS)
 
+# The table keeps its date while its content stays, so that ECO 3's map is not made again
 eco2-spares:
-	set -o pipefail; $(SPARE_CHECK) --def $(SPARE_RESULTS)/6_final.def --table $(SPARE_REPORTS)/spares.tsv | tee $(SPARE_REPORTS)/spares.log
+	set -o pipefail; $(SPARE_CHECK) --def $(SPARE_RESULTS)/6_final.def --table $(SPARE_REPORTS)/spares.tsv.tmp | tee $(SPARE_REPORTS)/spares.log
+	if cmp -s $(SPARE_REPORTS)/spares.tsv.tmp $(SPARE_REPORTS)/spares.tsv; then rm $(SPARE_REPORTS)/spares.tsv.tmp; \
+	else mv $(SPARE_REPORTS)/spares.tsv.tmp $(SPARE_REPORTS)/spares.tsv; fi
 
 # The check must fail on a copy of the layout without cluster 01
 SPARE_BAD = $(SPARE_REPORTS)/bad

@@ -96,7 +96,7 @@ REVISION_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 REVISION_ECO = ECO_NAME=eco3 ECO_SCRIPT=$(CURDIR)/eco/revision.tcl ECO_START=$(REVISION_START) \
 	ECO_INPUTS=$(REVISION_MAP) ECO_CHAINS=cp \
 	ECO_ENV="REVISION_MAP=$(REVISION_MAP) ECO_TOUCHED=$(REVISION_REPORTS)/touched_nets.txt" \
-	ECO_MARKS="{ grep -o '^spare_[0-9]*_tie' $(SPARE_PLAN); tail -n +2 $(REVISION_MAP) | cut -f10,16 | tr '\t' '\n' | sort -u; }"
+	ECO_MARKS="{ grep -o '^spare_[0-9]*_tie' $(SPARE_PLAN); tail -n +2 $(REVISION_MAP) | cut -f10,16,19 | tr '\t ' '\n\n' | cut -d: -f1 | grep -vxF -e - | sort -u; }"
 
 .PHONY: eco3-layout eco3-map eco3-spares eco3-signoff eco3-signoff-both eco3-compare-pins
 

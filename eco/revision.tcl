@@ -56,31 +56,40 @@ foreach fill $fills {
 }
 global_route -start_incremental
 
-# Buffer the select, so that the multiplexers' wire does not slow the paths through its driver
+# Carry the select through the tree of spare buffers, parents first, each buffer driving its own net
 set touched {}
-set buffer [find_inst [dict get [lindex $map 0] select_buffer]]
 set select [find_net [dict get [lindex $map 0] select]]
-if { [[$buffer getMaster] getName] ne "sky130_fd_sc_hd__buf_2" || [[$buffer findITerm X] getNet] != "NULL" } {
-  utl::error FLW 998 "[$buffer getName] is not a free spare buffer."
+set cluster_nets [dict create]
+set buffer_nets [dict create select $select]
+foreach pair [dict get [lindex $map 0] select_tree] {
+  lassign [split $pair :] name parent
+  set buffer [find_inst $name]
+  if { [[$buffer getMaster] getName] ne "sky130_fd_sc_hd__buf_2" || [[$buffer findITerm X] getNet] != "NULL" } {
+    utl::error FLW 998 "$name is not a free spare buffer."
+  }
+  set cluster [string range $name 6 7]
+  set input [dict get $buffer_nets $parent]
+  set tie [[$buffer findITerm A] getNet]
+  $buffer setDoNotTouch 0
+  $tie setDoNotTouch 0
+  set output [odb::dbNet_create $block "revision_select_$cluster"]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setDoNotTouch 1
+  $tie setDoNotTouch 1
+  lappend touched [$tie getName] [$input getName] [$output getName]
+  dict set cluster_nets $cluster $output
+  dict set buffer_nets $name $output
+  puts "ECO: $name takes [$input getName] and drives [$output getName]"
 }
-set buffer_tie [[$buffer findITerm A] getNet]
-$buffer setDoNotTouch 0
-$buffer_tie setDoNotTouch 0
-set buffered [odb::dbNet_create $block "revision_select"]
-[$buffer findITerm A] disconnect
-[$buffer findITerm A] connect $select
-[$buffer findITerm X] connect $buffered
-$buffer setDoNotTouch 1
-$buffer_tie setDoNotTouch 1
-lappend touched [$buffer_tie getName] [$select getName] [$buffered getName]
-puts "ECO: [$buffer getName] takes [$select getName] and drives [$buffered getName]"
 
 # Put each revision bit's multiplexer between its source and the FIFO column
 foreach row $map {
   set bit [dict get $row info_bit]
   set spare [find_inst [dict get $row spare]]
   set source [find_net [dict get $row source]]
-  set select $buffered
+  set select [dict get $cluster_nets [dict get $row select_cluster]]
   set tie [find_net [dict get $row tie]]
   if { [[$spare getMaster] getName] ne "sky130_fd_sc_hd__mux2_1" } {
     utl::error FLW 994 "[$spare getName] is not a spare multiplexer."
@@ -102,15 +111,31 @@ foreach row $map {
     $object setDoNotTouch 0
   }
 
-  # Move the FIFO column to a new net
+  # Move the source's sinks, the column driver's input or the column itself, to a new net, through the
+  # cluster's buffer where the map gives one
   set column [odb::dbNet_create $block "revision_$bit"]
-  foreach load [dict get $row loads] {
-    set iterm [[find_inst $load] findITerm D]
+  set sink_net $column
+  if { [dict get $row column_buffer] ne "-" } {
+    set driver [find_inst [dict get $row column_buffer]]
+    set driver_tie [[$driver findITerm A] getNet]
+    $driver setDoNotTouch 0
+    $driver_tie setDoNotTouch 0
+    set sink_net [odb::dbNet_create $block "revision_${bit}_column"]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $column
+    [$driver findITerm X] connect $sink_net
+    lappend held $driver $driver_tie
+    lappend touched [$driver_tie getName] [$sink_net getName]
+    puts "ECO: [$driver getName] drives the column of INFO\[$bit\]"
+  }
+  foreach sink [dict get $row sinks] {
+    set pin [lindex [split $sink /] end]
+    set iterm [[find_inst [string range $sink 0 end-[expr {[string length $pin] + 1}]]] findITerm $pin]
     if { [$iterm getNet] != $source } {
-      utl::error FLW 996 "$load/D is not on [dict get $row source]."
+      utl::error FLW 996 "$sink is not on [dict get $row source]."
     }
     $iterm disconnect
-    $iterm connect $column
+    $iterm connect $sink_net
   }
 
   # Connect the spare

@@ -14,6 +14,7 @@ STORAGE_OFFSET = 9
 BITS = 8
 ENTRIES = 8
 PATTERNS = 4096
+COLUMN_REACH_UM = 250.0
 SPARE_MUX = "sky130_fd_sc_hd__mux2_1"
 SPARE_BUFFER = "sky130_fd_sc_hd__buf_2"
 ADDRESS = [f"u_parser.config_address[{i}]" for i in range(12)]
@@ -187,7 +188,7 @@ def read_locations(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     places = {}
-    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+[^;\n]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
         places[name.replace("\\", "")] = (int(x) / units, int(y) / units)
     return places
 
@@ -237,6 +238,33 @@ def main():
         centre = (sum(p[0] for p in points) / ENTRIES, sum(p[1] for p in points) / ENTRIES)
         sources.append((k, bit, nets.pop(), loads, centre))
 
+    # Put the multiplexer ahead of the column's driver where that driver and the one before it are both
+    # buffers or inverters, so that the column keeps the driver that repair sized for it and the wire to
+    # the multiplexer is driven by a repeater. Otherwise the multiplexer drives the column, and the
+    # column's driver the wire to it.
+    def repeater(net):
+        if net not in layout.driver:
+            return None
+        cell, pin = layout.driver[net]
+        kind, pins = layout.cells[cell]
+        inputs = [name for name in pins if name not in ("X", "Y", "VPWR", "VGND", "VPB", "VNB")]
+        function = functions.table.get((kind, pin), "").replace(" ", "").replace("(", "").replace(")", "")
+        return (cell, kind, inputs[0], function) if len(inputs) == 1 and function in ("A", "!A") else None
+
+    insertions = {}
+    for k, bit, net, loads, centre in sources:
+        driver = repeater(net)
+        ahead = driver and repeater(layout.resolve(layout.cells[driver[0]][1][driver[2]][0]))
+        if driver and ahead:
+            driver, kind, input_pin, function = driver
+            pins = layout.cells[driver][1]
+            inputs = [input_pin]
+            cell = driver.replace("\\", "")
+            insertions[k] = (layout.resolve(pins[inputs[0]][0]), [f"{cell}/{inputs[0]}"],
+                             function != "A", places[cell], f"ahead of {cell} ({kind.split('__')[1]})")
+        else:
+            insertions[k] = (net, [f"{cell.replace(chr(92), '')}/D" for cell in loads], False, centre, "at the FIFO column")
+
     # Compare the patched layout function with the patched netlist on random patterns
     agreed = 0
     width = PATTERNS
@@ -257,43 +285,91 @@ def main():
     print(f"revision: the multiplexed bits equal the patched netlist on {agreed} random patterns, "
           f"half of them with INFO echoed (a sample, not a proof)")
 
-    # Buffer the select with the free spare buffer nearest its driver, so that the eight multiplexers'
-    # wire does not load the path through the driver
-    spares = read_spares(args.spares)
-    driver = layout.driver[select][0].replace("\\", "")
-    if driver not in places:
-        fail(f"the select driver {driver} has no place in the DEF")
-    buffers = sorted((abs(float(row["x_um"]) - places[driver][0]) + abs(float(row["y_um"]) - places[driver][1]), row["name"])
-                     for row in spares if row["cell"] == SPARE_BUFFER and row["state"] == "free")
-    if not buffers:
-        fail("no free spare buffer")
-    buffer_distance, buffer = buffers[0]
-    print(f"revision: select buffered by {buffer}, {buffer_distance:.1f} um from its driver {driver}")
-
     # Choose free multiplexers, nearest first, with the farthest as close as it can be
+    spares = read_spares(args.spares)
     free = [row for row in spares if row["cell"] == SPARE_MUX and row["state"] == "free"]
     if len(free) < BITS:
         fail(f"{len(free)} free spare multiplexers, fewer than {BITS}")
-    pairs = sorted((abs(float(row["x_um"]) - centre[0]) + abs(float(row["y_um"]) - centre[1]), k, row["name"])
-                   for k, bit, net, loads, centre in sources for row in free)
+    # A multiplexer at a column drives the wire back to it, so its distance counts half again
+    def cost(k, row):
+        distance = abs(float(row["x_um"]) - insertions[k][3][0]) + abs(float(row["y_um"]) - insertions[k][3][1])
+        return distance * (1.5 if insertions[k][4] == "at the FIFO column" else 1.0)
+
+    pairs = sorted((cost(k, row), k, row["name"]) for k, bit, net, loads, centre in sources for row in free)
     chosen = bottleneck_match(pairs)
     spares_by_name = {row["name"]: row for row in free}
     rows = []
     for k, bit, net, loads, centre in sources:
-        name, distance = chosen[k]
+        name, _ = chosen[k]
         spare = spares_by_name[name]
+        source, sinks, inverted, point, where = insertions[k]
+        distance = abs(float(spare["x_um"]) - point[0]) + abs(float(spare["y_um"]) - point[1])
         value = (new_value >> k) & 1
-        tie = f"spare_{spare['cluster']}_{'hi' if value else 'lo'}"
+        tied = value ^ inverted
+        tie = f"spare_{spare['cluster']}_{'hi' if tied else 'lo'}"
         data_pin, old_pin = ("A0", "A1") if polarity == "low" else ("A1", "A0")
-        rows.append([str(16 + k), str(bit), str((old_value >> k) & 1), str(value), net, layout.driver[net][0],
-                     " ".join(cell.replace("\\", "") for cell in loads), select, polarity, spare["name"],
-                     spare["cluster"], old_pin, data_pin, tie, f"{distance:.1f}", buffer, f"{buffer_distance:.1f}"])
+        rows.append([str(16 + k), str(bit), str((old_value >> k) & 1), str(value), source, layout.driver[source][0],
+                     " ".join(sinks), select, polarity, spare["name"],
+                     spare["cluster"], old_pin, data_pin, tie, f"{distance:.1f}"])
         print(f"revision: INFO[{16 + k}] (record bit {bit}, {(old_value >> k) & 1} -> {value}): "
-              f"{spare['name']} {distance:.1f} um from the FIFO column, {data_pin} on {tie}")
+              f"{spare['name']} {where}, {distance:.1f} um away, {data_pin} on {tie}"
+              + (" (the driver inverts)" if inverted else ""))
+
+    # Carry the select to the multiplexers' clusters through a tree of spare buffers, rooted at the free
+    # buffer nearest the select's driver. Each cluster's own buffer drives its multiplexers and at most two
+    # more buffers, and joins the tree at the nearest buffer with room, so that no net spans every cluster.
+    driver = layout.driver[select][0].replace("\\", "")
+    if driver not in places:
+        fail(f"the select driver {driver} has no place in the DEF")
+    buffers = {row["cluster"]: row for row in spares if row["cell"] == SPARE_BUFFER and row["state"] == "free"}
+    # A multiplexer that drives a column from farther than COLUMN_REACH_UM takes its cluster's buffer as
+    # the column's driver, since a mux2_1 there breaks the slew limit at the FIFO's D pins
+    column_buffers = {}
+    for row in rows:
+        cluster = row[10]
+        if row[6].endswith("/D") and float(row[14]) > COLUMN_REACH_UM and cluster in buffers \
+                and cluster not in column_buffers.values():
+            column_buffers[row[0]] = cluster
+    for bit, cluster in column_buffers.items():
+        print(f"revision: INFO[{bit}] drives its column through {buffers[cluster]['name']}")
+    used_clusters = sorted({row[10] for row in rows} - set(column_buffers.values()))
+    for cluster in used_clusters:
+        if cluster not in buffers:
+            fail(f"cluster {cluster} has no free spare buffer for the select")
+
+    def apart(first, second):
+        return abs(float(first["x_um"]) - float(second["x_um"])) + abs(float(first["y_um"]) - float(second["y_um"]))
+
+    position = places[driver]
+    root = min((row for cluster, row in buffers.items()
+                if cluster not in used_clusters and cluster not in column_buffers.values()),
+               key=lambda row: abs(float(row["x_um"]) - position[0]) + abs(float(row["y_um"]) - position[1]))
+    tree = [(root, None)]
+    children = {root["name"]: 0}
+    waiting = [buffers[cluster] for cluster in used_clusters]
+    while waiting:
+        distance, node, parent = min((apart(node, parent), node["name"], parent["name"]) for node in waiting
+                                     for parent, _ in tree if children[parent["name"]] < 2)
+        node = next(row for row in waiting if row["name"] == node)
+        waiting.remove(node)
+        tree.append((node, next(row for row, _ in tree if row["name"] == parent)))
+        children[parent] += 1
+        children[node["name"]] = 0
+    first_hop = abs(float(root["x_um"]) - position[0]) + abs(float(root["y_um"]) - position[1])
+    print(f"revision: select from {driver} to {root['name']} ({first_hop:.1f} um), then "
+          + ", ".join(f"{node['name']} from {parent['name']} ({apart(node, parent):.1f} um)" for node, parent in tree[1:]))
+    tree_text = " ".join(node["name"] + ":" + (parent["name"] if parent else "select") for node, parent in tree)
+    for row in rows:
+        own = buffers[row[10]]
+        feeder = min((node for node, _ in tree[1:]), key=lambda node: apart(node, own)) if row[10] not in used_clusters \
+            else own
+        row += [tree_text, f"{max(apart(node, parent) for node, parent in tree[1:]):.1f}", feeder["cluster"],
+                buffers[column_buffers[row[0]]]["name"] if row[0] in column_buffers else "-"]
+
     with open(args.out, "w") as table:
-        table.write("\t".join(["info_bit", "record_bit", "old", "new", "source", "driver", "loads", "select",
+        table.write("\t".join(["info_bit", "record_bit", "old", "new", "source", "driver", "sinks", "select",
                                "select_polarity", "spare", "cluster", "source_pin", "data_pin", "tie", "distance_um",
-                               "select_buffer", "buffer_distance_um"]) + "\n")
+                               "select_tree", "longest_hop_um", "select_cluster", "column_buffer"]) + "\n")
         for row in rows:
             table.write("\t".join(row) + "\n")
     print(f"revision: map written to {args.out}")

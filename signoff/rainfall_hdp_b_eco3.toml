@@ -20,9 +20,9 @@ figure = "die_area_um2"
 max = 5966572.32
 
 # The planned change: no cell added, removed, moved or resized. Eight multiplexers take a FIFO column's
-# source, the select net and a tie output each, so the eight sources, eight new column nets, the select
-# net and the tie nets of up to five clusters are routed again, with room for the neighbours that the
-# router moves aside.
+# source, a select net and a tie output each, so the eight sources, eight new nets, the select net, the
+# nets of the spare buffers that carry it and the tie nets of up to six clusters are routed again, with
+# room for the neighbours that the router moves aside.
 [[goal]]
 figure = "cells_added"
 max = 0
