@@ -279,9 +279,12 @@ the structure that the ECO builds. Each of the eight revision bits is selected o
 the configuration echo by a two-input multiplexer (``mux2_1``) taken from the spare
 cells (see Spare cells). Its select is asserted while an echo of ``INFO`` is pushed
 into the record FIFO, and its data input is wired to the high or the low output of
-the tie cell (``conb_1``) of its spare cluster. A later revision moves the data input
-of each bit that changes from one tie output to the other, which is a change on metal
-and vias only. The equivalence check compares functions, not structure, so it holds
+the tie cell (``conb_1``) of its spare cluster. The output of the multiplexer feeds
+that bit of the FIFO's eight entries, either directly or through the buffer or
+inverter that drives them. Behind an inverter the data input takes the complement of
+the bit, which the ECO's map (``build/eco3/revision_map_a.tsv``) shows. A later
+revision moves the data input of each bit that changes from one tie output to the
+other, which is a change on metal and vias only. The equivalence check compares functions, not structure, so it holds
 the layout's multiplexers against the folded constant of the RTL.
 
 Hardware
