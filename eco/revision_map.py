@@ -15,6 +15,7 @@ BITS = 8
 ENTRIES = 8
 PATTERNS = 4096
 COLUMN_REACH_UM = 250.0
+LONGEST_HOP_UM = 450.0
 SPARE_MUX = "sky130_fd_sc_hd__mux2_1"
 SPARE_BUFFER = "sky130_fd_sc_hd__buf_2"
 ADDRESS = [f"u_parser.config_address[{i}]" for i in range(12)]
@@ -355,6 +356,21 @@ def main():
         tree.append((node, next(row for row, _ in tree if row["name"] == parent)))
         children[parent] += 1
         children[node["name"]] = 0
+    # Break a hop longer than LONGEST_HOP_UM with the free buffer of another cluster, the one that
+    # leaves the shorter half as short as it can be
+    relays = [row for cluster, row in buffers.items() if cluster not in used_clusters
+              and cluster not in column_buffers.values() and row["name"] != root["name"]]
+    for position_in_tree in range(1, len(tree)):
+        node, parent = tree[position_in_tree]
+        while apart(node, parent) > LONGEST_HOP_UM and relays:
+            relay = min(relays, key=lambda row: max(apart(parent, row), apart(row, node)))
+            if max(apart(parent, relay), apart(relay, node)) >= apart(node, parent):
+                break
+            relays.remove(relay)
+            tree.insert(position_in_tree, (relay, parent))
+            position_in_tree += 1
+            parent = relay
+            tree[position_in_tree] = (node, parent)
     first_hop = abs(float(root["x_um"]) - position[0]) + abs(float(root["y_um"]) - position[1])
     print(f"revision: select from {driver} to {root['name']} ({first_hop:.1f} um), then "
           + ", ".join(f"{node['name']} from {parent['name']} ({apart(node, parent):.1f} um)" for node, parent in tree[1:]))
