@@ -15,8 +15,8 @@ Release Commit                 Change                            Sign-off config
                                                                  ``signoff/rainfall_hdp_b.toml`` (B)
 1.1     ``26feabc``            ECO 1, the CFAR reset values      ``signoff/rainfall_hdp_eco1.toml`` (A),
                                                                  ``signoff/rainfall_hdp_b_eco1.toml`` (B)
-1.2     The commit that        ECO 2, spare cells, and ECO 3,    Given with run 17
-        records run 17         the block revision in ``INFO``
+1.2     The commit that        ECO 2, spare cells, and ECO 3,    ``signoff/rainfall_hdp_eco3.toml`` (A),
+        run 18 cloned          the block revision in ``INFO``    ``signoff/rainfall_hdp_b_eco3.toml`` (B)
 ======= ====================== ================================= ==========================================
 
 Outline B's configuration of release 1.0 carries its own frozen table and die area
@@ -39,8 +39,9 @@ ECO 3's bench on its patched copy and release 1.1's bench on ECO 3's RTL, which 
 fail, the layout flow through global placement of outline A with its floorplan and
 scan checks and their bad cases, the pin comparison's bad case, the equivalence check
 of the globally placed netlist against the RTL, the early sign-off of that layout and
-the abstract check's bad case. It ends with a count of passed and failed steps (17 of
-17 from a fresh clone, in about ten minutes on four cores). The model's checks print
+the abstract check's bad case, and the spare check's small case with its bad copy. It
+ends with a count of passed and failed steps (18 of 18 from a fresh clone with an
+empty ``HOME`` in 7 min 55 s in run 17). The model's checks print
 ``test_model: FAIL, ..., 0 failed, 1 known miss``, because the test of design-review
 finding 1 stays in as a known miss. CI passes that step when nothing else fails and
 the miss is listed in ``signoff/pending``.
@@ -88,13 +89,16 @@ Target                    What it does
 ``make four-state``       The bench's reset runs from unknown register values
 ``make scan-shift``       Shift through every scan chain of the final netlist
 ``make compare-pins``     Compare the pins of the routed outlines A and B
-``make signoff``          Synthesis, layout, views, the project's own checks and the
-                          whole sign-off of one outline, from a clean checkout
-                          (outside CI, ``SIGNOFF_ARGS=--record`` renews the
-                          recorded figures)
-``make signoff-both``     Both outlines and the pin comparison
-``make handoff``          The checked hand-off of both outlines in ``build/handoff/``
-                          (``HANDOFF_RUN=r14`` names the sign-off run)
+``make signoff``          Every release and ECO 2 on both outlines from a clean
+                          checkout, each with the project's own checks, its whole
+                          sign-off and its pin comparison (outside CI;
+                          ``SIGNOFF_RECORD`` and ``SIGNOFF_RELEASE`` name the ECOs
+                          that record their figures or apply the release bars)
+``make signoff-outline``  Release 1.0 of one outline, with its own checks and whole
+                          sign-off (``SIGNOFF_ARGS=--record`` renews the figures)
+``make signoff-both``     Release 1.0 on both outlines and the pin comparison
+``make handoff``          The checked hand-off of both outlines of every release in
+                          ``build/handoff/`` (``HANDOFF_RUN=r18`` names the run)
 ``make check-views``      The hand-off views of one outline against each other, the
                           routed DEF and flat timing (``check-views-bad`` breaks a copy)
 ``make eco-bench``        ECO 1: patch a copy, synthesize it and run the sign-off bench
@@ -108,6 +112,19 @@ Target                    What it does
                           synthesize it and run the sign-off bench
 ``make eco3-bench-old``   Release 1.1's bench on ECO 3's RTL, which must fail at the
                           ``INFO`` read-back
+``make eco3-bench-taps``  ECO 3's bench at 6 and 8 taps (``eco3-four-state`` the
+                          four-state check on its copy)
+``make eco2-layout``      ECO 2: spare cells on one outline's release 1.1 database
+``make eco2-spares``      Count, mix, ties and reach of the spares
+                          (``eco2-spares-bad`` drops cluster 01)
+``make spares-case``      The spare check on a small case, good and broken (in CI)
+``make eco2-signoff``     ECO 2 on one outline with its own checks and sign-off
+                          (``eco2-signoff-both`` both outlines and their pins)
+``make eco3-layout``      ECO 3: the revision byte on one outline's ECO 2 database
+``make eco3-spares``      The spares of release 1.2 and the table of those in use
+``make eco3-signoff``     Release 1.2 of one outline with its own checks and sign-off
+                          (``eco3-signoff-both`` both outlines and their pins)
+``make eco3-handoff``     The checked hand-off of release 1.2 on both outlines
 ========================= ==========================================================
 
 The repository holds:
@@ -225,7 +242,7 @@ moves and resizes no cell. Release 1.2's base layers therefore differ from relea
 gives the revision's numbering and the spare cells' mix, ties and placement (sections
 Block revision and Spare cells). Release 1.2 also fixes design-review finding 27.
 
-Its commit, its commands and its figures are those that run 17 records.
+Its commit, its commands and its figures are those that run 18 records.
 
 Hand-off
 --------

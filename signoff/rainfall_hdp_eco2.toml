@@ -22,7 +22,7 @@ max = 6583248
 # The planned change: 60 clusters of 17 spare cells and a tie cell, no existing cell moved, resized or
 # removed, and the two tie nets of each cluster routed, with two neighbours for each tie net that the router
 # moves aside. The first plan allowed one (240 nets), and the first layout rerouted 277 nets on outline A and
-# 278 on B, of which 157 and 160 were neighbours (runs/r17_release_1_2.rst).
+# 278 on B, of which 157 and 160 were neighbours (runs/r17_spares_revision.rst).
 [[goal]]
 figure = "cells_added"
 max = 1080
