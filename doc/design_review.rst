@@ -264,7 +264,7 @@ each is kept in the README.
        ECO 3 on spare cells.
      - The testbench's ``INFO`` read-back (``check_info``) on release 1.2's copy,
        and release 1.1's bench failing on release 1.2 at that read
-       (``make eco3-bench-old``).
+       (``make eco3-bench-old``), both in CI, and run 18's sign-off of release 1.2.
 
 Rows 14 to 16 come from a second review of the plan's subtraction loop, and rows 17 to
 20 from the review of the revised loop. The cases of rows 14 to 16 were run on the

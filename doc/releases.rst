@@ -242,7 +242,21 @@ moves and resizes no cell. Release 1.2's base layers therefore differ from relea
 gives the revision's numbering and the spare cells' mix, ties and placement (sections
 Block revision and Spare cells). Release 1.2 also fixes design-review finding 27.
 
-Its commit, its commands and its figures are those that run 18 records.
+To build and sign off release 1.2 from a fresh clone, as run 18 did::
+
+    make eco3-signoff-both SIGNOFF_ARGS=--record
+    signoff run signoff/rainfall_hdp_eco3.toml --release
+    signoff run signoff/rainfall_hdp_b_eco3.toml --release
+    make eco3-handoff HANDOFF_RUN=r18
+    make eco2-signoff-both SIGNOFF_ARGS=--record
+
+The first command builds the layouts of releases 1.0 and 1.1 and of ECO 2 where they
+are not current, applies ECO 3 to both outlines, runs the project's own checks and the
+sign-off on each and compares their pins. The release runs compare the figures that
+it recorded, and the hand-off ties each manifest to its release run's report. The
+last command signs off ECO 2 on its own. Once the figures are recorded,
+``make signoff SIGNOFF_RELEASE=eco3`` signs off every release in one run.
+``runs/r18_release_1_2.rst`` gives the results.
 
 Hand-off
 --------
@@ -250,7 +264,8 @@ Hand-off
 ``make handoff`` copies the routed database, DEF and GDS of each outline and the views
 that ``make flow-views`` wrote, and adds a netlist with supply pins, the standalone SDC
 of each mode at each corner and a pin table. It does the same for release 1.1 from the
-ECO's layouts, in ``outline_a_eco1`` and ``outline_b_eco1``. It never rebuilds the
+ECO's layouts, in ``outline_a_eco1`` and ``outline_b_eco1``, and for release 1.2 in
+``outline_a_eco3`` and ``outline_b_eco3``. It never rebuilds the
 layout. A missing view, or one older than the routed database, stops it. The
 hand-off of release 1.2 also holds a table of the spare cells, with each one's name,
 cell, location, cluster and whether it is used or free. Each folder holds:
@@ -270,6 +285,8 @@ File                               Content
 ``rainfall_hdp_MODE_CORNER.sdc``   Constraints of ``func`` and ``scan`` at each corner
 ``rainfall_hdp_pins.csv``          Every pin shape with direction, use, edge and layer
 ``views_check.log``                The result of ``make check-views``
+``rainfall_hdp_spares.tsv``        Release 1.2 only: every spare cell, its location,
+                                   cluster and whether it is used
 ``MANIFEST.txt``                   Checksums and sizes, commit, layout and ECO, sign-off
                                    run and verdict, and for outline B the band and the
                                    pin comparison
@@ -282,9 +299,13 @@ of the LEF, both Liberty models and both netlists, the LEF's pin shapes with the
 and each model's port slacks with a flat analysis of the routed netlist. Its log
 states the tolerance and its reasons. In run 16 it passed 9 of 9 on each folder.
 
-The KLayout technology file of the GDS merge is shared by all outlines and rewritten
-by each, so make redoes another outline's GDS merge by date, not by content. The merge
-gives the same geometry, and two builds of outline A differed only in the time stamps
-of their structures (run 14). In run 16, outline A of release 1.0 was merged again
-after its sign-off, so its hand-off manifest reports that the handed-off GDS differs
-from the one that the sign-off judged.
+The manifest stops, and writes nothing, when the handed-off DEF or GDS differs from
+the one that the named sign-off run judged, or when that run did not judge them
+(``make handoff-manifest-bad`` shows both). It also says whether the run applied the
+release bars. Up to run 16 the KLayout technology file of the GDS merge, which all
+outlines share, was rewritten by each outline's build, so make merged the other
+outline's GDS again by date, with new time stamps. In run 16 this left release 1.0
+outline A's hand-off with a GDS that differed from the judged one. The file is now
+replaced only when its content changes (``tools/README.rst``), so a merge follows
+content. The release 1.2 hand-off of run 18 shows it on both outlines. The hand-offs
+of releases 1.0 and 1.1 were not built again after this change.
