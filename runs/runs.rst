@@ -56,7 +56,8 @@ release 1.0's cells but for five registers.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the
 figures that its ``record`` check compares later runs with (both outlines of release
-1.0 from run 14, both of release 1.1 from run 16, both of release 1.2 from run 18).
+1.0 from run 14, both of release 1.1 from run 16, both of ECO 2 and of release 1.2 from
+run 18).
 The slack of r17 is sign-off's for ECO 2 on outline A; r17's other runs were partial
 or were made again. The cells of r18 are those of release 1.2's synthesized netlist;
 its layouts keep release 1.1's cells and add 1,080 (A) and 1,062 (B) spares.
