@@ -254,9 +254,26 @@ The first command builds the layouts of releases 1.0 and 1.1 and of ECO 2 where 
 are not current, applies ECO 3 to both outlines, runs the project's own checks and the
 sign-off on each and compares their pins. The release runs compare the figures that
 it recorded, and the hand-off ties each manifest to its release run's report. The
-last command signs off ECO 2 on its own. Once the figures are recorded,
-``make signoff SIGNOFF_RELEASE=eco3`` signs off every release in one run.
-``runs/r18_release_1_2.rst`` gives the results.
+last command signs off ECO 2 on its own. ``runs/r18_release_1_2.rst`` gives the
+results.
+
+Every release at once
+---------------------
+
+Once the figures of every configuration are recorded, as they are in
+``runs/signoff.csv``, one command signs off every level from a fresh clone::
+
+    make signoff SIGNOFF_RELEASE=eco3
+    make handoff HANDOFF_RUN=r19
+
+``make signoff`` runs ``signoff-both``, ``eco-signoff-both``, ``eco2-signoff-both``
+and ``eco3-signoff-both`` in that order, each with its layouts, the project's own
+checks, the whole sign-off of both outlines and the pin comparison. A level that
+fails does not stop the later ones, and the command ends with the list of failed
+levels. ``SIGNOFF_RELEASE=eco3`` applies the release bars to release 1.2's runs, and
+``SIGNOFF_RECORD`` names the ECOs whose runs record their figures. In run 19 all
+eight configurations gave SIGNOFF PASS in 4 hours 4 minutes, and the hand-off of all
+six folders took 15 minutes more (``runs/r19_make_signoff.rst``).
 
 Hand-off
 --------
@@ -297,7 +314,8 @@ gives them against the register nearest that mean at its corner (``-reference_pi
 so it needs nothing of the sign-off command. ``make check-views`` compares the ports
 of the LEF, both Liberty models and both netlists, the LEF's pin shapes with the DEF's,
 and each model's port slacks with a flat analysis of the routed netlist. Its log
-states the tolerance and its reasons. In run 16 it passed 9 of 9 on each folder.
+states the tolerance and its reasons. In runs 16, 18 and 19 it passed 9 of 9 on each
+folder.
 
 The manifest stops, and writes nothing, when the handed-off DEF or GDS differs from
 the one that the named sign-off run judged, or when that run did not judge them
@@ -307,5 +325,8 @@ outlines share, was rewritten by each outline's build, so make merged the other
 outline's GDS again by date, with new time stamps. In run 16 this left release 1.0
 outline A's hand-off with a GDS that differed from the judged one. The file is now
 replaced only when its content changes (``tools/README.rst``), so a merge follows
-content. The release 1.2 hand-off of run 18 shows it on both outlines. The hand-offs
-of releases 1.0 and 1.1 were not built again after this change.
+content. In run 19, after every level had been built and merged in one folder, all
+six hand-offs of releases 1.0, 1.1 and 1.2 reported their DEF and GDS equal to the
+judged ones. The merge writes its time into the GDS, so a GDS built again differs
+from an earlier build's by its checksum, and a hand-off is tied to the sign-off run of
+its own build.

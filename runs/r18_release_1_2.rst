@@ -85,7 +85,10 @@ Synthesized standard cells     28,143            28,005
 The placed cells grow by the spares (1,080 and 1,062) and nothing else. Power and
 IR drop are estimates, since the SRAMs have typical views only. Outline B's worst scan
 setup path gained 0.48 ns, and its cause was not traced. In release 1.2 it runs from
-``rst_core_n`` to the enable of a clock gate of the bank crossbar.
+``rst_core_n`` to the enable of a clock gate of the bank crossbar. Run 19 found the
+cause: the two figures are different items. +1.905 ns is the scan mode's reset
+recovery and +2.386 ns its setup, which are +1.902 and +2.386 ns in this run
+(``r19_make_signoff.rst``).
 
 What was not run
 ----------------

@@ -38,6 +38,8 @@ r17   ECO 2, ECO 3,    12     +0.3035    0          +0.090 0        0     28,143
       working build           (A, ECO 2)
 r18   sign-off, 1.2    12     +0.302 (A) 0          +0.090 0        0     28,005        42.21% (A)
       (ECO 2, ECO 3)          +0.300 (B)            +0.070                              46.99% (B)
+r19   sign-off, every  12     +0.302 (A) 0          +0.090 0        0     28,005        42.21% (A)
+      level, one run          +0.300 (B)            +0.070                              46.99% (B)
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -61,6 +63,8 @@ run 18).
 The slack of r17 is sign-off's for ECO 2 on outline A; r17's other runs were partial
 or were made again. The cells of r18 are those of release 1.2's synthesized netlist;
 its layouts keep release 1.1's cells and add 1,080 (A) and 1,062 (B) spares.
+Run 19 signed off all eight configurations in one ``make signoff``; its row gives
+release 1.2, and its other levels equal runs 16 and 18.
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_placement_12_taps.rst``, ``r04_bench_and_mutants.rst``,
@@ -68,7 +72,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r08_subtraction_loop.rst``, ``r09_mutants.rst``, ``r10_signoff_a.rst``,
 ``r11_route_b.rst``, ``r12_signoff_b.rst``, ``r13_signoff_a_b.rst``,
 ``r14_clean_checkout.rst``, ``r15_release_1_0_again.rst``, ``r16_eco1.rst``,
-``r17_spares_revision.rst``, ``r18_release_1_2.rst``. The
+``r17_spares_revision.rst``, ``r18_release_1_2.rst``, ``r19_make_signoff.rst``. The
 pictures ``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png``
 and ``congestion_b.png`` show the layouts of run 14, ``routed_a_eco1.png`` outline
 A of release 1.1 in run 16, with the five replaced registers ringed, and
