@@ -204,8 +204,9 @@ Address       Name             Bits  Reset      Meaning
 0x051         ``IRQ_STATUS``   4     0x0        Interrupt status. Writing 1 clears a bit
 0x052         ``INFO``         24    see below  Read only: bits 23:16 the block revision
                                                 (0x01 in releases 1.0 and 1.1, 0x12 in
-                                                1.2), bits 15:8 ``T`` and bits 7:0 ``G``.
-                                                Writes are ignored without error
+                                                1.2, 0x20 in 2.0), bits 15:8 ``T`` and
+                                                bits 7:0 ``G``. Writes are ignored
+                                                without error
 0x400-0x7FF   ``WALK``         8     0x00       Walk correction for intensity index
                                                 address - 0x400
 ============= ================ ===== ========== ==========================================
@@ -213,8 +214,8 @@ Address       Name             Bits  Reset      Meaning
 Any other address sets ``error`` in the echo and changes nothing.
 
 The reset values of ``CFAR_RANK``, ``CFAR_SCALE`` and ``MIN_LEVEL`` are those of
-release 1.1, derived in the specification's section on the CFAR reset values. Release
-1.0 reset them to 0x4, 0x30 and 0x000200.
+release 1.1 and later, derived in the specification's section on the CFAR reset
+values. Release 1.0 reset them to 0x4, 0x30 and 0x000200.
 
 The block revision in ``INFO`` is the same on both outlines of a release. The
 specification's section on the block revision gives its numbering and how release

@@ -123,12 +123,14 @@ CFAR reset values
 
 Out of reset every template is flat (16 in each tap), so the reset values of
 ``CFAR_RANK``, ``CFAR_SCALE`` and ``MIN_LEVEL`` decide what a block finds before its
-firmware programs it, or after a core reset in the field. Release 1.1 resets them to
-0xC, 0x20 and 1,536 T (0x004800 at 12 taps), derived here for T = 12 and G = 3.
+firmware programs it, or after a core reset in the field. From release 1.1 on they
+reset to 0xC, 0x20 and 1,536 T (0x004800 at 12 taps), derived here for T = 12 and G = 3.
 Release 1.0 reset them to 0x4, 0x30 and 0x000200, with which no return is found at
 12 taps: a lone return of 1,000 a bin peaks at 192,000 against a threshold of
 288,000. The addresses, widths and meaning of the registers are the same in both
-releases, so a block whose registers are programmed behaves the same in both.
+releases, so a block whose registers are programmed behaves the same in both. Release
+1.1 carried the values as an ECO on release 1.0's layout, and release 2.0 has them in
+its RTL.
 
 The flat template turns a return into a triangle of filter outputs. A flat pulse of
 T bins at a photons a bin, which is also what a saturated return becomes, peaks at
@@ -190,9 +192,9 @@ ends
 Background alone, at the ends   0                18,432                    B + noise > 18,432
 =============================== ================ ========================= ==================
 
-The values cost the following, as the model's checks of release 1.1 measure them
-(``test_reset_cost_*`` in ``model/test_model.py`` of the patched copy, see
-``eco/README.rst``), with template 0's pulse and no noise unless stated:
+The values cost the following, as the model's checks measure them
+(``test_reset_cost_*`` in ``model/test_model.py``), with template 0's pulse and no
+noise unless stated:
 
 * The weakest lone return found peaks at 178 photons a bin without background, 172
   over 3 a bin and 148 over 16. The weakest return in the cases is 224 a bin.
@@ -260,32 +262,41 @@ Release         ``INFO[23:16]``
 =============== ===============
 1.0 and 1.1     0x01
 1.2             0x12
+2.0             0x20
 =============== ===============
 
 From release 1.2 on, the high nibble is the major release and the low nibble the
-minor release, so later releases read 0x13, 0x14 and so on. The value 0x01 predates
-this scheme and cannot be one of its values, because no release 0.1 exists. It
-stands for release 1.0 or 1.1. Firmware that must tell these two apart reads the
-reset value of ``CFAR_RANK``, ``CFAR_SCALE`` or ``MIN_LEVEL`` before it programs
-them. Release 1.0 resets them to 0x4, 0x30 and 0x000200, and release 1.1 to the
-values of the section CFAR reset values.
+minor release. A minor release of 2.0 reads 0x21, 0x22 and so on, and a new netlist on
+all masks takes the next major release. The value 0x01 predates this scheme and cannot
+be one of its values, because no release 0.1 exists. It stands for release 1.0 or 1.1.
+Firmware that must tell these two apart reads the reset value of ``CFAR_RANK``,
+``CFAR_SCALE`` or ``MIN_LEVEL`` before it programs them. Release 1.0 resets them to
+0x4, 0x30 and 0x000200, and every later release to the values of the section CFAR
+reset values.
 
 The revision is read only. A write to ``INFO`` is ignored without error, as in the
 earlier releases, and its echo carries the unchanged value.
 
-In the RTL the revision is a constant (a localparam), so synthesis folds it into the
-read logic. Release 1.2 sets it by ECO 3 on the routed database, and its layout keeps
-the structure that the ECO builds. Each of the eight revision bits is selected onto
-the configuration echo by a two-input multiplexer (``mux2_1``) taken from the spare
-cells (see Spare cells). Its select is asserted while an echo of ``INFO`` is pushed
-into the record FIFO, and its data input is wired to the high or the low output of
-the tie cell (``conb_1``) of its spare cluster. The output of the multiplexer feeds
-that bit of the FIFO's eight entries, either directly or through the buffer or
-inverter that drives them. Behind an inverter the data input takes the complement of
-the bit, which the ECO's map (``build/eco3/revision_map_a.tsv``) shows. A later
-revision moves the data input of each bit that changes from one tie output to the
-other, which is a change on metal and vias only. The equivalence check compares functions, not structure, so it holds
-the layout's multiplexers against the folded constant of the RTL.
+From release 2.0 on, each revision bit comes from a tie cell of its own
+(``u_config.g_revision[n].u_revision``, a ``tie_cell`` wrapper around
+``sky130_fd_sc_hd__conb_1``). The bit is taken from the cell's high output when it is
+1 and from its low output when it is 0, and that output drives exactly one gate of
+the read logic, while the other output stays open. Synthesis and every layout step
+keep these eight cells and their nets as they are (``dont_touch``), so the netlist,
+the layout and every later database hold the same structure.
+
+A minor revision is made on metal alone. For each bit that changes, the one
+connection of that gate's input moves from the tie cell's used output to its other
+output, which is a change of wires and vias at the tie cell. No cell is added, moved
+or resized, and no spare cell is needed. The RTL of such a release changes only
+``REVISION`` in ``rtl/config_regs.v``, and the equivalence check then holds the
+changed layout against it. ``make check-revision`` reads a netlist of the layout and
+checks that the eight tie cells are there and that each drives one load from the
+output of its bit in ``REVISION``. ``make check-revision-bad`` moves bit 5 to the
+other output, as a revision to 0x00 would, and must see the check fail.
+
+Release 1.2 set its revision by ECO 3 on spare multiplexers of its routed database,
+and its layout keeps that structure (``eco/README.rst`` of release 1.2's commit).
 
 Hardware
 --------
@@ -364,9 +375,11 @@ Total              28,162 2,245,255
 Other is the top level, ``first_pass``, ``detect_pipe``'s own cells, and the clock
 gate, synchronizer and walk table wrappers. The areas of ``bank_ram`` and of the rest
 include the six banks and the walk table (1.911 mm2 of macros together). Clock trees,
-repair buffers and taps add to the count in the layout. ECO 1 synthesizes to 28,143
-standard cells, because synthesis of the patched RTL restructures some decode logic,
-but its layout keeps release 1.0's cells and replaces five registers (``eco/``).
+repair buffers and taps add to the count in the layout. Release 2.0, with the CFAR
+reset values and the revision tie cells in its RTL, synthesizes to 28,014 standard
+cells with the same 8,105 registers and 616 clock gates (``make syn``), because
+synthesis restructures some decode logic. Its layout counts are in the run record of
+its first sign-off.
 
 Detection datapath contract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

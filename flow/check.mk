@@ -69,3 +69,26 @@ check-abstract-bad:
 	then cat $(BAD_LOG)/abstract_signal.log; echo "the check passed an abstract without supply pins"; exit 1; fi
 	@grep "no supply pins" $(BAD_LOG)/abstract_signal.log
 	@echo "the three bad abstracts failed as they must"
+
+# Revision tie cells: eight, each driving one load from the output of its bit's value
+REVISION_NETLIST ?= $(STAGE_RESULTS)/6_final.v
+REVISION_CHECK = python3 $(FLOW_ROOT)/scripts/check_revision.py --rtl $(FLOW_ROOT)/rtl/config_regs.v
+
+.PHONY: check-revision check-revision-bad
+
+check-revision:
+	$(REVISION_CHECK) --netlist $(REVISION_NETLIST)
+
+# Move the load of bit 5 to the tie cell's other output, as a minor revision would, which must fail
+check-revision-bad:
+	@mkdir -p $(BAD_LOG)
+	@high=$$(grep -A2 'g_revision\[5\]\.u_revision\.u_cell' $(REVISION_NETLIST) | grep -o '\.HI([^)]*)' | head -1 | sed 's/^\.HI(//; s/)$$//'); \
+	low=$$(grep -A2 'g_revision\[5\]\.u_revision\.u_cell' $(REVISION_NETLIST) | grep -o '\.LO([^)]*)' | head -1 | sed 's/^\.LO(//; s/)$$//'); \
+	test -n "$$high" -a -n "$$low" || { echo "revision: no bit 5 tie cell in $(REVISION_NETLIST)"; exit 1; }; \
+	awk -v high="$$high" -v low="$$low" '/u_revision\.u_cell/ {tie = 1} \
+	  !tie {gsub("\\(" high "\\)", "(" low ")")} /;/ {tie = 0} {print}' $(REVISION_NETLIST) > $(BAD_LOG)/revision_bad.v
+	@if cmp -s $(REVISION_NETLIST) $(BAD_LOG)/revision_bad.v; then echo "revision: the bad copy was not changed"; exit 1; fi
+	@if $(REVISION_CHECK) --netlist $(BAD_LOG)/revision_bad.v > $(BAD_LOG)/revision_bad.log 2>&1; then \
+	  cat $(BAD_LOG)/revision_bad.log; echo "revision: the check passed a moved bit"; exit 1; fi
+	@grep "FAIL: bit 5: .*/HI drives 0 loads, not 1" $(BAD_LOG)/revision_bad.log || { cat $(BAD_LOG)/revision_bad.log; exit 1; }
+	@echo "revision: the bad case failed as it must"

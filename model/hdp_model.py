@@ -34,16 +34,22 @@ ADDRESS_IRQ_STATUS = 0x051
 ADDRESS_INFO = 0x052
 ADDRESS_WALK = 0x400
 
+# Block revision in INFO: release 2.0
+REVISION = 0x20
+
 RESET_TEMPLATE = 0x10
-RESET_CFAR_RANK = 0x4
-RESET_CFAR_SCALE = 0x30
-RESET_MIN_LEVEL = 0x000200
+RESET_CFAR_RANK = 0xC
+RESET_CFAR_SCALE = 0x20
 RESET_RATE_THR = (0x001000, 0x004000, 0x010000)
 
 
 def reset_gain(taps):
     # Match the flat reset template: 2^24 / (T * 16^2)
     return (1 << 16) // taps
+
+def reset_min_level(taps):
+    # Flat reset template's output over 96 photons a bin
+    return 1536 * taps
 
 RESET_COLUMN_LAST = 0xB
 RESET_IRQ_ENABLE = 0xF
@@ -292,7 +298,7 @@ class HdpModel:
         self.template = [[RESET_TEMPLATE] * self.taps for _ in range(4)]
         self.cfar_rank = RESET_CFAR_RANK
         self.cfar_scale = RESET_CFAR_SCALE
-        self.min_level = RESET_MIN_LEVEL
+        self.min_level = reset_min_level(self.taps)
         self.rate_thr = list(RESET_RATE_THR)
         self.gain = [reset_gain(self.taps)] * 4
         self.column_last = RESET_COLUMN_LAST
@@ -311,7 +317,7 @@ class HdpModel:
     # Access registers
 
     def info(self):
-        return (0x01 << 16) | (self.taps << 8) | self.guard
+        return (REVISION << 16) | (self.taps << 8) | self.guard
 
     def read_register(self, address):
         if address < 0x040:

@@ -391,20 +391,58 @@ def make_reset(taps, log, which):
     for index in (0x040, 0x100, 0x3FC):
         last.read(hdp.walk_address(index))
 
-    # At 12 taps the reset CFAR settings mask every return, so these histograms report none
-    wanted = 2 if taps < 12 else 0
     for channel in (2, 4):
-        if which == "hist":
-            bins = checked(last, lambda: draw_isolated_histogram(rng, taps, 1, 3)).bins
-        else:
-            bins = accepted(last, lambda: draw_isolated_histogram(rng, taps, 0, 3).bins,
-                            lambda result: len(result.entries) >= wanted)
+        template = 1 if which == "hist" else 0
+        bins = checked(last, lambda: draw_isolated_histogram(rng, taps, template, 3)).bins
         last.histogram(channel, bins)
+
+    # After the core reset, hold the reset CFAR values to their targets
+    if which == "core":
+        add_reset_targets(last, taps, log)
     last.read(hdp.ADDRESS_IRQ_STATUS)
     log("  after reset: " + "; ".join(f"template {r.template} {summary(r)}" for r in last.results))
     log(f"  records a {len(first.records)}, b {len(middle.records)}, c {len(last.records)},"
         f" {first.rejected + last.rejected} draws rejected")
     return [first, middle, last]
+
+
+# Reset-value targets at 12 taps: the weakest and a saturated lone return, equal pairs just
+# resolved, and background alone at every level of the cases
+LOWEST_PEAK = 8 * 40 * 0.7
+SATURATED_PEAK = 40000
+RESOLVED_SPACING = {taps: taps + 1 for taps in TAPS_LIST}
+
+
+def lone_target(result, cells):
+    found = sorted(entry.cell for entry in result.entries)
+    return (len(found) == len(cells) and not result.overflow
+            and all(near(cell, target) for cell, target in zip(found, sorted(cells))))
+
+
+def reset_target_histograms(rng, taps):
+    spacing = RESOLVED_SPACING[taps]
+    shapes = TEMPLATES[taps]
+    return [
+        ("weakest lone return, background 3", noisy_bins(rng, taps, shapes[0], 3, [(LOWEST_PEAK, 300)]), [300]),
+        ("weakest lone return, background 16", noisy_bins(rng, taps, shapes[1], 16, [(LOWEST_PEAK, 700)]), [700]),
+        ("saturated lone return", noisy_bins(rng, taps, shapes[2], 16, [(SATURATED_PEAK, 500)]), [500]),
+        ("weakest equal pair", noisy_bins(rng, taps, shapes[0], 3,
+                                          [(LOWEST_PEAK, 400), (LOWEST_PEAK, 400 + spacing)]), [400, 400 + spacing]),
+        ("saturated equal pair", noisy_bins(rng, taps, shapes[3], 16,
+                                            [(SATURATED_PEAK, 600), (SATURATED_PEAK, 600 + spacing)]),
+         [600, 600 + spacing]),
+    ] + [(f"background {level} alone", noisy_bins(rng, taps, shapes[0], level, []), [])
+         for level in BACKGROUND]
+
+
+def add_reset_targets(case, taps, log):
+    rng = random.Random(8400 + taps)
+    for channel, (label, bins, cells) in enumerate(reset_target_histograms(rng, taps)):
+        result = case.histogram(channel, bins)
+        met = lone_target(result, cells)
+        log(f"  {label}: {summary(result)}{'' if met else ', target missed'}")
+        if taps == 12 and not met:
+            raise RuntimeError(f"{case.name}: {label} misses its target at 12 taps")
 
 
 def make_barrier(taps, log):

@@ -46,6 +46,11 @@ def pulse_model():
         for k, c in enumerate(PULSE):
             model.write_register(hdp.template_address(t, k), c)
         model.write_register(hdp.gain_address(t), 76260)
+
+    # Program the CFAR values that release 1.0 had at reset, which these checks were written for
+    model.write_register(hdp.ADDRESS_CFAR_RANK, 0x4)
+    model.write_register(hdp.ADDRESS_CFAR_SCALE, 0x30)
+    model.write_register(hdp.ADDRESS_MIN_LEVEL, 0x200)
     return model
 
 
@@ -65,10 +70,10 @@ def test_reset_values():
     model = hdp.HdpModel(8, 3)
     expected = {
         0x000: 0x10, 0x007: 0x10, 0x008: 0, 0x00F: 0, 0x037: 0x10,
-        0x040: 0x4, 0x041: 0x30, 0x042: 0x000200,
+        0x040: 0xC, 0x041: 0x20, 0x042: 0x003000,
         0x044: 0x001000, 0x045: 0x004000, 0x046: 0x010000,
         0x048: 0x02000, 0x04B: 0x02000, 0x04C: 0xB,
-        0x050: 0xF, 0x051: 0x0, 0x052: 0x010803,
+        0x050: 0xF, 0x051: 0x0, 0x052: 0x200803,
         0x400: 0, 0x7FF: 0,
     }
     for address, value in expected.items():
@@ -78,7 +83,7 @@ def test_reset_values():
 
 
 def test_info_follows_parameters():
-    for taps, guard, value in ((6, 0, 0x010600), (12, 3, 0x010C03)):
+    for taps, guard, value in ((6, 0, 0x200600), (12, 3, 0x200C03)):
         model = hdp.HdpModel(taps, guard)
         assert read(model, 0x052) == (0, value)
         assert read(model, taps - 1) == (0, 0x10)
@@ -100,7 +105,7 @@ def test_ignored_and_unmapped_writes():
     model = hdp.HdpModel(8, 3)
     assert write(model, 0x008, 0x55) == (0, 0)
     assert model.template[0] == [0x10] * 8
-    assert write(model, 0x052, 0x123456) == (0, 0x010803)
+    assert write(model, 0x052, 0x123456) == (0, 0x200803)
     before = copy.deepcopy(vars(model))
     assert write(model, 0x043, 0x1) == (1, 0)
     assert write(model, 0x900, 0x1) == (1, 0)
@@ -334,7 +339,7 @@ def test_core_reset():
     model.run([hdp.RESET_CORE])
     assert model.irq_status == 0
     assert model.run([7, 8]) == [] and model.irq_status == 0
-    assert read(model, 0x040) == (0, 0x4) and read(model, 0x455) == (0, 0)
+    assert read(model, 0x040) == (0, 0xC) and read(model, 0x455) == (0, 0)
     assert len(model.run(hdp.histogram_packet(1, 4, flat()))) == 1
 
 
@@ -425,6 +430,126 @@ def test_review_residue_not_listed():
     settings = hdp.Detection(8, 3, template, make_cases.matched_gain(template), 4, 0x30, 0x200)
     entries, overflow, _, _ = hdp.decompose(bins, settings)
     assert [entry.cell for entry in entries] == [504, 204, 304, 704] and not overflow
+
+
+# Check the reset CFAR values at 12 taps
+
+def reset_detection():
+    return hdp.HdpModel(12, 3).detection(0)
+
+
+def flat_return_outputs(level, cells, background=0):
+    # Filter outputs of flat 12-bin returns of one level over a flat background
+    bins = [background] * hdp.BINS
+    for cell in cells:
+        for b in range(cell - 6, cell + 6):
+            bins[b] = min(hdp.MAX_BIN, bins[b] + level)
+    return hdp.filter_outputs(bins, reset_detection(), -30, 1053)
+
+
+def test_reset_threshold_derivation():
+    # A flat return's outputs fall by 1/12 of its peak a cell, so the fourth smallest
+    # reference output is 2/12 of a lone return's peak and 4/12 of a pair's
+    detection = reset_detection()
+    assert detection.cfar_rank == 12 and detection.cfar_scale == 0x20
+    outputs = flat_return_outputs(4095, [500])
+    assert outputs[500] == 12 * 16 * 4095
+    assert hdp.threshold(outputs, 500, detection) * 3 == outputs[500]
+    outputs = flat_return_outputs(4095, [500, 513])
+    assert outputs[500] == outputs[513] == 12 * 16 * 4095
+    assert hdp.threshold(outputs, 500, detection) * 3 == outputs[500] * 2
+    assert hdp.threshold(outputs, 513, detection) * 3 == outputs[513] * 2
+
+
+def test_reset_min_level_covers_ends():
+    # At the histogram's ends the reference cells outside it read 0, so MIN_LEVEL alone
+    # holds the threshold above the highest background of the cases
+    detection = reset_detection()
+    assert detection.min_level == 18432
+    outputs = hdp.filter_outputs([80] * hdp.BINS, detection, -30, 1053)
+    assert hdp.threshold(outputs, 1018, detection) == detection.min_level
+    assert hdp.threshold(outputs, 7, detection) == detection.min_level
+    assert outputs[1018] == 15360 and outputs[500] == 15360
+    assert hdp.threshold(outputs, 500, detection) == 2 * 15360
+
+
+def reset_target_draws(seed, count, peaks, background, spacing=None):
+    rng = make_cases.random.Random(seed)
+    model = hdp.HdpModel(12, 3)
+    misses = []
+    for n in range(count):
+        shape = make_cases.TEMPLATES[12][n % 4]
+        cell = rng.randrange(60, 900)
+        cells = [cell] if spacing is None else [cell, cell + spacing]
+        returns = [(peak, target) for peak, target in zip(peaks, cells)]
+        result = model.analyse(make_cases.noisy_bins(rng, 12, shape, background, returns))
+        if not make_cases.lone_target(result, cells[:len(peaks)]):
+            misses.append((n, [entry.cell for entry in result.entries]))
+    return misses
+
+
+def lowest_case_peak(template):
+    return 8 * max(40, 2.5 * make_cases.BACKGROUND[template]) * 0.7
+
+
+def test_reset_target_lone_returns():
+    for template, background in enumerate(make_cases.BACKGROUND):
+        for peak in (lowest_case_peak(template), make_cases.SATURATED_PEAK):
+            misses = reset_target_draws(8500 + template, 40, [peak], background)
+            assert not misses, (background, peak, misses)
+
+
+def test_reset_target_equal_pairs():
+    spacing = make_cases.RESOLVED_SPACING[12]
+    assert spacing == 13
+    for template, background in enumerate(make_cases.BACKGROUND):
+        for peak in (lowest_case_peak(template), make_cases.SATURATED_PEAK):
+            misses = reset_target_draws(8600 + template, 40, [peak, peak], background, spacing)
+            assert not misses, (background, peak, misses)
+
+
+def test_reset_target_background_alone():
+    for background in make_cases.BACKGROUND:
+        misses = reset_target_draws(8700 + background, 100, [], background)
+        assert not misses, (background, misses)
+
+
+def exact_bins(background, returns):
+    shape = make_cases.TEMPLATES[12][0]
+    return [min(hdp.MAX_BIN, round(value)) for value in make_cases.expected_bins(12, shape, background, returns)]
+
+
+def detects(background, returns):
+    result = hdp.HdpModel(12, 3).analyse(exact_bins(background, returns))
+    return make_cases.lone_target(result, [cell for _, cell in returns])
+
+
+def test_reset_cost_weakest_return():
+    # Weakest lone return found, at the peak of template 0's pulse, without noise
+    for background, weakest in ((0, 178), (3, 172), (16, 148)):
+        assert detects(background, [(weakest, 500)]), background
+        assert not detects(background, [(weakest - 1, 500)]), background
+
+
+def test_reset_cost_beside_stronger_return():
+    # Past T bins a weaker return is found down to the lone floor; within T bins the
+    # residue of the flat template's subtraction hides it
+    for strong in (1000, 4095):
+        assert detects(3, [(strong, 500), (172, 513)]), strong
+        assert not detects(3, [(strong, 500), (171, 513)]), strong
+        for spacing in range(7, 12):
+            assert not any(detects(3, [(strong, 500), (weak, 500 + spacing)]) for weak in range(20, strong, 20))
+
+
+def test_reset_cost_background_at_ends():
+    # MIN_LEVEL alone holds the ends, up to about 90 photons a bin
+    rng = make_cases.random.Random(8800)
+    model = hdp.HdpModel(12, 3)
+    false = {}
+    for background in (80, 90, 100):
+        bins = [make_cases.noisy_bins(rng, 12, make_cases.TEMPLATES[12][0], background, []) for _ in range(100)]
+        false[background] = sum(bool(model.analyse(histogram).entries) for histogram in bins)
+    assert false[80] == 0 and false[90] <= 5 and false[100] >= 90, false
 
 
 # Check the case files

@@ -39,10 +39,16 @@ module config_regs #(
   output reg [3:0] irq
 );
 
-  localparam [23:0] INFO = {8'h01, TAPS[7:0], GUARD[7:0]};
+  // Block revision, major release in the high nibble and minor in the low one. Each bit comes
+  // from a tie cell of its own, so that a minor revision moves one connection a changed bit.
+  localparam [7:0] REVISION = 8'h20;
 
   // The reset gain matches the flat reset template: 2^24 / (T * 16^2)
   localparam [19:0] RESET_GAIN = 65536 / TAPS;
+
+  // The reset floor is the flat template's output over 96 photons a bin, which clears the
+  // background at the histogram's ends, where the reference cells outside it read 0
+  localparam [23:0] RESET_MIN_LEVEL = 1536 * TAPS;
 
   localparam IDLE = 3'd0;
   localparam APPLY = 3'd1;
@@ -59,6 +65,18 @@ module config_regs #(
   reg walk_read;
   reg echo_error;
   reg [7:0] echo_value;
+
+  // tie the revision bits
+  wire [7:0] revision;
+
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_revision
+      tie_cell #(.VALUE(REVISION[bit_index])) u_revision (
+        .value(revision[bit_index])
+      );
+    end
+  endgenerate
 
   // decode the address
   wire [1:0] template_index = request_address[5:4];
@@ -190,9 +208,9 @@ module config_regs #(
   always @(posedge file_clk or negedge rst_n)
     if (!rst_n) begin
       coefficients <= {4*TAPS{8'h10}};
-      cfar_rank <= 4'h4;
-      cfar_scale <= 8'h30;
-      min_level <= 24'h000200;
+      cfar_rank <= 4'hc;
+      cfar_scale <= 8'h20;
+      min_level <= RESET_MIN_LEVEL;
       rate_thresholds <= {22'h010000, 22'h004000, 22'h001000};
       gains <= {4{RESET_GAIN}};
       column_last <= 4'hb;
@@ -264,7 +282,7 @@ module config_regs #(
     if (is_irq_status)
       read_value = {20'd0, irq_status};
     if (is_info)
-      read_value = INFO;
+      read_value = {revision, TAPS[7:0], GUARD[7:0]};
   end
 
   // hold the walk value for the echo

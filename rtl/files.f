@@ -1,5 +1,6 @@
 rtl/sync_cell.v
 rtl/clock_gate.v
+rtl/tie_cell.v
 rtl/bank_ram.v
 rtl/walk_ram.v
 rtl/hist_link_rx.v

@@ -63,7 +63,11 @@ module rainfall_hdp_tb;
   localparam int REG_INFO = 4;
   localparam int REG_WALK = 5;
 
+  // Block revision in INFO, release 2.0
+  localparam logic [7:0] REVISION = 8'h20;
+
   // Control register slots, address minus 0x040
+  localparam int SLOT_MIN_LEVEL = 2;
   localparam int SLOT_RATE = 4;
   localparam int SLOT_GAIN = 8;
   localparam int SLOT_COLUMN_LAST = 12;
@@ -377,9 +381,10 @@ module rainfall_hdp_tb;
 
   function automatic logic [23:0] control_reset_value(input logic [11:0] address);
     case (address)
-      12'h040: return 24'h000004;
-      12'h041: return 24'h000030;
-      12'h042: return 24'h000200;
+      12'h040: return 24'h00000C;
+      12'h041: return 24'h000020;
+      // MIN_LEVEL: 1,536 * T, 0 until INFO gives T
+      12'h042: return known_taps == 0 ? 24'h000000 : 24'(1536 * known_taps);
       12'h044: return 24'h001000;
       12'h045: return 24'h004000;
       12'h046: return 24'h010000;
@@ -665,7 +670,9 @@ module rainfall_hdp_tb;
     int guard;
     taps = int'(value[15:8]);
     guard = int'(value[7:0]);
-    if (value[23:16] != 8'h01 || taps < 6 || taps > 12 || guard > 3)
+    if (value[23:16] != REVISION)
+      fail($sformatf("%s shows INFO = %06h, whose revision is not %02h", name, value, REVISION));
+    if (taps < 6 || taps > 12 || guard > 3)
       fail($sformatf("%s shows INFO = %06h, outside the allowed sizes", name, value));
     if (known_taps != 0 && taps != known_taps)
       fail($sformatf("%s shows INFO with T = %0d after T = %0d", name, taps, known_taps));
@@ -1013,7 +1020,8 @@ module rainfall_hdp_tb;
     beat_total++;
     wait (source_next == source_end);
     wait (!info_probe_pending);
-    // GAIN reset value needs T
+    // MIN_LEVEL and GAIN reset values need T
+    control_shadow[SLOT_MIN_LEVEL] = control_reset_value(12'h042);
     for (int i = 0; i < 4; i++)
       control_shadow[SLOT_GAIN + i] = control_reset_value(12'h048 + 12'(i));
     if (!cases_given) begin
