@@ -6,4 +6,3 @@ include tools/sim.mk
 include tools/eqcheck/eqcheck.mk
 include tools/flow.mk
 include tools/handoff.mk
-include tools/eco.mk
