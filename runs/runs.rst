@@ -40,6 +40,8 @@ r18   sign-off, 1.2    12     +0.302 (A) 0          +0.090 0        0     28,005
       (ECO 2, ECO 3)          +0.300 (B)            +0.070                              46.99% (B)
 r19   sign-off, every  12     +0.302 (A) 0          +0.090 0        0     28,005        42.21% (A)
       level, one run          +0.300 (B)            +0.070                              46.99% (B)
+r20   bench, mutants,  12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
+      release 2.0
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -72,7 +74,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r08_subtraction_loop.rst``, ``r09_mutants.rst``, ``r10_signoff_a.rst``,
 ``r11_route_b.rst``, ``r12_signoff_b.rst``, ``r13_signoff_a_b.rst``,
 ``r14_clean_checkout.rst``, ``r15_release_1_0_again.rst``, ``r16_eco1.rst``,
-``r17_spares_revision.rst``, ``r18_release_1_2.rst``, ``r19_make_signoff.rst``. The
+``r17_spares_revision.rst``, ``r18_release_1_2.rst``, ``r19_make_signoff.rst``,
+``r20_bench_2_0.rst``. The
 pictures ``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png``
 and ``congestion_b.png`` show the layouts of run 14, ``routed_a_eco1.png`` outline
 A of release 1.1 in run 16, with the five replaced registers ringed, and
