@@ -35,7 +35,7 @@ FLOW_SESSION = OUTLINE=$(OUTLINE) $(LAYPNR) -threads 8 -no_splash -exit
 FLOW_SYNTH_INPUTS = $(FLOW_NETLIST) $(addprefix $(FLOW_ROOT)/constraints/,flow.sdc common.sdc) $(FLOW_ROOT)/scripts/sram_views.py
 FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,settings.mk outline.tcl die.tcl \
 	scan_swap.tcl pins.tcl pins.csv floorplan.tcl tapcell.tcl pdn.tcl margins.tcl)
-FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl detail_place.tcl) \
+FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl detail_place.tcl spares.tcl) \
 	$(if $(filter b,$(OUTLINE)),$(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_a/scan_chains.tsv)
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk cts_repair.tcl) $(FLOW_REPAIR_HOOK)
 FLOW_GRT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk global_route.tcl antennas.tcl) $(FLOW_REPAIR_HOOK)
