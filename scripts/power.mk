@@ -1,0 +1,38 @@
+# Power budget of a signed-off outline
+
+OUTLINE ?= a
+POWER_RUN ?= build/signoff/rainfall_hdp-$(OUTLINE)
+POWER_DEF ?= build/flow/results/sky130hd/rainfall_hdp/outline_$(OUTLINE)/6_final.def
+POWER_OUT ?= build/power/outline_$(OUTLINE)
+POWER_LABEL ?= outline $(OUTLINE)
+POWER_BAD = build/power/bad
+POWER_BUDGET = python3 scripts/power_budget.py --limits signoff/rainfall_hdp.limits.toml --cases tests/cases/t12
+
+.PHONY: power-budget power-budget-bad
+
+power-budget:
+	$(POWER_BUDGET) --run $(POWER_RUN) --def $(POWER_DEF) --out $(POWER_OUT) --label "$(POWER_LABEL)"
+
+# A copy of the run whose instance table has one unreadable line must fail on that line,
+# and a copy whose report lacks the power figures must fail on them
+power-budget-bad:
+	@test -d $(POWER_RUN) || { echo "power budget: no run folder $(POWER_RUN)"; exit 1; }
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/run
+	@for entry in $(abspath $(POWER_RUN))/*; do ln -s $$entry $(POWER_BAD)/run/; done
+	@rm $(POWER_BAD)/run/power && mkdir $(POWER_BAD)/run/power
+	@for entry in $(abspath $(POWER_RUN))/power/*; do ln -s $$entry $(POWER_BAD)/run/power/; done
+	@rm $(POWER_BAD)/run/power/instances.tsv
+	@awk -F'\t' 'BEGIN {OFS = "\t"} NR == 1000 {$$6 = "0.0.1"} {print}' $(POWER_RUN)/power/instances.tsv \
+	  > $(POWER_BAD)/run/power/instances.tsv
+	@echo "power budget on a copy with a broken instance table, which must fail"
+	@if $(POWER_BUDGET) --run $(POWER_BAD)/run --def $(POWER_DEF) --out $(POWER_BAD)/out > $(POWER_BAD)/table.log 2>&1; \
+	then cat $(POWER_BAD)/table.log; echo "power budget: passed a broken instance table"; exit 1; fi
+	@grep "cannot read line 1000 of" $(POWER_BAD)/table.log || { cat $(POWER_BAD)/table.log; exit 1; }
+	@rm $(POWER_BAD)/run/report.json
+	@python3 -c "import json, sys; report = json.load(open(sys.argv[1])); del report['figures']['clock_power_mw']; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(POWER_RUN)/report.json $(POWER_BAD)/run/report.json
+	@echo "power budget on a copy whose report lacks clock_power_mw, which must fail"
+	@if $(POWER_BUDGET) --run $(POWER_BAD)/run --def $(POWER_DEF) --out $(POWER_BAD)/out > $(POWER_BAD)/report.log 2>&1; \
+	then cat $(POWER_BAD)/report.log; echo "power budget: passed a report without clock power"; exit 1; fi
+	@grep "lacks the power figures clock_power_mw" $(POWER_BAD)/report.log || { cat $(POWER_BAD)/report.log; exit 1; }
+	@echo "power budget: both bad copies failed as they must"
