@@ -11,9 +11,9 @@ include tools/build.mk
 include flow/check.mk
 include flow/handoff.mk
 include model/murphi/model.mk
-include eco/eco.mk
-include eco/eco2.mk
-include eco/eco3.mk
+include flow/spares.mk
+include releases.mk
+include scripts/power.mk
 
 .PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-outline signoff-both signoff-only
 
@@ -29,37 +29,22 @@ help:
 	@echo "make flow-place   lay out outline \$$OUTLINE through detailed placement"
 	@echo "make flow-route   clock trees, routing, fill and GDS of outline \$$OUTLINE"
 	@echo "make flow-views   LEF, Liberty by corner, netlist, SPEF and SDC of outline \$$OUTLINE"
+	@echo "make spares-check the spare cells of outline \$$OUTLINE (spares-check-bad breaks a copy)"
+	@echo "make spares-case  the spare check on a small two-cluster layout, good and broken (in CI)"
 	@echo "make four-state   the reset runs of the bench from unknown register values"
 	@echo "make compare-pins compare the pins of outlines a and b after routing"
-	@echo "make handoff      checked hand-off files and manifests of both outlines of releases 1.0, 1.1 and 1.2 in build/handoff/ (HANDOFF_RUN=rNN)"
+	@echo "make signoff      release 2.0 on both outlines from the RTL, each with its sign-off, and their pins (outside CI)"
+	@echo "make signoff-outline  release 2.0's outline \$$OUTLINE from the RTL with the whole sign-off (outside CI)"
+	@echo "make handoff      checked hand-off files and manifests of release 2.0's two outlines in build/handoff/ (HANDOFF_RUN=rNN)"
 	@echo "make check-views  check the hand-off views of outline \$$OUTLINE against each other and the layout"
-	@echo "make signoff      every release and ECO on both outlines from the RTL, each with its sign-off (outside CI)"
-	@echo "make signoff-outline  release 1.0's outline \$$OUTLINE from the RTL with the whole sign-off (outside CI)"
-	@echo "make signoff-both release 1.0 on both outlines and the pin comparison (outside CI)"
 	@echo "make scan-shift   shift through every scan chain of outline \$$OUTLINE's final netlist"
+	@echo "make check-revision  the eight revision tie cells in outline \$$OUTLINE's final netlist (check-revision-bad moves a bit)"
 	@echo "make ci           what CI runs"
-	@echo "make eco-bench    ECO 1 (eco/): the sign-off bench on the patched copy"
-	@echo "make eco-layout   ECO 1 on outline \$$OUTLINE's routed database, to GDS and views"
-	@echo "make eco-signoff  ECO 1 on outline \$$OUTLINE from a clean build, with its sign-off (outside CI)"
-	@echo "make eco-signoff-both  both outlines with ECO 1 and their pin comparison (outside CI)"
-	@echo "make eco-check-views  check the hand-off views of outline \$$OUTLINE with ECO 1"
-	@echo "make eco-bench-taps  ECO 1's bench at 6 and 8 taps"
-	@echo "make eco-changes  ECO 1's change list from the two netlists (eco-changes-bad breaks a copy)"
-	@echo "make eco2-layout  ECO 2, spare cells on outline \$$OUTLINE's release 1.1 database, to GDS and views"
-	@echo "make eco2-spares  count, mix, ties and reach of ECO 2's spares (eco2-spares-bad drops a cluster)"
-	@echo "make eco2-signoff ECO 2 on outline \$$OUTLINE from a clean build, with its sign-off (outside CI)"
-	@echo "make eco2-signoff-both  both outlines with ECO 2 and their pin comparison (outside CI)"
-	@echo "make eco3-source   ECO 3 (eco/): patch a copy with ECO 1 and the INFO revision, write its cases and check the model"
-	@echo "make eco3-syn      synthesize ECO 3's copy into build/eco3/syn"
-	@echo "make eco3-bench    the sign-off bench on ECO 3's copy"
-	@echo "make eco3-bench-old  release 1.1's bench on ECO 3's RTL, which must fail at the INFO read-back"
-	@echo "make eco3-bench-taps  ECO 3's bench at 6 and 8 taps"
-	@echo "make eco3-four-state  the four-state reset check on ECO 3's copy"
-	@echo "make eco3-layout  ECO 3, the revision byte on spare multiplexers of outline \$$OUTLINE's ECO 2 database"
-	@echo "make eco3-spares  the spares of release 1.2, with the revision byte's multiplexers in use"
-	@echo "make eco3-signoff ECO 3 (release 1.2) on outline \$$OUTLINE from a clean build, with its sign-off (outside CI)"
-	@echo "make eco3-signoff-both  both outlines of release 1.2 and their pin comparison (outside CI)"
-	@echo "make spares-case  the spare check on a small two-cluster layout, good and broken (in CI)"
+	@echo "make power-budget the workload's power of outline \$$OUTLINE by group, unit, clock gate, SRAM and clock tree, from its sign-off run"
+	@echo "make release-1.0  release 1.0 from its commit in build/release/1.0: sign-off of both outlines, then hand-off (HANDOFF_RUN=rNN)"
+	@echo "make release-1.1  the same for release 1.1"
+	@echo "make release-1.2  the same for release 1.2 (RELEASE_COMMAND=.ci/run runs the tree's CI instead)"
+	@echo "make release-bench-1.2  release 1.2's bench and cases on the new RTL, which must fail at the INFO read (outside CI)"
 
 # Debian packages of the checks that run outside the installed tools
 setup:
@@ -94,7 +79,7 @@ bench-taps:
 place: flow-place
 
 early:
-	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early_$(OUTLINE)
 
 eq-place: $(FLOW_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory eq EQ_NETLIST=$(FLOW_RESULTS)/3_place.v EQ_NAME=place_$(OUTLINE)
@@ -104,7 +89,7 @@ eq-gpl: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory eq EQ_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v EQ_NAME=gpl_$(OUTLINE)
 
 early-gpl: $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early_gpl
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.def --out build/signoff/early_gpl_$(OUTLINE)
 
 # Small picture of the placed layout for runs/ and the README
 runs-picture: $(FLOW_RESULTS)/3_place.odb
@@ -127,13 +112,10 @@ compare-pins-bad:
 	@grep "rec_valid on the east edge moved" build/compare_pins_bad.log
 	@echo "pins: the bad case failed as it must"
 
-# Hand-off to chip integration, outline A first, since outline B's manifest compares the two, then both
-# outlines of release 1.1 and of release 1.2
+# Hand-off to chip integration, outline A first, since outline B's manifest compares the two
 handoff:
 	$(MAKE) --no-print-directory handoff-a
 	$(MAKE) --no-print-directory handoff-b
-	$(MAKE) --no-print-directory eco-handoff
-	$(MAKE) --no-print-directory eco3-handoff
 
 handoff-a handoff-b:
 	$(MAKE) --no-print-directory handoff-outline OUTLINE=$(subst handoff-,,$@)
@@ -160,32 +142,18 @@ check-views-bad: handoff-files
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean build, outside CI: releases 1.0 and 1.1, the spares (ECO 2) and release 1.2
-# (ECO 3), each on both outlines with its pin comparison. SIGNOFF_RECORD names the ECOs whose runs write
-# their figures to runs/signoff.csv, and SIGNOFF_RELEASE those whose runs apply the release bars, for
-# example SIGNOFF_RECORD=eco2 SIGNOFF_RELEASE=eco3. A release run compares the recorded figures, so an ECO
-# is recorded in an earlier run.
-SIGNOFF_RECORD ?=
-SIGNOFF_RELEASE ?=
-SIGNOFF_EXTRA = $(if $(filter $(1),$(SIGNOFF_RECORD)),--record) $(if $(filter $(1),$(SIGNOFF_RELEASE)),--release)
+# Release 2.0 on both outlines from a clean build, outside CI
+signoff: signoff-both
 
-# A level that fails does not stop the later ones, whose layouts build on its layout, not on its sign-off.
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-both || failed="$$failed 1.0"; \
-	$(MAKE) --no-print-directory eco-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco1)" || failed="$$failed 1.1"; \
-	$(MAKE) --no-print-directory eco2-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco2)" || failed="$$failed eco2"; \
-	$(MAKE) --no-print-directory eco3-signoff-both SIGNOFF_ARGS="$(SIGNOFF_ARGS) $(call SIGNOFF_EXTRA,eco3)" || failed="$$failed 1.2"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: releases 1.0, 1.1 and 1.2 and ECO 2 passed on both outlines"
-
-# Full sign-off of one outline of release 1.0 from a clean build: synthesis, layout to GDS and views, the
-# project's own scripts, then the sign-off command
+# Full sign-off of one outline from a clean build: synthesis, layout to GDS and views, the project's own
+# scripts, then the sign-off command
 signoff-outline:
 	@test -n "$(SIGNOFF_CONFIG)" || { echo "signoff: no configuration for outline $(OUTLINE)"; exit 1; }
 	$(MAKE) --no-print-directory syn
 	$(if $(filter b,$(OUTLINE)),$(MAKE) --no-print-directory flow-route OUTLINE=a)
 	$(MAKE) --no-print-directory flow-route flow-views OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory spares-check spares-check-bad OUTLINE=$(OUTLINE)
+	$(MAKE) --no-print-directory check-revision check-revision-bad OUTLINE=$(OUTLINE)
 	$(MAKE) --no-print-directory four-state four-state-bad
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad OUTLINE=$(OUTLINE)
 	$(MAKE) --no-print-directory check-floorplan OUTLINE=$(OUTLINE) FLOORPLAN_STAGE=routed

@@ -288,8 +288,10 @@ the layout and every later database hold the same structure.
 A minor revision is made on metal alone. For each bit that changes, the one
 connection of that gate's input moves from the tie cell's used output to its other
 output, which is a change of wires and vias at the tie cell. No cell is added, moved
-or resized, and no spare cell is needed. The RTL of such a release changes only
-``REVISION`` in ``rtl/config_regs.v``, and the equivalence check then holds the
+or resized, and no spare cell is needed. The script of such an ECO clears
+``dont_touch`` on the tie cell and its two nets before it moves the connection, since
+the router refuses to change a connection that is held, and sets it again after. The
+RTL of such a release changes only ``REVISION`` in ``rtl/config_regs.v``, and the equivalence check then holds the
 changed layout against it. ``make check-revision`` reads a netlist of the layout and
 checks that the eight tie cells are there and that each drives one load from the
 output of its bit in ``REVISION``. ``make check-revision-bad`` moves bit 5 to the
@@ -661,11 +663,11 @@ the 3% to the chip; ``integration.rst`` gives the activity that it rests on.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.2 on, the layout of each outline holds clusters of spare cells, so
-that later changes can be made on metal alone, the block revision first. The layouts
-of releases 1.0 and 1.1 hold none. ECO 2 places the spares into filler sites of
-release 1.1's routed database. It moves and resizes no existing cell, but it changes
-the base layers where the spares go.
+From release 2.0 on, the layout flow places clusters of spare cells on both outlines
+after detailed placement and before the clock trees, so that every layout carries them
+and later changes can be made on metal alone. The layouts of releases 1.0 and 1.1
+hold none, and release 1.2 carried them by ECO 2, which placed them into filler sites
+of release 1.1's routed databases by the same rule.
 
 Every cluster holds the same 18 cells:
 
@@ -723,28 +725,35 @@ do ``D``, ``SCD``, ``SCE`` and ``CLK`` of the spare flip-flops and ``GATE``, ``S
 and ``CLK`` of the spare clock gate. ``SET_B`` and ``RESET_B`` go to the HI output,
 where they are inactive. Outputs stay open. Each cluster therefore adds two nets,
 ``spare_NN_hi`` and ``spare_NN_lo``. A spare cell is named ``spare_NN_KIND_K``, with
-NN the cluster (for example ``spare_07_nand2_1``), and is marked ``dont_touch`` in
-the database, so that no later repair removes or resizes it.
+NN the cluster (for example ``spare_07_nand2_1``). The spare gates, the tie cell and
+both tie nets are marked ``dont_touch``, so that no later repair removes, resizes or
+buffers them. The spare flip-flops and the clock gate are not marked. They lie on no
+timed path, so the repairs leave them as they are, and the spare check below fails on
+any that is missing or changed.
 
-The spare flip-flops are on no scan chain, and their clock is held low. The project's
-scan check lists them as spares on no chain, and it fails on any other flip-flop that
-is on no chain.
+The spare flip-flops are on no scan chain, because the chains are stitched after
+global placement, before the spares exist. Their clock is held low, so they are no
+sinks of the clock trees. The project's scan check lists them as spares on no chain,
+and it fails on any other flip-flop that is on no chain.
 
-The clusters are placed by a query of each outline's routed logic in release 1.1.
-Logic cells are the placed standard cells other than fillers, decaps, tap cells,
-antenna diodes and spares.
+The clusters are placed by a query of each outline's detailed placement. Logic cells
+are the placed standard cells other than tap cells and spares.
 
 1. The core is cut into tiles of 300 by 300 um. Each tile that holds at least 20 logic
-   cells gets one cluster at the centroid of its logic cells.
-2. One more cluster goes to the centroid of the configuration registers
-   (``u_config``), so that the revision multiplexers have spares close by.
-3. While any logic cell lies more than 280 um from every cluster point, measured
-   Manhattan from cell centre to point, a cluster is added at the centroid of the
-   uncovered cells within 280 um of the first such cell.
-4. Each point is moved to the centre of the logic cell nearest to it, so that no
-   cluster starts over a macro.
-5. The cells of each cluster go into the free (filler) sites nearest its point, with
-   every existing cell locked. Fillers are then put back in the remaining gaps.
+   cells gets one cluster at the logic cell nearest the centroid of its logic cells.
+2. One more cluster goes to the logic cell nearest the centroid of the configuration registers
+   (``u_config``), so that changes of the register file have spares close by.
+3. The rows are sampled every 20 um along every eighth row. The clock trees and the
+   repairs place cells after the spares, some in channels beside the macros where no
+   logic lies yet, and the samples stand for them.
+4. While any logic cell or row sample lies more than 280 um from every cluster point,
+   measured Manhattan from cell centre to point, a cluster is added at the centroid
+   of the uncovered cells and samples within 280 um of the first such one, moved to
+   the nearest logic cell or sample, so that no cluster starts over a macro.
+5. The cells of each cluster are placed at its point and legalized with the flow's
+   padding, so that each tie cell keeps a free site on either side. Cells around the
+   point may move aside. The flow stops if a spare lands more than 80 um from its
+   point, which only a cluster in a channel of few rows beside the macros comes near.
 
 The 20 um between the planned 280 um and the stated 300 um allow for the spread of a
 cluster's cells around its point. Every logic cell thus lies within 300 um of a
@@ -752,15 +761,17 @@ cluster's centre. At the slow corner a spare x1
 gate that drives 300 um of wire adds roughly 0.5 ns, against the 11.9 ns period, and
 a fix stays within reach of a few clusters.
 
-On release 1.1's placement, the rule plans 60 clusters on outline A and 59 on outline
-B. That is 1,080 and 1,062 spare cells, 3.8% of the 28,143 standard cells of release
-1.1's synthesis, and under 0.2% of the core area. Outline B gets its
-own clusters from its own placement, so the two outlines differ in their counts. The
-exact counts are those of the run record of ECO 2.
+Outline B gets its own clusters from its own placement, so the two outlines differ in
+their counts. The flow writes the plan of each outline to ``spare_plan.tsv`` in its
+reports folder, and the run record gives the counts.
 
-``eco/spare_report.py`` measures the count, mix, ties and reach of the spares on the
-routed DEF of each outline, and it fails on a copy from which one cluster has been
-removed. Its figures are given in the run record.
+``scripts/spare_report.py`` checks the final DEF of each outline against that plan
+(``make spares-check``). It fails on a missing, extra or changed spare, a cluster of
+the wrong mix, a spare input off its tie net, a spare flip-flop or clock gate in use,
+a cell other than a filler, decap or antenna diode in the site beside a tie cell, or
+a logic cell of the final layout beyond 300 um. ``make spares-check-bad`` shows it failing on a
+copy without cluster 01. An antenna diode may stand beside a tie cell, because the
+antenna repair ignores the padding and a diode holds no poly.
 
 Verification
 ~~~~~~~~~~~~

@@ -46,6 +46,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
 # Clock tree, routing and finish
 include $(FLOW_DIR)/route.mk

@@ -51,19 +51,27 @@ step four_state make --no-print-directory four-state
 step four_state_bad make --no-print-directory four-state-bad
 step bench run_signoff build/ci/bench.out make --no-print-directory bench-ci
 step synthesis make --no-print-directory syn
-step eco_bench run_signoff build/ci/eco_bench.out make --no-print-directory eco-bench
-step eco_changes make --no-print-directory eco-changes
-step eco_changes_bad make --no-print-directory eco-changes-bad
-step eco3_bench run_signoff build/ci/eco3_bench.out make --no-print-directory eco3-bench
-step eco3_bench_old make --no-print-directory eco3-bench-old
 step spares_case make --no-print-directory spares-case
-step global_placement make --no-print-directory flow-gpl
-step floorplan_check make --no-print-directory check-floorplan FLOORPLAN_STAGE=global
+
+# Outline B stitches its scan chains by outline A's table, so outline A is placed first
+for outline in a b; do
+  step global_placement_$outline make --no-print-directory flow-gpl OUTLINE=$outline
+  step floorplan_check_$outline make --no-print-directory check-floorplan FLOORPLAN_STAGE=global OUTLINE=$outline
+done
+
+# The revision tie cells as global placement leaves them
+revision_netlist=build/flow/results/sky130hd/rainfall_hdp/outline_a/3_3_place_gp.v
+step revision_check make --no-print-directory check-revision REVISION_NETLIST=$revision_netlist
+step revision_check_bad make --no-print-directory check-revision-bad REVISION_NETLIST=$revision_netlist
+
 step compare_pins_bad make --no-print-directory compare-pins-bad
 step floorplan_check_bad make --no-print-directory check-floorplan-bad FLOORPLAN_STAGE=global
 step abstract_check_bad make --no-print-directory check-abstract-bad
-step equivalence make --no-print-directory eq-gpl
-step early_signoff run_signoff build/ci/early.out make --no-print-directory early-gpl
+
+for outline in a b; do
+  step equivalence_$outline make --no-print-directory eq-gpl OUTLINE=$outline
+  step early_signoff_$outline run_signoff build/ci/early_$outline.out make --no-print-directory early-gpl OUTLINE=$outline
+done
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Spare cell count, mix, ties and reach
+# Spare cell count, mix, ties, padding and reach
 
 import argparse
 import re
@@ -14,7 +14,9 @@ HIGH_PINS = {"SET_B", "RESET_B"}
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO"}
 PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|diode|decap)_")
 SPARE = re.compile(r"^spare_(\d+)_")
+BESIDE_TIE = re.compile(r"__(fill|decap|diode)_")
 REACH_UM = 300.0
+SITE_UM = 0.46
 
 
 def fail(message):
@@ -73,12 +75,24 @@ def read_def(path):
     return components, connections
 
 
+def read_netlist(path):
+    names = set()
+    for line in open(path):
+        found = re.match(r"\s*sky130_fd_sc_\w+\s+\\?(\S+)\s*\(", line)
+        if found:
+            names.add(found.group(1).replace("\\", ""))
+    if not names:
+        fail(f"{path} holds no standard cell")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--plan", required=True, help="spare table written by the spare cell ECO")
+    parser.add_argument("--plan", required=True, help="spare plan written by the layout flow")
     parser.add_argument("--cells", type=int, required=True, help="standard cells of synthesis")
+    parser.add_argument("--netlist", help="synthesized netlist, whose cells alone are bound by the reach")
     parser.add_argument("--table", help="write name, cell, location, cluster and state here")
     args = parser.parse_args()
 
@@ -140,7 +154,25 @@ def main():
             if kind in ("sdfrtp_1", "sdfstp_1", "sdlclkp_1") or not any(r.split()[1] == "drives" for r in reasons):
                 faults.append(f"{name} is connected but drives nothing: {', '.join(reasons)}")
 
+    # Check the free site on each side of every tie cell
+    # The antenna repair sets its diodes beside any cell, and a diode holds no poly, so none counts here.
+    rows = defaultdict(list)
+    for name, (master, x, y) in components.items():
+        if master in sizes and not BESIDE_TIE.search(master):
+            rows[round(y, 3)].append((x, x + sizes[master][0], name))
+    for name, (master, x, y) in sorted(spares.items()):
+        if not master.endswith("__conb_1"):
+            continue
+        left = x - SITE_UM + 0.001
+        right = x + sizes[master][0] + SITE_UM - 0.001
+        for start, end, other in rows[round(y, 3)]:
+            if other != name and start < right and end > left:
+                faults.append(f"{other} lies within one site of {name}")
+
     # Measure the reach from every logic cell to the nearest cluster
+    # The clock trees and the repair buffers are placed after the spares, some in the channels beside the
+    # macros where no logic lies. With the netlist given, their distance is reported but not bound.
+    synthesized = read_netlist(args.netlist) if args.netlist else None
     centres = {}
     for cluster, names in clusters.items():
         points = [(spares[n][1] + sizes[spares[n][0]][0] / 2, spares[n][2] + sizes[spares[n][0]][1] / 2) for n in names]
@@ -148,14 +180,21 @@ def main():
     if not centres:
         fail("no spare cluster is placed")
     worst = (0.0, None, None)
+    worst_added = (0.0, None, None)
     logic = 0
+    added = 0
     for name, (master, x, y) in components.items():
         if SPARE.match(name) or PHYSICAL.search(master) or master not in sizes or "sram" in master:
             continue
-        logic += 1
         cx = x + sizes[master][0] / 2
         cy = y + sizes[master][1] / 2
         cluster, distance = min(((c, abs(cx - p[0]) + abs(cy - p[1])) for c, p in centres.items()), key=lambda item: item[1])
+        if synthesized is not None and name not in synthesized:
+            added += 1
+            if distance > worst_added[0]:
+                worst_added = (distance, name, cluster)
+            continue
+        logic += 1
         if distance > worst[0]:
             worst = (distance, name, cluster)
     if worst[0] > REACH_UM:
@@ -166,6 +205,9 @@ def main():
     print(f"spares: {len(clusters)} clusters, {cells} cells, {100.0 * cells / args.cells:.2f}% of {args.cells} standard cells")
     print(f"spares: mix of a cluster: {', '.join(f'{n} {k}' for k, n in sorted(CLUSTER.items()))}")
     print(f"spares: reach {worst[0]:.1f} um over {logic} logic cells (at most {REACH_UM:.0f}), farthest {worst[1]} from cluster {worst[2]}")
+    if synthesized is not None:
+        print(f"spares: cells added by the layout reach {worst_added[0]:.1f} um over {added} (not bound), "
+              f"farthest {worst_added[1]} from cluster {worst_added[2]}")
     print(f"spares: {len(used)} in use")
     for name, reasons in sorted(used.items()):
         print(f"spares:   {name} ({spares[name][0].split('__')[1]}): {', '.join(reasons)}")
