@@ -174,7 +174,8 @@ each is kept in the README.
        equal returns 5 to 10 bins apart, or a saturated return, can be missed at
        rank 4.
      - serious
-     - Closed in release 1.1 by ECO 1 (``eco/``). The reset values are now
+     - Closed in release 1.1 by ECO 1, and in the RTL from release 2.0 on. The
+       reset values are now
        ``CFAR_RANK`` = 0xC, ``CFAR_SCALE`` = 0x20 and ``MIN_LEVEL`` = 1,536 T,
        derived in the specification for the flat template at 12 taps. Out of reset
        the block finds a lone return of the weakest amplitude of the cases and a
@@ -183,10 +184,10 @@ each is kept in the README.
        values cost, among them false returns at the histogram's ends above about 90
        photons a bin, and release 1.0 keeps the old values. A CFAR that does not
        mask itself would still need about T - 1 guard cells.
-     - Model checks ``test_reset_target_*`` and ``test_reset_cost_*`` of the patched
-       model; ``+test=reset_core`` on the patched RTL, whose histograms after the
-       core reset hold each target; the sign-off runs of ``rainfall_hdp-a-eco1``
-       and ``rainfall_hdp-b-eco1``.
+     - Model checks ``test_reset_target_*`` and ``test_reset_cost_*``;
+       ``+test=reset_core``, whose histograms after the core reset hold each
+       target; the sign-off runs of both outlines of release 1.1 (run 16) and of
+       release 2.0 (run 22).
    * - 19
      - The budget at 12 taps is about 696 of 700 cycles, and holds only if the
        windows take priority over the stream and the loop's own latency overlaps
@@ -261,10 +262,11 @@ each is kept in the README.
        from ``INFO``.
      - moderate
      - ``INFO[23:16]`` is defined as the block revision, 0x12 in release 1.2 by
-       ECO 3 on spare cells.
-     - The testbench's ``INFO`` read-back (``check_info``) on release 1.2's copy,
-       and release 1.1's bench failing on release 1.2 at that read
-       (``make eco3-bench-old``), both in CI, and run 18's sign-off of release 1.2.
+       ECO 3 on spare cells, and 0x20 in release 2.0 from eight tie cells, so that
+       a minor revision moves one connection a changed bit.
+     - The testbench's ``INFO`` read-back (``check_info``) in CI; release 1.2's
+       bench failing on release 2.0 at that read (``make release-bench-1.2``,
+       run 21); ``make check-revision`` on each final netlist and its bad case.
 
 Rows 14 to 16 come from a second review of the plan's subtraction loop, and rows 17 to
 20 from the review of the revised loop. The cases of rows 14 to 16 were run on the

@@ -771,7 +771,9 @@ the wrong mix, a spare input off its tie net, a spare flip-flop or clock gate in
 a cell other than a filler, decap or antenna diode in the site beside a tie cell, or
 a logic cell of the final layout beyond 300 um. ``make spares-check-bad`` shows it failing on a
 copy without cluster 01. An antenna diode may stand beside a tie cell, because the
-antenna repair ignores the padding and a diode holds no poly.
+antenna repair ignores the padding and a diode holds no poly. So may a repeater of
+the antenna repair (``antload*``), which it places in the same way, and the
+sign-off's DRC judges that neighbour.
 
 Verification
 ~~~~~~~~~~~~

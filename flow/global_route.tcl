@@ -15,10 +15,16 @@ set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
 # These are set here and not in the floorplan, because the placer reads them there and spreads the
 # cells of a flat block as if every layer were this short of room. With 0.40 on met1, outline b's
 # datapath, where the template coefficients reach the filter and the subtraction loop, was one track
-# short at a single gcell edge.
+# short at a single gcell edge. Release 2.0's netlist left two to three vertical edges one track
+# short in outline b, just above the east mouth of the channel under bank 5, where the buses leave
+# the channel past the via stacks of the met4 straps. A soft placement density of 0.33 only moved
+# such edges elsewhere. met2 and met4 are a fifth and a tenth used, so their reserve is cut to 0.10
+# and none. A region with no reserve over the mouth alone drew the wires to its edge.
 set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3-$::env(MAX_ROUTING_LAYER) 0.1
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.0
+set_global_routing_layer_adjustment met5 0.1
 
 # Keep signal wires off met5 over the macros
 # A run across a macro ends at an SRAM pin with 0.06 um2 of gate area, far from any row where a diode

@@ -156,9 +156,10 @@ def main():
 
     # Check the free site on each side of every tie cell
     # The antenna repair sets its diodes beside any cell, and a diode holds no poly, so none counts here.
+    # It places its repeaters (antload*) without the padding too, and the sign-off's DRC judges those.
     rows = defaultdict(list)
     for name, (master, x, y) in components.items():
-        if master in sizes and not BESIDE_TIE.search(master):
+        if master in sizes and not BESIDE_TIE.search(master) and not name.startswith("antload"):
             rows[round(y, 3)].append((x, x + sizes[master][0], name))
     for name, (master, x, y) in sorted(spares.items()):
         if not master.endswith("__conb_1"):
