@@ -14,8 +14,7 @@ gds = "build/flow/results/sky130hd/rainfall_hdp/outline_b/6_final.gds"
 [frozen]
 start = "build/flow/results/sky130hd/rainfall_hdp/outline_a/6_final.def"
 keep = ["logic", "pin_order"]
-except = ["spare*"]
-reason = "Outline B is the frozen netlist of outline A in the outline without the north band. The flow places each outline's spare clusters from its own placement by the same rule, so their number and names differ between the outlines; spares are tied off and drive nothing."
+reason = "Outline B is the frozen netlist of outline A in the outline without the north band."
 
 # outline B at 47% utilization on its L core: die bounding box of 2,799 x 2,131.68 um
 [[goal]]
