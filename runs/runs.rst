@@ -42,6 +42,8 @@ r19   sign-off, every  12     +0.302 (A) 0          +0.090 0        0     28,005
       level, one run          +0.300 (B)            +0.070                              46.99% (B)
 r20   bench, mutants,  12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
       release 2.0
+r21   CI, release 1.2  12     n/a        n/a        n/a    n/a      n/a   28,014        n/a
+      from its commit
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -75,7 +77,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r11_route_b.rst``, ``r12_signoff_b.rst``, ``r13_signoff_a_b.rst``,
 ``r14_clean_checkout.rst``, ``r15_release_1_0_again.rst``, ``r16_eco1.rst``,
 ``r17_spares_revision.rst``, ``r18_release_1_2.rst``, ``r19_make_signoff.rst``,
-``r20_bench_2_0.rst``. The
+``r20_bench_2_0.rst``, ``r21_releases_from_commits.rst``. The
 pictures ``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png``
 and ``congestion_b.png`` show the layouts of run 14, ``routed_a_eco1.png`` outline
 A of release 1.1 in run 16, with the five replaced registers ringed, and
