@@ -236,25 +236,29 @@ corners, and every chain shifted. The SRAMs are not on a chain and have no built
 test.
 
 From release 1.2 on, the layout also holds spare flip-flops. They are on no chain, and
-their clock input is tied low.
+their clock input is tied low. From release 2.0 on the flow places them, with the
+other spare cells, after the chains are stitched and before the clock trees are
+built, so they never join a chain or a tree.
 
 Block revision
 --------------
 
 Your firmware can tell the releases apart by ``INFO[23:16]`` (address 0x052). It reads
-0x12 in release 1.2, with the major release in the high nibble and the minor release
-in the low one, and 0x01 in releases 1.0 and 1.1. Both outlines of a release read the
-same value. To tell release 1.0 from 1.1, read ``CFAR_RANK`` before you program it,
-which resets to 0x4 in release 1.0 and to 0xC in 1.1. The specification gives the
-numbering (section Block revision).
+0x20 in release 2.0 and 0x12 in release 1.2, with the major release in the high nibble
+and the minor release in the low one, and 0x01 in releases 1.0 and 1.1. Both outlines
+of a release read the same value. To tell release 1.0 from 1.1, read ``CFAR_RANK``
+before you program it, which resets to 0x4 in release 1.0 and to 0xC from release 1.1
+on. The specification gives the numbering (section Block revision).
 
-Release 1.2 is release 1.1 with two ECOs on its routed databases. ECO 2 places spare
-cells into filler sites, so the base layers of release 1.2 differ from those of
-release 1.1 by the spare cells, while no existing cell is moved or resized. ECO 3 then
-maps the revision onto spare gates and tie cells, and it alone is metal-only. The
-hand-off of release 1.2 contains a spare-cell table, which gives for each spare cell
-its name, cell, location, cluster and whether it is used or free. Use it to plan the
-chip's later metal-only changes of the block.
+Release 2.0 is a new netlist on all masks, with the function of release 1.2. Its
+revision comes from eight tie cells, one a bit, so a minor release of 2.0 changes
+only the wires at the tie cells of the bits that change. Its spare cells, placed by
+the flow, serve other metal-only changes. Release 1.2 was release 1.1 with two ECOs on
+its routed databases: ECO 2 placed the spare cells into filler sites, and ECO 3 mapped
+the revision onto spare gates and tie cells. The layout flow writes each outline's
+spare plan (``spare_plan.tsv``) and the spare check writes a table of every spare
+cell (``spares.tsv``) with its name, cell, location, cluster and whether it is used or
+free. Use it to plan the chip's later metal-only changes of the block.
 
 Hand-off views
 --------------
@@ -262,11 +266,11 @@ Hand-off views
 ``make handoff`` builds the views of each outline in ``build/handoff/outline_a/`` and
 ``build/handoff/outline_b/`` from the signed-off layout, and checks them against each
 other and against the layout (``make check-views``). It never rebuilds the layout.
-Release 1.1, which carries ECO 1 (the CFAR reset values), is handed off in
-``build/handoff/outline_a_eco1/`` and ``outline_b_eco1/`` with the same files, and
-each manifest names the ECO. Its pins, outline and abstract are those of release 1.0,
-and only five registers and the wires of 28 nets differ in its layout, so a chip that
-has integrated release 1.0 can take release 1.1 in its place.
+Releases 1.0, 1.1 and 1.2 are handed off from their own commits by
+``make release-1.0``, ``release-1.1`` and ``release-1.2``, which build each in its own
+tree under ``build/release/`` (``doc/releases.rst``). The pins and the outline of
+every release are the same, because they come from one pin table and one outline
+script.
 
 =================================== ==============================================
 File                                Content
@@ -346,9 +350,9 @@ Open items
 ----------
 
 * Program the CFAR registers for the template in use. In release 1.0 the reset
-  values detect no return at 12 taps (design-review finding 18). Release 1.1's reset
-  values detect returns with the flat reset template, within the limits that the
-  specification lists for them (section CFAR reset values).
+  values detect no return at 12 taps (design-review finding 18). From release 1.1 on
+  the reset values detect returns with the flat reset template, within the limits
+  that the specification lists for them (section CFAR reset values).
 * A return within D cells of a stronger one is not resolved, so the hidden return of
   design-review finding 1 is not recovered.
 * At 6 taps an 8-bin pulse leaves lumps 4 cells from the subtracted return, and these

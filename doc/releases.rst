@@ -38,10 +38,11 @@ That runs the reference model's checks, the four-state reset check and its bad c
 the testbench with mutants and coverage through the sign-off command, synthesis and
 the spare check's small case with its bad copy. Then, for outline A and then outline
 B, it runs the layout flow through global placement and the floorplan and scan check
-of that layout, followed by the bad cases of the pin comparison, the floorplan check
-and the abstract check. It ends, again for each outline, with the equivalence check of
+of that layout, followed by the revision tie check on outline A's placed netlist with
+its bad case, and the bad cases of the pin comparison, the floorplan check and the
+abstract check. It ends, again for each outline, with the equivalence check of
 the globally placed netlist against the RTL and the early sign-off of that layout, and
-prints a count of passed and failed steps (17 steps). Outline B is placed after
+prints a count of passed and failed steps (19 steps). Outline B is placed after
 outline A because it stitches its scan chains by outline A's chain table. The model's
 checks print ``test_model: FAIL, ..., 0 failed, 1 known miss``, because the test of
 design-review finding 1 stays in as a known miss. CI passes that step when nothing

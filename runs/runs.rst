@@ -44,6 +44,8 @@ r20   bench, mutants,  12     n/a        n/a        n/a    n/a      n/a   n/a   
       release 2.0
 r21   CI, release 1.2  12     n/a        n/a        n/a    n/a      n/a   28,014        n/a
       from its commit
+r22   sign-off, A, B,  12     +0.194 (A) 0          +0.092 0        0     28,014        42.23% (A)
+      release 2.0             +0.119 (B)            +0.087                              47.18% (B)
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -61,9 +63,9 @@ picosecond; release 1.1's synthesized netlist has 28,143 cells, while its layout
 release 1.0's cells but for five registers.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the
-figures that its ``record`` check compares later runs with (both outlines of release
-1.0 from run 14, both of release 1.1 from run 16, both of ECO 2 and of release 1.2 from
-run 18).
+figures that its ``record`` check compares later runs with. It holds both outlines of
+release 2.0 from run 22. The figures of releases 1.0 to 1.2 stay in their own
+commits (runs 14, 16 and 18).
 The slack of r17 is sign-off's for ECO 2 on outline A; r17's other runs were partial
 or were made again. The cells of r18 are those of release 1.2's synthesized netlist;
 its layouts keep release 1.1's cells and add 1,080 (A) and 1,062 (B) spares.
@@ -77,9 +79,10 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r11_route_b.rst``, ``r12_signoff_b.rst``, ``r13_signoff_a_b.rst``,
 ``r14_clean_checkout.rst``, ``r15_release_1_0_again.rst``, ``r16_eco1.rst``,
 ``r17_spares_revision.rst``, ``r18_release_1_2.rst``, ``r19_make_signoff.rst``,
-``r20_bench_2_0.rst``, ``r21_releases_from_commits.rst``. The
+``r20_bench_2_0.rst``, ``r21_releases_from_commits.rst``, ``r22_signoff_2_0.rst``. The
 pictures ``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png``
 and ``congestion_b.png`` show the layouts of run 14, ``routed_a_eco1.png`` outline
 A of release 1.1 in run 16, with the five replaced registers ringed, and
 ``routed_a_1_2.png`` outline A of release 1.2 in run 18, with the spare clusters and
-the spares in use marked.
+the spares in use marked. ``routed_a_2_0.png`` is outline A of release 2.0 in run 22,
+as the flow draws it (``flow/picture.tcl``).
