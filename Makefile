@@ -41,6 +41,7 @@ help:
 	@echo "make check-revision  the eight revision tie cells in outline \$$OUTLINE's final netlist (check-revision-bad moves a bit)"
 	@echo "make ci           what CI runs"
 	@echo "make power-budget the workload's power of outline \$$OUTLINE by group, unit, clock gate, SRAM and clock tree, from its sign-off run"
+	@echo "make power-clock-paths  the cells in which register clock paths differ, at the clock tree step and in the final DEF"
 	@echo "make release-1.0  release 1.0 from its commit in build/release/1.0: sign-off of both outlines, then hand-off (HANDOFF_RUN=rNN)"
 	@echo "make release-1.1  the same for release 1.1"
 	@echo "make release-1.2  the same for release 1.2 (RELEASE_COMMAND=.ci/run runs the tree's CI instead)"

@@ -660,6 +660,400 @@ so the limit is shared between the two levels. The block's own drop, fed at ever
 strap pin, is 0.021% on VDD and 0.022% on VSS (run 14), which leaves nearly all of
 the 3% to the chip; ``integration.rst`` gives the activity that it rests on.
 
+Power
+~~~~~
+
+The block's power is measured by the sign-off's power check on the routed layout of
+each outline. The ``workload`` run of the testbench on the final netlist gives every
+pin's activity, and the typical corner (tt, 1.80 V, 25 C) with the extracted
+parasitics gives each cell's internal, switching and leakage power. Every SRAM is
+counted at a fixed 4 mW (``power.macro_mw`` in ``signoff/rainfall_hdp.limits.toml``)
+on top of what its Liberty gives. You break that figure down with::
+
+    make power-budget OUTLINE=a
+
+The target reads ``build/signoff/rainfall_hdp-a/`` and outline A's final DEF, and
+writes the tables of ``scripts/power_budget.py`` to ``build/power/outline_a/``,
+together with ``measures.txt``, the estimated savings of the measures below
+(``scripts/power_measures.py``). ``POWER_RUN``, ``POWER_DEF`` and ``POWER_OUT`` point
+it at other folders. ``make power-clock-paths`` compares the clock paths of register
+pairs in the clock tree step's DEF and in the final DEF
+(``scripts/power_clock_paths.py``). ``make power-budget-bad`` shows the three scripts
+failing on a broken instance table, a report without ``clock_power_mw``, a DEF cut
+after its header and budget figures without the link beats.
+
+Every figure in this section is from release 2.0's sign-off in run 22 (commit
+``024a648``), on outline A with outline B beside it, broken down in run 23
+(``runs/r23_power_budget.rst``).
+
+Release 2.0's layouts carry the spare clusters that the flow places, 76 on outline A
+(1,368 cells) and 69 on outline B (1,242 cells). Their inputs are tied off and their
+clocks held low, so they draw only leakage, 6.4 nW on outline A and 5.8 nW on outline
+B, which the tables show as zero.
+
+Breakdown by group
+^^^^^^^^^^^^^^^^^^
+
+The groups are those of the power check. The budget sums them again from the instance
+table, with the clock group taken as every cell on a clock path, and stops if a group
+differs from the report by more than 2%. In run 22 every group agreed to the
+microwatt.
+
+======================== ========= ========= =========
+Group                    Outline A Outline B Share (A)
+                         (mW)      (mW)
+======================== ========= ========= =========
+Clock network            11.637    11.744    20.1%
+Sequential               9.905     10.149    17.1%
+Combinational            5.067     5.470     8.8%
+SRAMs, by their Liberty  3.205     3.206     5.5%
+SRAMs, fixed 7 x 4 mW    28.000    28.000    48.4%
+Total                    57.815    58.568    100%
+======================== ========= ========= =========
+
+No design measure changes the fixed share, so the power that measures can reach is
+29.815 mW on outline A and 30.568 mW on outline B. On outline A, internal power is
+18.219 mW, switching 11.480 mW and leakage 0.116 mW. The leakage is the SRAMs' own,
+because the standard cells' leakage in the typical Liberty adds up to 0.19 uW.
+Outline B draws 0.753 mW more than A, 0.543 mW of it switching power.
+
+Breakdown by unit
+^^^^^^^^^^^^^^^^^
+
+Registers, macros and the cells of the unit wrappers carry their unit in their names,
+and a second-level instance with 20 or more named cells is a unit of its own (for
+example ``u_detect.u_cfar``). Every buffer, inverter and clock gate on a clock path
+belongs to the clock tree, whose power includes the switching of the clock nets. The
+anonymous gates of synthesis and the repair buffers belong to the unit that their
+fan-out reaches first, or else to that of their fan-in. On outline A the names assign
+9,576 cells, the clock paths 2,619, fan-out 25,134 and fan-in 34, and no cell is left
+without an owner. The spares and the 390,971 fill, tap and antenna cells are rows of
+their own. The clock tree share spreads each clock cell's power evenly over the
+register and macro clock pins below it, and is part of the clock tree row.
+
+===================== ======= ========= ======== =========== ===========
+Unit                  Cells   Registers Logic    Own total   Clock tree
+                      (A)     (mW, A)   (mW, A)  (mW, A / B) share (mW,
+                                                             A / B)
+===================== ======= ========= ======== =========== ===========
+``u_detect.u_cfar``   7,116   5.054     1.702    6.756 /     4.640 /
+                                                 6.925       4.602
+``u_detect.u_filter`` 7,917   2.197     1.403    3.599 /     1.703 /
+                                                 4.022       1.676
+Six banks             1,189   0         3.972    3.972 /     0.476 /
+                                                 3.948       0.459
+``u_link``            1,210   1.235     0.307    1.542 /     0.864 /
+                                                 1.567       0.986
+``u_subtract``        7,666   0.327     0.164    0.491 /     1.109 /
+                                                 0.524       1.181
+``u_xbar``            796     0.339     0.115    0.454 /     0.756 /
+                                                 0.463       0.911
+``u_config``          1,244   0.158     0.177    0.335 /     0.444 /
+                                                 0.365       0.492
+``u_parser``          303     0.237     0.064    0.301 /     0.244 /
+                                                 0.299       0.209
+``u_fill``            404     0.179     0.074    0.253 /     0.330 /
+                                                 0.233       0.251
+``u_detect.u_select`` 1,023   0.042     0.082    0.124 /     0.343 /
+                                                 0.114       0.329
+``u_walk``            66      0         0.111    0.111 /     0.029 /
+                                                 0.111       0.037
+``u_record``          1,895   0.026     0.054    0.080 /     0.153 /
+                                                 0.079       0.155
+All other units       2,547   0.113     0.048    0.161 /     0.545 /
+                                                 0.172       0.455
+Spares                1,368   0         0        0 / 0
+Clock tree            2,619                      11.637 /
+                                                 11.744
+Fixed SRAM power                                 28.000
+Total                                            57.815 /
+                                                 58.568
+===================== ======= ========= ======== =========== ===========
+
+The banks' logic is the macros' Liberty power with their port gates and tie cells.
+The detection datapath, ``u_detect.u_cfar`` and ``u_detect.u_filter``, draws
+10.355 mW of its own and 6.343 mW of clock tree share on outline A, 56% of the power
+that measures can reach.
+
+Clock trees
+^^^^^^^^^^^
+
+Each tree is traced in the final DEF from its port through every buffer, inverter and
+clock gate to the register and macro clock pins. A level is one cell on the path,
+gates included. No multiplexer, divider or other logic lies on a clock path. Outline
+B's ``clk_core`` nets also carry two antenna diodes, which are counted with the tree
+and lie on no path.
+
+======== ======= ======= ========= ===== ========= ===== ====== ====== ======
+Clock    Outline Buffers Inverters Gates Registers Macro Levels Wire   Power
+                                                   pins         (mm)   (mW)
+======== ======= ======= ========= ===== ========= ===== ====== ====== ======
+clk_core A       1,240   745       615   7,796     14    15-19  257.3  11.048
+clk_core B       1,271   686       615   7,796     14    14-19  249.2  11.007
+clk_hist A       2       16        1     309       0     4-7    4.5    0.589
+clk_hist B       4       22        1     309       0     3-5    4.5    0.737
+======== ======= ======= ========= ===== ========= ===== ====== ====== ======
+
+Of outline A's 11.637 mW, the buffers and inverters ahead of every gate, which switch
+at every edge, draw 1.684 mW, the 616 gates 1.115 mW and the cells behind the gates
+8.838 mW. On outline B the same parts draw 1.667, 1.064 and 9.013 mW.
+
+Clock gating
+^^^^^^^^^^^^
+
+A gate's enable duty is the number of edges at its gated output over those at its
+clock input, over the whole workload window of 413.5 us (34,744 core cycles). The
+activity is the same on both outlines, so the duties and edge counts below hold for
+both. Of the 8,105 registers, 8,050 are behind a gate. The unit gates (``u_gate``) sit
+8 to 13 cells below the clock port on outline A and 7 to 13 on outline B, so the tree
+above them runs at every edge.
+
+===================== ===== ========== ============== ============= ==========
+Unit                  Gates Registers  Unit gate      Register      Unchanged
+                            behind its duty (%)       edges         edges (%)
+                            gates                     reaching the
+                                                      pin (%)
+===================== ===== ========== ============== ============= ==========
+``u_detect.u_cfar``   135   3,081      71.4           50.0          82.1
+``u_detect.u_filter`` 24    264        71.4           60.4          84.5
+``u_link``            2     338        79.2 (write),  80.8          95.2
+                                       82.2 (read)
+``u_subtract``        171   1,735      42.3           4.6           87.6
+``u_xbar``            25    238        70.9           35.2          86.3
+``u_parser``          1     74         82.2           82.2          91.7
+``u_fill``            13    114        53.5           35.9          81.6
+``u_config``          73    600        3.2            4.8           98.7
+``u_record``          48    515        11.0           1.0           84.9
+``u_manager``         25    271        0.6            0.1           87.0
+All units             616   8,050                     29.8          85.3
+===================== ===== ========== ============== ============= ==========
+
+The two ``u_detect`` rows give the duty of ``u_detect``'s own gate. An unchanged edge
+is a rising edge at a register's clock pin at which its output does not change. The 55
+registers behind no gate are 29 in ``u_config``, 24 in ``u_link`` (its pointer, reset
+and read-alive synchronizers) and the two stages of the core reset synchronizer. Their share of the clock tree is 0.380 mW on outline A and 0.413 mW on
+outline B, and they draw 0.238 mW themselves.
+
+The register groups with the most unchanged edges show where loads are redundant
+(outline A):
+
+================================================== ==== ========= ========= ====== =======
+Register group                                     Bits Unchanged Registers Clock  Of it
+                                                        (%)       (mW)      tree   behind
+                                                                            share  gates
+                                                                            (mW)   (mW)
+================================================== ==== ========= ========= ====== =======
+``u_detect.u_cfar.position[].held.snapshot[]``     528  82.9      1.542     1.016  0.997
+``u_link.storage[][]``                             256  98.8      0.817     0.454  0.413
+``u_detect.u_cfar.position[].kept.stream_value[]`` 528  82.6      1.113     1.331  1.091
+``u_detect.u_filter.operand_stage[]``              156  80.5      0.545     0.346  0.340
+``u_detect.u_filter.coefficient_stage[]``          96   99.8      0.230     0.215  0.211
+================================================== ==== ========= ========= ====== =======
+
+The FIFO storage takes 32,758 clock edges over the window, each at a write gate edge,
+but the link brings 20,635 beats and each of them changes one of the eight words. The
+filter's coefficient stage is loaded in every cycle and changes only when the template
+changes. The CFAR's and the filter's operand values change with the data.
+
+SRAM accesses
+^^^^^^^^^^^^^
+
+An access is a rising clock edge at a macro port with its chip select low, counted as
+the time with the select low over the window divided by the clock period. Port 0 of
+every macro only writes (its write enable is held low) and port 1 only reads. The
+counts are the same on both outlines.
+
+============= ========== ============== ========== ==========
+Macro         Writes     Reads          Port gate  Port gate
+              (port 0)   (port 1)       duty, port duty, port
+                                        0 (%)      1 (%)
+============= ========== ============== ========== ==========
+bank0 to 2    3,780 each 4,899 to 4,900 10.9       14.1
+bank3         3,240      4,200          9.3        12.1
+bank4         2,700      3,496          7.8        10.1
+bank5         2,160      2,800          6.2        8.1
+walk table    2,048      144            5.9        0.4
+============= ========== ============== ========== ==========
+
+The banks take 19,440 writes and 25,195 reads, 540.0 and 699.9 a histogram. The
+function needs 540 and 700 at T = 12 and G = 3 with four returns: 512 fill writes and
+512 first-pass reads, and for each return the subtraction's 7 reads and 7 writes and
+the refilter's 40 reads. The walk table takes the 1,024 writes of its clear after
+reset, the 1,024 of the configuration and one read for each of the 144 returns. Each
+port's clock reaches the macro only at an access (two edges more over the whole
+window), so no access is wasted.
+
+The Liberty of a bank gives 13.81 pJ at each edge of a port clock, 27.62 pJ an access,
+the same for a read, a write and a deselected cycle, and the walk table's gives
+18.78 pJ an access. At the workload's rate of one histogram every 694 cycles (121,086
+a second), the 1,240 bank accesses of a histogram draw 4.147 mW and the walk table's 4
+reads 0.009 mW. Over the whole window, which includes the start-up, the seven macros
+draw 3.205 mW by their Liberty, against the 28 mW counted.
+
+Workload
+^^^^^^^^
+
+============================================================ ======================
+Figure                                                       Value
+============================================================ ======================
+Histograms, each with four returns                           36
+Returns, of which found by a refilter window                 144, 36
+Workload window                                              413.5 us,
+                                                             34,744 cycles
+First histogram sent, last histogram reported (core cycle)   6,971, 32,209
+Cycles per histogram, largest                                694
+Cycles with a word on the detection datapath                 70.4%
+Idle cycles of the detection datapath, whole window          29.6%
+Idle cycles, from the first histogram to the last record     3.0%
+Energy over the window (A, B)                                23,904 nJ, 24,215 nJ
+Energy a histogram, window energy over 36 (A, B)             664.0 nJ, 672.6 nJ
+Energy a histogram, total power times 694 cycles (A, B)      477.5 nJ, 483.7 nJ
+============================================================ ======================
+
+A word is on the detection datapath when ``u_xbar.det_valid`` holds one. The window
+starts at the power-up reset, so its first 6,971 cycles (reset, walk-table clear,
+configuration and the walk-table writes) and its last 2,535 (the bench's wait after
+the last record) hold no histogram. Between them the datapath is busy in 97% of the
+cycles, so the block has no idle phase in steady operation. The case files are those
+of ``tests/cases/t12``:
+
+======================== ================================================================
+File                     sha256
+======================== ================================================================
+``workload.beats.hex``   6241ef218ee85f8ca15c8beade29107519f96374279ea6fbc5f88fb7eda0d55c
+``workload.records.hex`` 62369c61f0156d03a62f339130473d98d31d2bfea4b1bddadae096bf18195d60
+======================== ================================================================
+
+Clock path depth
+^^^^^^^^^^^^^^^^
+
+The clock tree step warns on each outline that the clock paths of two registers differ
+in more than 16 cells, the depth beyond which a stricter sign-off than the project's
+charges for a pair: in 24 cells on outline A and in 22 on outline B. The project's
+sign-off times by the tables, which have no such rule, and its slack check passed on
+both outlines. The step's DEF holds exactly the clock cells that the step reports
+building, and the final DEF gives the same readings:
+
+============================================================ ============= =============
+Reading                                                      Outline A     Outline B
+============================================================ ============= =============
+``clk_core`` registers, cells from the port                  15 to 19      14 to 19
+A shallowest against a deepest ``clk_core`` register         18, 22 or 24  19 or 23
+Any two ``clk_core`` registers, at most                      27            29
+Two ``clk_core`` registers joined by a data path, at most    26            27
+A FIFO word (``clk_hist``) against ``u_link.beat_data``      24            21
+Count of the warning                                         24            22
+============================================================ ============= =============
+
+On outline A the 24 cells are those in which the clock paths of a shallowest and a
+deepest ``clk_core`` register differ. ``u_config.echo_value[0]`` is 15 cells from the
+port (8 buffers, 6 inverters and one inferred gate) and
+``u_detect.u_cfar.position[0].kept.stream_value[22]`` is 19 cells from it (3 buffers,
+14 inverters, ``u_detect``'s gate and an inferred gate). They share their first 5
+cells, so 10 + 14 = 24 cells differ, as in 7,904 of the 56,316 such pairs (the others
+differ in 22 or 18). A FIFO word, 7 cells from ``clk_hist``, and ``u_link.beat_data``,
+17 cells from ``clk_core``, also add up to 24. On outline B the same readings give 23
+and 21, and no reading in the table gives 22, so the pair behind outline B's warning
+is not identified and outline A's reading does not hold on both outlines.
+
+The depth spread does not come from ungated registers. The shallowest registers are
+gated on both outlines (on outline B ``u_first.first``, 14 cells from the port behind
+two gates). It comes from the cells that the tree builder picks. It balances latency,
+not depth (159 ps of skew on outline A and 543 ps on outline B by its own report), and
+a buffer holds two stages, so a path of buffers reaches a latency in fewer cells than
+a path of small inverters. The deepest registers in the readings above sit behind 14
+to 16 inverters and two gates.
+
+Power-reduction measures
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every measure keeps the targets, the function and the cycle count. The savings are
+estimates from the figures above (outline A, with outline B in brackets), and
+``measures.txt`` in each budget folder gives their terms. A saving scales the power of
+the registers and clock cells involved by the share of clock edges that the measure
+removes. Where a new gate would sit at the leaves, only the clock tree share behind
+the existing gates is counted.
+
+1. **Per-word clock gates for the link FIFO storage.** Each of the eight words gets a
+   gate enabled by ``input_valid`` and its write pointer. The 256 storage registers then
+   see 32 x 20,635 = 0.66 M edges over the window in place of 8.39 M, 92% fewer:
+   0.921 x (0.817 + 0.413) = **1.133 mW** (1.253 mW). Cost: eight gates and the pointer
+   decode, less the hold multiplexers that the storage loses. The enables come from
+   registers of ``clk_hist``. Changes the RTL (``hist_link_rx``), or the flow if
+   synthesis is let infer the gates in that module.
+2. **Earlier gating.** The first gate on each clock path (a unit gate, a bank or
+   walk-table port gate, or an inferred gate) moves to the root of its subtree, so that
+   the buffers now ahead of it run only at its duty. The saving is the tree power ahead
+   of each gate that serves the pins behind it, times one minus the gate's duty, summed
+   over the gates: **0.924 mW** (0.921 mW), of which the banks and the walk table
+   0.421, ``u_config`` 0.219, ``u_record`` 0.068 and ``u_manager`` 0.055. This is the
+   decloning of section III.3 (Clock Gating) of *A 90nm Power Optimization Methodology
+   and its' Application to the ARM 1136JF-S Microprocessor*, in which gating moves to
+   the highest node of the clock tree. Cost: each enable must arrive before an earlier
+   clock edge, by up to the 2.3 ns (2.9 ns) that the tree spends between its root and
+   the last register, and each enable path must be timed again. Changes the flow
+   (placement of the gates and the clock tree step). The banks' capture registers keep
+   their 100 um region.
+3. **Gating the ungated ``u_config`` registers.** The 29 registers (the walk-table
+   clear address, the interrupt registers and the access state among them) move behind ``u_config``'s
+   gate, whose enable is widened by the clear and the interrupt events. With the gate's
+   duty of 3.2% and the clear's 1,024 cycles (2.9% of the window):
+   (0.185 + 0.115) x 0.939 = **0.282 mW** (0.320 mW). Cost: a few enable terms and no
+   new cell. The reset synchronizers and the ``u_link`` pointer synchronizers stay
+   ungated, because they must sample at every edge. Changes the RTL (``config_regs``).
+4. **Loading the filter's coefficient stage only when the template changes.** 99.8% of
+   its edges leave it unchanged: 0.998 x (0.230 + 0.211) = **0.440 mW** (0.435 mW).
+   Cost: one gate, a 2-bit compare of the template index and two registers. Changes
+   the RTL (``matched_filter``).
+5. **SRAM clocks and chip selects.** The port gates already pass the clock to a macro
+   only at an access, and the accesses equal what the function needs, so gating them
+   further saves **0 mW**. The fixed 28 mW is outside any design measure.
+6. **Operand isolation of the shared multipliers and adder tree.** The operand
+   registers are behind ``u_detect``'s gate, whose duty (71.4%) is within one point of
+   the share of cycles with a word on the datapath (70.4%), so the operands already
+   hold while it is idle. The saving is at most that point of the datapath's 3.187 mW
+   of logic (3.564 mW), **about 0.03 mW**, against an isolation gate on each operand
+   path of the filter. Not recommended.
+7. **Leakage-aware cell choice.** The standard cells leak 0.19 uW and the SRAMs
+   0.116 mW by their Liberty, so swapping cells for lower leakage, as section III.4
+   of the same paper does with high-threshold cells, saves **under 0.001 mW** here.
+   Not recommended.
+8. **Clock tree settings.** The cells behind the gates draw 8.838 mW (9.013 mW).
+   Larger leaf clusters or a looser skew limit would cut leaf cells and wire, but the
+   saving can only be measured on a trial layout and is **not estimated**. Changes the
+   flow.
+
+======================================== ========= =========
+Measures 1 to 4                          Outline A Outline B
+======================================== ========= =========
+Estimated saving (mW)                    2.779     2.928
+Share of the power that measures reach   9.3%      9.6%
+Share of the total power                 4.8%      5.0%
+======================================== ========= =========
+
+Together they cost about ten clock gates with their enables, and measure 2 the timing
+of the earlier enables. Measures 1, 3 and 4 change the RTL and measure 2 the flow.
+Data-driven gating of the CFAR's and the filter's wide values would reach further, but
+their unchanged edges are data, and removing all of them is a bound (7.96 mW for
+``u_detect.u_cfar`` on outline A), not an estimate.
+
+What rests on estimates
+^^^^^^^^^^^^^^^^^^^^^^^
+
+* The SRAM power is the fixed 4 mW of each macro plus its Liberty, which gives the same
+  energy for a read, a write and an idle cycle, so the SRAM figures and any saving on
+  them are estimates.
+* The activity comes from a simulation without cell delays, so glitch power is left
+  out, as the power check notes.
+* The window includes 27% of cycles without histograms, so the averages are lower than
+  in steady operation (the banks' Liberty power is 4.147 mW in steady operation
+  against 3.205 mW over the window).
+* The clock tree shares spread each cell's power evenly over the clock pins below it,
+  and the savings assume that a register's power scales with the clock edges that
+  reach it. No measure was tried on a layout.
+* The log of the clock tree step does not say which register pairs its depth count
+  covers, and outline B's 22 cells were not reproduced.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -691,8 +1085,9 @@ Cell          Count  Use
 ``conb_1``    1      Ties the cluster's unused inputs
 ============= ====== ===========================================================
 
-The mix follows the synthesized netlist of release 1.1 (``build/eco1/syn/cells.txt``,
-28,143 standard cells), counted over every drive and inverted-input variant:
+The mix was chosen from the synthesized netlist of release 1.1 (28,143 standard
+cells), counted over every drive and inverted-input variant, and release 2.0's
+netlist (28,014 cells, ``build/syn/cells.txt``) has 129 cells fewer:
 
 ===================== ====== ==================================================
 Function              Cells  Kinds

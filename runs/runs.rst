@@ -46,6 +46,8 @@ r21   CI, release 1.2  12     n/a        n/a        n/a    n/a      n/a   28,014
       from its commit
 r22   sign-off, A, B,  12     +0.194 (A) 0          +0.092 0        0     28,014        42.23% (A)
       release 2.0             +0.119 (B)            +0.087                              47.18% (B)
+r23   power budget,    12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
+      release 2.0
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -79,7 +81,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r11_route_b.rst``, ``r12_signoff_b.rst``, ``r13_signoff_a_b.rst``,
 ``r14_clean_checkout.rst``, ``r15_release_1_0_again.rst``, ``r16_eco1.rst``,
 ``r17_spares_revision.rst``, ``r18_release_1_2.rst``, ``r19_make_signoff.rst``,
-``r20_bench_2_0.rst``, ``r21_releases_from_commits.rst``, ``r22_signoff_2_0.rst``. The
+``r20_bench_2_0.rst``, ``r21_releases_from_commits.rst``, ``r22_signoff_2_0.rst``, ``r23_power_budget.rst``. The
 pictures ``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png``
 and ``congestion_b.png`` show the layouts of run 14, ``routed_a_eco1.png`` outline
 A of release 1.1 in run 16, with the five replaced registers ringed, and

@@ -3,18 +3,26 @@
 OUTLINE ?= a
 POWER_RUN ?= build/signoff/rainfall_hdp-$(OUTLINE)
 POWER_DEF ?= build/flow/results/sky130hd/rainfall_hdp/outline_$(OUTLINE)/6_final.def
+POWER_CTS_DEF ?= $(dir $(POWER_DEF))4_cts.def
 POWER_OUT ?= build/power/outline_$(OUTLINE)
 POWER_LABEL ?= outline $(OUTLINE)
-POWER_BAD = build/power/bad
+POWER_BAD ?= build/power/bad
 POWER_BUDGET = python3 scripts/power_budget.py --limits signoff/rainfall_hdp.limits.toml --cases tests/cases/t12
 
-.PHONY: power-budget power-budget-bad
+.PHONY: power-budget power-budget-bad power-clock-paths
 
 power-budget:
 	$(POWER_BUDGET) --run $(POWER_RUN) --def $(POWER_DEF) --out $(POWER_OUT) --label "$(POWER_LABEL)"
+	python3 scripts/power_measures.py --budget $(POWER_OUT)
+
+# Clock path depth at the clock tree step and in the final layout
+power-clock-paths:
+	python3 scripts/power_clock_paths.py --run $(POWER_RUN) --def $(POWER_CTS_DEF) --def $(POWER_DEF) \
+	  --out $(POWER_OUT) --label "$(POWER_LABEL)"
 
 # A copy of the run whose instance table has one unreadable line must fail on that line,
-# and a copy whose report lacks the power figures must fail on them
+# a copy whose report lacks the power figures must fail on them, a DEF cut after its header
+# must stop the clock path count, and figures without the link beats must stop the savings
 power-budget-bad:
 	@test -d $(POWER_RUN) || { echo "power budget: no run folder $(POWER_RUN)"; exit 1; }
 	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/run
@@ -35,4 +43,17 @@ power-budget-bad:
 	@if $(POWER_BUDGET) --run $(POWER_BAD)/run --def $(POWER_DEF) --out $(POWER_BAD)/out > $(POWER_BAD)/report.log 2>&1; \
 	then cat $(POWER_BAD)/report.log; echo "power budget: passed a report without clock power"; exit 1; fi
 	@grep "lacks the power figures clock_power_mw" $(POWER_BAD)/report.log || { cat $(POWER_BAD)/report.log; exit 1; }
-	@echo "power budget: both bad copies failed as they must"
+	@sed '/^COMPONENTS /q' $(POWER_DEF) > $(POWER_BAD)/cut.def
+	@echo "clock paths on a DEF cut after its header, which must fail"
+	@if python3 scripts/power_clock_paths.py --run $(POWER_RUN) --def $(POWER_BAD)/cut.def --out $(POWER_BAD)/out \
+	  > $(POWER_BAD)/paths.log 2>&1; then cat $(POWER_BAD)/paths.log; echo "clock paths: passed a cut DEF"; exit 1; fi
+	@grep "has no complete COMPONENTS section" $(POWER_BAD)/paths.log || { cat $(POWER_BAD)/paths.log; exit 1; }
+	@test -f $(POWER_OUT)/figures.json || { echo "power budget: no $(POWER_OUT)/figures.json, run make power-budget first"; exit 1; }
+	@mkdir -p $(POWER_BAD)/budget
+	@python3 -c "import json, sys; facts = json.load(open(sys.argv[1])); del facts['beats']; \
+	  json.dump(facts, open(sys.argv[2], 'w'))" $(POWER_OUT)/figures.json $(POWER_BAD)/budget/figures.json
+	@echo "measures on figures without the link beats, which must fail"
+	@if python3 scripts/power_measures.py --budget $(POWER_BAD)/budget > $(POWER_BAD)/measures.log 2>&1; \
+	then cat $(POWER_BAD)/measures.log; echo "power measures: passed figures without the link beats"; exit 1; fi
+	@grep "figures.json lacks beats" $(POWER_BAD)/measures.log || { cat $(POWER_BAD)/measures.log; exit 1; }
+	@echo "power budget: all four bad inputs failed as they must"

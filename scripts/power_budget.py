@@ -210,7 +210,7 @@ def liberty_paths(run):
 # DEF
 
 def read_def(path):
-    need(path, "final DEF")
+    need(path, "DEF")
     scale = None
     components = {}
     ports = {}
@@ -739,6 +739,8 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
             served[parent].append(inst)
             parent = tree[parent][1]
     register_share = defaultdict(float)
+    register_behind = defaultdict(float)
+    ahead_of_gate = defaultdict(float)
     place = defaultdict(lambda: [0.0, 0.0, 0.0])
     for cell, names in served.items():
         kind = kind_of(netlist, cell)
@@ -747,6 +749,17 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
         for name in names:
             register_share[name] += instances[cell][4] / len(names)
             place[unit_of(name) or "top"][column] += instances[cell][4] / len(names)
+            if column == 2:
+                register_behind[name] += instances[cell][4] / len(names)
+
+    # tree power ahead of the first gate on each clock path, by the unit of the pin
+    for (inst, pin), (clock, parent, depth) in sinks.items():
+        path = clock_path(tree, parent) if parent else []
+        gate = next((cell for cell in path if kind_of(netlist, cell) == "gate"), None)
+        if gate is None:
+            continue
+        for cell in path[:path.index(gate)]:
+            ahead_of_gate[(unit_of(inst) or "top", gate)] += instances[cell][4] / len(served[cell])
     ungated_clock = sum(register_share[inst] for inst in ungated)
     unit_gate_duty = {unit_of(gate): duty_of[gate] for gate in gates
                       if unit_of(gate) and re.fullmatch(r"u_\w+(\.u_\w+)?\.u_gate\.u_cell", gate)}
@@ -756,7 +769,7 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
 
     # edges at which a register keeps its value
     edges = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
-    stems = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0])
+    stems = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0])
     for inst, (clock, parent, depth) in registers.items():
         cell = netlist.cell(inst)
         clock_pin = next(iter(cell.clocks & set(netlist.pins[inst])))
@@ -776,6 +789,7 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
             entry[4] += free
         stems[stem(inst)][5] += instances[inst][4]
         stems[stem(inst)][6] += register_share[inst]
+        stems[stem(inst)][7] += register_behind[inst]
     edge_rows = []
     for unit, (count, rising, changes, unchanged, free) in sorted(edges.items(), key=lambda item: -item[1][3]):
         edge_rows.append([unit, count, rising / 1e6, changes / 1e6, unchanged / 1e6,
@@ -784,8 +798,8 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
     edge_rows.append(["total", totals[0], totals[1] / 1e6, totals[2] / 1e6, totals[3] / 1e6,
                       100.0 * totals[3] / totals[1], 100.0 * totals[1] / totals[4]])
     stem_rows = [[name, count, rising / 1e6, unchanged / 1e6, 100.0 * unchanged / rising if rising else 0.0,
-                  100.0 * rising / free, mw(own), mw(share)]
-                 for name, (count, rising, changes, unchanged, free, own, share) in
+                  100.0 * rising / free, mw(own), mw(share), mw(behind)]
+                 for name, (count, rising, changes, unchanged, free, own, share, behind) in
                  sorted(stems.items(), key=lambda item: -item[1][3])[:STEMS]]
     bands = Counter()
     for row in rows:
@@ -816,9 +830,11 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
         table(["Unit", "Registers", "Clock edges (M)", "Output changes (M)", "Unchanged edges (M)",
                "Unchanged (%)", "Edges reaching the pin (%)"], edge_rows),
         "The register groups with the most unchanged edges follow. A group is a register name without its "
-        "bit and array indices.",
+        "bit and array indices. The last column is the part of the group's clock tree share that is drawn "
+        "by cells behind a clock gate.",
         table(["Register group", "Registers", "Clock edges (M)", "Unchanged edges (M)", "Unchanged (%)",
-               "Edges reaching the pin (%)", "Registers (mW)", "Clock tree share (mW)"], stem_rows)])
+               "Edges reaching the pin (%)", "Registers (mW)", "Clock tree share (mW)",
+               "Of it behind the gates (mW)"], stem_rows)])
     write(out, "clock_gates.rst", "Clock gates", [
         "Every clock gate, with the unit of the registers behind it and its enable duty over the workload.",
         table(["Gate", "Unit", "Registers", "Cells from the port", "Enable duty (%)"], rows)])
@@ -829,6 +845,7 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
                   "unchanged": {row[0]: row[1:] for row in edge_rows}, "stems": stem_rows,
                   "ahead_mw": mw(ahead), "gates_mw": mw(gates_power), "gate_duty": duty_of,
                   "place": {row[0]: row[1:] for row in place_rows},
+                  "ahead_of_gate_mw": [[unit, gate, mw(share)] for (unit, gate), share in sorted(ahead_of_gate.items())],
                   "ungated_share_by_unit": {unit: mw(sum(register_share[inst] for inst in ungated
                                                          if (unit_of(inst) or "top") == unit)) for unit in ungated_units},
                   "ungated_own_by_unit": {unit: mw(sum(instances[inst][4] for inst in ungated
@@ -1103,7 +1120,7 @@ def workload(report, activity, log, records, periods, busy, out, facts):
                   "window_cycles": cycles, "first": first, "last": last,
                   "energy_nj": energy, "energy_per_histogram_window_nj": per_histogram_window,
                   "energy_per_histogram_steady_nj": per_histogram_steady, "sha256": records["sha256"],
-                  "cycles_per_histogram": log["largest"]})
+                  "cycles_per_histogram": log["largest"], "beats": records["beats"]})
 
 
 def main():
