@@ -159,6 +159,12 @@ Target                     What it does
 ``make eq-place``          Equivalence of the placed netlist with the RTL
 ``make four-state``        The bench's reset runs from unknown register values
 ``make scan-shift``        Shift through every scan chain of the final netlist
+``make check-revision``    The eight revision tie cells of the final netlist
+                           (``check-revision-bad`` moves a bit)
+``make power-budget``      The workload's power of one signed-off outline, broken down,
+                           with the measures' estimated savings
+                           (``power-budget-bad`` breaks copies of its inputs)
+``make power-clock-paths`` The cells in which register clock paths differ
 ``make compare-pins``      Compare the pins of the routed outlines A and B
 ``make signoff``           Release 2.0 on both outlines from a clean checkout, each
                            with the project's own checks and its whole sign-off, and
@@ -189,8 +195,8 @@ Folder              Contents
 ``flow/``           Floorplan, pins, power grid, placement, spare cell and scan scripts
 ``tools/``          Tool-specific make includes, synthesis script, tool notes
 ``signoff/``        Sign-off configuration, limits and open items
-``eco/``            ECOs on release 2.0, and notes on those of releases 1.1 and 1.2
-``scripts/``        CI steps and own checks
+``eco/``            Notes on the ECOs of releases 1.1 and 1.2, and the place of later ECOs
+``scripts/``        CI steps, own checks and the power budget
 ``runs/``           Table of runs and the records of the runs that decided something
 =================== ===============================================================
 
@@ -252,6 +258,18 @@ fixes design-review finding 27. ``make release-1.2`` builds the layouts of relea
 with the release bars, compares their pins and hands off both outlines with the spare
 cell table. Runs 18 and 19 signed it off (``runs/r18_release_1_2.rst``,
 ``runs/r19_make_signoff.rst``).
+
+Release 2.0
+-----------
+
+Release 2.0 is a new netlist on all masks with release 1.2's function. Its RTL holds
+ECO 1's reset values and the block revision, which reads 0x20 and comes from eight tie
+cells, one a bit, so that a minor release moves one connection a changed bit. The flow
+places the spare cells after detailed placement and before the clock trees, by the
+rule of ECO 2, on both outlines. Run 22 signed it off on both outlines from a fresh
+clone of commit ``024a648`` with ``--record`` (``runs/r22_signoff_2_0.rst``), and its
+figures are the baseline of the power recovery that the specification's section Power
+plans (run 23). No run with the release bars was made on it.
 
 Hand-off
 --------
