@@ -281,9 +281,11 @@ From release 2.0 on, each revision bit comes from a tie cell of its own
 (``u_config.g_revision[n].u_revision``, a ``tie_cell`` wrapper around
 ``sky130_fd_sc_hd__conb_1``). The bit is taken from the cell's high output when it is
 1 and from its low output when it is 0, and that output drives exactly one gate of
-the read logic, while the other output stays open. Synthesis and every layout step
-keep these eight cells and their nets as they are (``dont_touch``), so the netlist,
-the layout and every later database hold the same structure.
+the read logic, while the other output stays open. Synthesis keeps them as the
+instantiated cells that they are, and the floorplan step marks them and their nets
+``dont_touch`` before the tie fanout repair, so that no later repair, legalization or
+fill changes them. The netlist, the layout and every later database therefore hold the
+same structure, and ``make check-revision`` holds each final netlist to it.
 
 A minor revision is made on metal alone. For each bit that changes, the one
 connection of that gate's input moves from the tie cell's used output to its other
