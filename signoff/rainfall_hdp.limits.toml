@@ -81,3 +81,8 @@ max = 700
 [[goal]]
 figure = "die_area_um2"
 max = 6583248
+
+# workload power at tt, release 2.0 power recovery on both outlines
+[[goal]]
+figure = "power_mw"
+max = 54.0
