@@ -22,7 +22,8 @@ power-clock-paths:
 
 # A copy of the run whose instance table has one unreadable line must fail on that line,
 # a copy whose report lacks the power figures must fail on them, a DEF cut after its header
-# must stop the clock path count, and figures without the link beats must stop the savings
+# must stop the clock path count, and figures without the link beats or without the tree power
+# of each first gate must stop the savings
 power-budget-bad:
 	@test -d $(POWER_RUN) || { echo "power budget: no run folder $(POWER_RUN)"; exit 1; }
 	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/run
@@ -56,4 +57,10 @@ power-budget-bad:
 	@if python3 scripts/power_measures.py --budget $(POWER_BAD)/budget > $(POWER_BAD)/measures.log 2>&1; \
 	then cat $(POWER_BAD)/measures.log; echo "power measures: passed figures without the link beats"; exit 1; fi
 	@grep "figures.json lacks beats" $(POWER_BAD)/measures.log || { cat $(POWER_BAD)/measures.log; exit 1; }
-	@echo "power budget: all four bad inputs failed as they must"
+	@python3 -c "import json, sys; facts = json.load(open(sys.argv[1])); del facts['first_gate_tree_mw']; \
+	  json.dump(facts, open(sys.argv[2], 'w'))" $(POWER_OUT)/figures.json $(POWER_BAD)/budget/figures.json
+	@echo "measures on figures without the tree power of each first gate, which must fail"
+	@if python3 scripts/power_measures.py --budget $(POWER_BAD)/budget > $(POWER_BAD)/gates.log 2>&1; \
+	then cat $(POWER_BAD)/gates.log; echo "power measures: passed figures without the first gates' tree power"; exit 1; fi
+	@grep "figures.json lacks first_gate_tree_mw" $(POWER_BAD)/gates.log || { cat $(POWER_BAD)/gates.log; exit 1; }
+	@echo "power budget: all five bad inputs failed as they must"

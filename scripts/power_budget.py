@@ -752,14 +752,32 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
             if column == 2:
                 register_behind[name] += instances[cell][4] / len(names)
 
-    # tree power ahead of the first gate on each clock path, by the unit of the pin
+    # first gates and ungated registers below each cell ahead of the gates
+    gates_below = defaultdict(set)
+    ends_below = defaultdict(set)
+    unit_below = defaultdict(list)
+    ungated_set = set(ungated)
     for (inst, pin), (clock, parent, depth) in sinks.items():
         path = clock_path(tree, parent) if parent else []
-        gate = next((cell for cell in path if kind_of(netlist, cell) == "gate"), None)
-        if gate is None:
-            continue
-        for cell in path[:path.index(gate)]:
-            ahead_of_gate[(unit_of(inst) or "top", gate)] += instances[cell][4] / len(served[cell])
+        first = next((cell for cell in path if kind_of(netlist, cell) == "gate"), None)
+        if first is not None:
+            unit_below[first].append(unit_of(inst) or "top")
+        end = (unit_of(inst) or "top") if inst in ungated_set else None
+        for cell in path[:path.index(first)] if first else path:
+            gates_below[cell].add(first)
+            ends_below[cell].add(end)
+
+    # Credit a tree cell to a first gate only when every pin below it sits behind that gate. A cell
+    # that also feeds another gate or an ungated pin keeps running at the union of their enables.
+    for gate in unit_below:
+        ahead_of_gate[gate] = 0.0
+    ungated_tree = defaultdict(float)
+    for cell, below in gates_below.items():
+        if len(below) == 1 and None not in below:
+            ahead_of_gate[next(iter(below))] += instances[cell][4]
+        ends = ends_below[cell]
+        if len(ends) == 1 and None not in ends:
+            ungated_tree[next(iter(ends))] += instances[cell][4]
     ungated_clock = sum(register_share[inst] for inst in ungated)
     unit_gate_duty = {unit_of(gate): duty_of[gate] for gate in gates
                       if unit_of(gate) and re.fullmatch(r"u_\w+(\.u_\w+)?\.u_gate\.u_cell", gate)}
@@ -845,9 +863,9 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
                   "unchanged": {row[0]: row[1:] for row in edge_rows}, "stems": stem_rows,
                   "ahead_mw": mw(ahead), "gates_mw": mw(gates_power), "gate_duty": duty_of,
                   "place": {row[0]: row[1:] for row in place_rows},
-                  "ahead_of_gate_mw": [[unit, gate, mw(share)] for (unit, gate), share in sorted(ahead_of_gate.items())],
-                  "ungated_share_by_unit": {unit: mw(sum(register_share[inst] for inst in ungated
-                                                         if (unit_of(inst) or "top") == unit)) for unit in ungated_units},
+                  "first_gate_tree_mw": [[majority(unit_below[gate], {}), gate, mw(power)]
+                                         for gate, power in sorted(ahead_of_gate.items())],
+                  "ungated_tree_by_unit": {unit: mw(ungated_tree[unit]) for unit in ungated_units},
                   "ungated_own_by_unit": {unit: mw(sum(instances[inst][4] for inst in ungated
                                                        if (unit_of(inst) or "top") == unit)) for unit in ungated_units}})
 

@@ -10,6 +10,9 @@ import sys
 WORD_BITS = 32
 CLEAR_CYCLES = 1024
 
+# Keep these gates where they are, because their enable path has no slack to give to an earlier edge.
+FIXED_GATES = {"u_link.u_write_gate.u_cell": "enable from hist_valid, worst setup path of outline B"}
+
 
 class Broken(Exception):
     pass
@@ -54,28 +57,40 @@ def measures(facts):
 
     # first gate of every clock path moved up to the root of its subtree
     parts = {}
-    for unit, gate, share in figure(facts, "ahead_of_gate_mw"):
+    left_out = {}
+    for unit, gate, power in figure(facts, "first_gate_tree_mw"):
         if gate not in duty:
             raise Broken("figures.json gives no duty for the gate %s" % gate)
+        if gate in FIXED_GATES:
+            left_out[gate] = power * (1 - duty[gate])
+            continue
         name = "banks and walk table" if re.fullmatch(r"u_(bank\d|walk)", unit) else unit
-        parts[name] = parts.get(name, 0.0) + share * (1 - duty[gate])
+        parts[name] = parts.get(name, 0.0) + power * (1 - duty[gate])
     if not parts:
         raise Broken("figures.json gives no tree power ahead of a gate")
+    missing = sorted(set(FIXED_GATES) - set(left_out))
+    if missing:
+        raise Broken("figures.json lists no first gate %s to leave out" % ", ".join(missing))
     saving = sum(parts.values())
     largest = sorted(parts.items(), key=lambda item: -item[1])[:4]
     rows.append(["2", "first gates at the root of their subtrees", saving,
-                 ", ".join("%s %.3f" % item for item in largest)])
+                 "cells serving one gate alone, %s, left out %s" % (
+                     ", ".join("%s %.3f" % item for item in largest),
+                     ", ".join("%s %.3f (%s)" % (gate, left_out[gate], FIXED_GATES[gate]) for gate in sorted(left_out)))])
 
-    # the ungated configuration registers behind the unit gate
+    # the ungated configuration registers behind a gate of their own
     config_duty = duty.get("u_config.u_gate.u_cell")
     if config_duty is None:
         raise Broken("figures.json gives no duty for u_config.u_gate.u_cell")
     clear = CLEAR_CYCLES / figure(facts, "window_cycles")
-    share = figure(facts, "ungated_share_by_unit", "u_config")
+    registers = figure(facts, "ungated_units", "u_config")
+    tree = figure(facts, "ungated_tree_by_unit", "u_config")
     own = figure(facts, "ungated_own_by_unit", "u_config")
-    saving = (share + own) * (1 - config_duty - clear)
-    rows.append(["3", "ungated u_config registers behind its gate", saving,
-                 "(%.3f + %.3f) x (1 - %.4f - %.4f)" % (share, own, config_duty, clear)])
+    saving = (own + tree) * (1 - config_duty - clear)
+    rows.append(["3", "ungated u_config registers behind a gate of their own", saving,
+                 "%d registers and the tree cells serving them alone, (%.3f + %.3f) x (1 - %.4f - %.4f), "
+                 "the enable duty taken at its lower bound, the u_config gate's and the clear's cycles" % (
+                     registers, own, tree, config_duty, clear)])
 
     # the filter's coefficient stage loaded on a template change
     stage = group(facts, "u_detect.u_filter.coefficient_stage[]")
