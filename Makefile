@@ -15,7 +15,7 @@ include flow/spares.mk
 include releases.mk
 include scripts/power.mk
 
-.PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps place early early-gpl eq-place eq-gpl ci signoff signoff-outline signoff-both signoff-only
+.PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps extra-bench extra-bench-taps extra-bench-bad place early early-gpl eq-place eq-gpl ci signoff signoff-outline signoff-both signoff-only
 
 help:
 	@echo "make setup        install the Debian packages that the project uses"
@@ -23,6 +23,8 @@ help:
 	@echo "make model-test   run the reference model's own checks"
 	@echo "make bench        run the testbench on the RTL through the sign-off command"
 	@echo "make bench-taps   run the testbench at 6 and 8 taps"
+	@echo "make extra-bench  run the second testbench (tb_extra) at 12 taps, extra-bench-taps at 6 and 8"
+	@echo "make extra-bench-bad  the second testbench on RTL with each fault of tests/cases/faults that it must catch"
 	@echo "make model        check the protocol models (outside CI)"
 	@echo "make syn          synthesize build/syn/rainfall_hdp.v"
 	@echo "make flow-gpl     lay out outline \$$OUTLINE through global placement"
@@ -75,6 +77,24 @@ bench-mutants:
 # The sign-off bench cannot set parameters, so the other template lengths run on a copy of the top
 bench-taps:
 	bash scripts/bench_taps.sh 6 8
+
+# Second testbench, with the runs that the power measures' hazards need
+extra-bench:
+	bash scripts/extra_bench.sh 12
+
+extra-bench-taps:
+	bash scripts/extra_bench.sh 6 8
+
+# Each fault is applied to the release 2.0 baseline RTL, in which its run must fail at every length
+EXTRA_BAD_RTL ?= 581104b
+
+extra-bench-bad:
+	bash scripts/extra_bench.sh -r $(EXTRA_BAD_RTL) -o build/extra_bench/coefficient_stage_held \
+	  -p tests/cases/faults/coefficient_stage_held.patch -f template_rewrite -f reset_core_reuse 6 8 12
+	bash scripts/extra_bench.sh -r $(EXTRA_BAD_RTL) -o build/extra_bench/irq_write_clock \
+	  -p tests/cases/faults/irq_write_clock.patch -f irq_follow 6 8 12
+	bash scripts/extra_bench.sh -r $(EXTRA_BAD_RTL) -o build/extra_bench/irq_one_cycle_late \
+	  -p tests/cases/faults/irq_one_cycle_late.patch -f irq_follow 6 8 12
 
 # Layout up to placement
 place: flow-place

@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import copy
 import math
 import random
 import sys
@@ -767,6 +768,196 @@ def add_review(case, taps, log):
     log(f"  {case.rejected} draws rejected")
 
 
+# Cases of the second testbench, under tests/cases/extra
+
+# Tap of templates 1 and 2 that holds 8 and is rewritten to 4
+REWRITE_TAP = {6: 2, 8: 3, 12: 5}
+REWRITE_VALUE = 4
+EXTRA_FOLDER = "extra"
+
+
+def records_differ(model, other, bins):
+    # Process the bins on copies, so that neither model keeps the result
+    return copy.deepcopy(model).histogram(0, 0, bins) != copy.deepcopy(other).histogram(0, 0, bins)
+
+
+def make_template_rewrite(taps, log):
+    rng = random.Random(9100 + taps)
+    case = Case("template_rewrite", hdp.HdpModel(taps, GUARD))
+    configure(case)
+    tap = REWRITE_TAP[taps]
+    assert TEMPLATES[taps][2][tap] == 8 and TEMPLATES[taps][1][tap] == 8
+
+    # Send a pair on template 2, rewrite one of its taps and send the same bins again
+    draw = checked(case, lambda: draw_pair_histogram(rng, taps, 2))
+    first = case.histogram(2, draw.bins)
+    stale = copy.deepcopy(case.model)
+    case.write(hdp.template_address(2, tap), REWRITE_VALUE)
+    second = case.histogram(6, draw.bins)
+    assert first.template == second.template == 2 and second.entries
+    assert records_differ(stale, case.model, draw.bins)
+    case.read(hdp.template_address(2, tap))
+    log(f"  template 2 tap {tap}: {summary(first)} before, {summary(second)} after")
+
+    # Run a refilter of template 1 beside a first pass of template 3 on both sides of a rewrite
+    # of template 1. The second histogram of each pair has no return, so no window of its own
+    # follows.
+    def overlapping_pair():
+        draw = checked(case, lambda: draw_pair_histogram(rng, taps, 1))
+        empty = checked(case, lambda: draw_isolated_histogram(rng, taps, 3, 0))
+        listed = case.histogram(1, draw.bins)
+        quiet = case.histogram(3, empty.bins)
+        assert listed.template == 1 and any(entry.refit for entry in listed.entries)
+        assert quiet.template == 3 and not quiet.entries
+        return draw, listed
+
+    _, before = overlapping_pair()
+    stale = copy.deepcopy(case.model)
+    case.write(hdp.template_address(1, tap), REWRITE_VALUE)
+    draw, after = overlapping_pair()
+    assert records_differ(stale, case.model, draw.bins)
+    case.read(hdp.template_address(1, tap))
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    log(f"  template 1 tap {tap}: {summary(before)} before, {summary(after)} after,"
+        f" {case.rejected} draws rejected")
+    return [case]
+
+
+def make_reset_core_reuse(taps, log):
+    rng = random.Random(9200 + taps)
+    model = hdp.HdpModel(taps, GUARD)
+
+    # Configure and use template 2 last
+    first = Case("reset_core_reuse_a", model)
+    configure(first)
+    for channel, template in ((1, 1), (2, 2)):
+        draw = checked(first, lambda: draw_pair_histogram(rng, taps, template))
+        assert first.histogram(channel, draw.bins).template == template
+    assert model.template[2] != [hdp.RESET_TEMPLATE] * taps
+
+    # Cut a histogram short with the core reset
+    middle = Case("reset_core_reuse_b", model)
+    middle.sequence = first.sequence
+    packet = hdp.histogram_packet(3, middle.next_sequence(), draw_pair_histogram(rng, taps, 0).bins)
+    middle.beats = packet
+    middle.records = model.run(packet[:200])
+    assert not middle.records
+    model.reset_core()
+
+    # Select template 2 again under the reset thresholds. The reset RATE_THR give template 2
+    # from 16,384 to 65,535 photons, which three returns over 40 a bin stay inside.
+    last = Case("reset_core_reuse_c", model)
+    last.sequence = middle.sequence
+    stale = copy.deepcopy(model)
+    for k, c in enumerate(TEMPLATES[taps][2]):
+        stale.write_register(hdp.template_address(2, k), c)
+
+    def reused(draw):
+        result = model.analyse(draw.bins)
+        return result.template == 2 and explains(result, draw) and records_differ(stale, model, draw.bins)
+
+    for channel in (2, 5):
+        for _ in range(200):
+            draw = draw_isolated_histogram(rng, taps, 2, 3)
+            if reused(draw):
+                break
+            last.rejected += 1
+        else:
+            raise RuntimeError(f"{last.name}: no draw selected template 2 with the intended returns")
+        last.histogram(channel, draw.bins)
+    last.read(hdp.template_address(2, REWRITE_TAP[taps]))
+    last.read(hdp.rate_address(1))
+    last.read(hdp.ADDRESS_IRQ_STATUS)
+    log("  after reset: " + "; ".join(f"template {r.template} photons {r.photons} {summary(r)}"
+                                      for r in last.results))
+    log(f"  records a {len(first.records)}, b {len(middle.records)}, c {len(last.records)},"
+        f" {first.rejected + last.rejected} draws rejected")
+    return [first, middle, last]
+
+
+def make_irq_follow(taps, log):
+    rng = random.Random(9300 + taps)
+    case = Case("irq_follow", hdp.HdpModel(taps, GUARD))
+    configure(case)
+    template = TEMPLATES[taps][0]
+    model = case.model
+
+    def returns_at(peaks):
+        cells = spread_cells(rng, len(peaks), 4 * taps + 20)
+        return noisy_bins(rng, taps, template, BACKGROUND[0], list(zip(peaks, cells)))
+
+    def crowded(result):
+        return result.overflow and result.saturated and len(result.first_pass) >= 6
+
+    def overflowing(result):
+        return result.overflow and not result.saturated
+
+    def saturating(result):
+        return result.saturated and not result.overflow
+
+    def plain(result):
+        return result.entries and not result.overflow and not result.saturated
+
+    # Raise column done, overflow and saturation with one summary, with a stray data beat
+    # right behind its histogram, then clear them and mask them within a few cycles
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    bins = accepted(case, lambda: returns_at([480] * 5 + [6000]), crowded)
+    case.histogram(COLUMN_LAST, bins)
+    case.send([0x00000123])
+    assert model.irq_status == 0xF
+    case.write(hdp.ADDRESS_IRQ_STATUS, hdp.IRQ_OVERFLOW)
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    case.write(hdp.ADDRESS_IRQ_ENABLE, 0x6)
+    case.write(hdp.ADDRESS_IRQ_ENABLE, 0xF)
+    case.write(hdp.ADDRESS_IRQ_STATUS, hdp.IRQ_SATURATION)
+    case.write(hdp.ADDRESS_IRQ_STATUS, hdp.IRQ_COLUMN_DONE)
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    case.write(hdp.ADDRESS_IRQ_STATUS, hdp.IRQ_PACKET_ERROR)
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    assert model.irq_status == 0
+
+    # Mask and unmask around a column done, a saturation and a reserved header
+    case.histogram(COLUMN_LAST, accepted(case, lambda: returns_at([480, 480]), plain))
+    case.write(hdp.ADDRESS_IRQ_ENABLE, 0x0)
+    case.write(hdp.ADDRESS_IRQ_ENABLE, hdp.IRQ_COLUMN_DONE)
+    case.histogram(4, accepted(case, lambda: returns_at([6000]), saturating))
+    case.write(hdp.ADDRESS_IRQ_ENABLE, hdp.IRQ_SATURATION)
+    case.send([hdp.header_beat(hdp.KIND_RESERVED, 4, case.next_sequence())] + [0x00000456, 0x00000789])
+    case.write(hdp.ADDRESS_IRQ_ENABLE, 0xF)
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    assert model.irq_status == 0xB
+    case.write(hdp.ADDRESS_IRQ_STATUS, 0xF)
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+
+    # Clear each flag right behind the summary that set it, and cut a histogram short
+    case.histogram(COLUMN_LAST, accepted(case, lambda: returns_at([480]), plain))
+    case.write(hdp.ADDRESS_IRQ_STATUS, hdp.IRQ_COLUMN_DONE)
+    case.histogram(3, accepted(case, lambda: returns_at([480] * 6), overflowing))
+    case.write(hdp.ADDRESS_IRQ_STATUS, hdp.IRQ_OVERFLOW)
+    case.send([0x00000ABC])
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    assert model.irq_status == hdp.IRQ_PACKET_ERROR
+    case.send(hdp.histogram_packet(5, case.next_sequence(), returns_at([480]))[:100])
+    case.histogram(6, accepted(case, lambda: returns_at([480]), plain))
+    case.write(hdp.ADDRESS_IRQ_STATUS, hdp.IRQ_PACKET_ERROR)
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    assert model.irq_status == 0 and model.irq_enable == 0xF
+
+    # End with a column done, which the bench takes with the record port held
+    result = case.histogram(COLUMN_LAST, accepted(case, lambda: returns_at([480, 480]), plain))
+    assert model.irq() == hdp.IRQ_COLUMN_DONE and len(result.entries) < hdp.LIST_SIZE
+    case.read(hdp.ADDRESS_IRQ_STATUS)
+    log(f"  {len(case.results)} histograms, {len(case.records)} records, {case.rejected} draws rejected")
+    return [case]
+
+
+EXTRA_MAKERS = {
+    "template_rewrite": make_template_rewrite,
+    "reset_core_reuse": make_reset_core_reuse,
+    "irq_follow": make_irq_follow,
+}
+
+
 MAKERS = {
     "workload": make_workload,
     "hidden": make_hidden,
@@ -782,16 +973,19 @@ MAKERS = {
 }
 
 
-def generate(output, taps_list=TAPS_LIST, names=tuple(MAKERS), quiet=False):
+def generate(output, taps_list=TAPS_LIST, names=tuple(MAKERS) + tuple(EXTRA_MAKERS), quiet=False):
     def log(text):
         if not quiet:
             print(text, flush=True)
 
     for taps in taps_list:
-        folder = output / f"t{taps}"
         for name in names:
+            if name in MAKERS:
+                maker, folder = MAKERS[name], output / f"t{taps}"
+            else:
+                maker, folder = EXTRA_MAKERS[name], output / EXTRA_FOLDER / f"t{taps}"
             log(f"t{taps} {name}")
-            for case in MAKERS[name](taps, log):
+            for case in maker(taps, log):
                 case.save(folder)
                 log(f"  wrote {case.name}: {len(case.beats)} beats, {len(case.records)} records")
 
@@ -800,7 +994,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
     parser.add_argument("--output", type=Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--taps", type=int, nargs="+", default=list(TAPS_LIST), choices=TAPS_LIST)
-    parser.add_argument("--case", nargs="+", default=list(MAKERS), choices=list(MAKERS))
+    names = list(MAKERS) + list(EXTRA_MAKERS)
+    parser.add_argument("--case", nargs="+", default=names, choices=names)
     arguments = parser.parse_args()
     generate(arguments.output, arguments.taps, arguments.case)
     print("make_cases: done")

@@ -575,7 +575,7 @@ def test_case_files_current():
 
 def test_case_file_format():
     beats_files = sorted(CASES.rglob("*.beats.hex"))
-    assert len(beats_files) == 3 * 15, len(beats_files)
+    assert len(beats_files) == 3 * (15 + 5), len(beats_files)
     for path in beats_files:
         beats = read_hex(path, 8)
         assert beats and beats[0] >> 31, path
@@ -614,6 +614,78 @@ def test_edges_wide_products():
         summary = [r for r in records if r["type"] == hdp.RECORD_SUMMARY][-1]
         assert summary["template"] == 3 and summary["count"] >= 1, taps
         assert max(coefficients) * max(bins) >= 1 << 19, taps
+
+
+# Check the cases of the second testbench
+
+EXTRA = CASES / make_cases.EXTRA_FOLDER
+
+
+def histograms_in(beats):
+    # Return the bins of every complete histogram packet, in link order
+    found = []
+    for n, beat in enumerate(beats):
+        if beat >> 31 and (beat >> 29) & 3 == hdp.KIND_HISTOGRAM and n + 512 < len(beats):
+            data = beats[n + 1:n + 513]
+            if not any(word >> 31 for word in data):
+                found.append([value for word in data for value in (word & 0xFFF, (word >> 12) & 0xFFF)])
+    return found
+
+
+def test_extra_template_rewrite():
+    for taps in make_cases.TAPS_LIST:
+        folder = EXTRA / f"t{taps}"
+        records = [hdp.decode_record(r) for r in read_hex(folder / "template_rewrite.records.hex", 16)]
+        bins = histograms_in(read_hex(folder / "template_rewrite.beats.hex", 8))
+        address = hdp.template_address(2, make_cases.REWRITE_TAP[taps])
+        writes = [n for n, r in enumerate(records)
+                  if r["type"] == hdp.RECORD_ECHO and r["write"] and r["address"] == address]
+        assert [records[n]["value"] for n in writes] == [8, make_cases.REWRITE_VALUE], taps
+        rewrite = writes[1]
+        summaries = [n for n, r in enumerate(records) if r["type"] == hdp.RECORD_SUMMARY]
+        earlier = max(n for n in summaries if n < rewrite)
+        later = min(n for n in summaries if n > rewrite)
+        assert records[earlier]["template"] == records[later]["template"] == 2, taps
+        assert bins[0] == bins[1], taps
+        returns = [[(r["range"], r["intensity"], r["width"]) for r in records[start:end] if r["type"] == hdp.RECORD_RETURN]
+                   for start, end in ((0, earlier), (rewrite, later))]
+        assert returns[0] and returns[1] and returns[0] != returns[1], taps
+
+
+def test_extra_reset_core_reuse():
+    for taps in make_cases.TAPS_LIST:
+        folder = EXTRA / f"t{taps}"
+        before = [hdp.decode_record(r) for r in read_hex(folder / "reset_core_reuse_a.records.hex", 16)]
+        after = [hdp.decode_record(r) for r in read_hex(folder / "reset_core_reuse_c.records.hex", 16)]
+        assert not read_hex(folder / "reset_core_reuse_b.records.hex", 16), taps
+        last = [r for r in before if r["type"] == hdp.RECORD_SUMMARY][-1]
+        first = next(r for r in after if r["type"] == hdp.RECORD_SUMMARY)
+        assert last["template"] == first["template"] == 2, taps
+        assert hdp.RESET_RATE_THR[1] <= first["photons"] < hdp.RESET_RATE_THR[2] and first["count"] >= 1, taps
+        tap = hdp.template_address(2, make_cases.REWRITE_TAP[taps])
+        programmed = [r["value"] for r in before if r["type"] == hdp.RECORD_ECHO and r["write"] and r["address"] == tap]
+        read_back = [r["value"] for r in after if r["type"] == hdp.RECORD_ECHO and not r["write"] and r["address"] == tap]
+        assert programmed == [8] and read_back == [hdp.RESET_TEMPLATE], taps
+
+
+def test_extra_irq_follow():
+    for taps in make_cases.TAPS_LIST:
+        folder = EXTRA / f"t{taps}"
+        records = [hdp.decode_record(r) for r in read_hex(folder / "irq_follow.records.hex", 16)]
+        beats = read_hex(folder / "irq_follow.beats.hex", 8)
+        status = [r["value"] for r in records
+                  if r["type"] == hdp.RECORD_ECHO and not r["write"] and r["address"] == hdp.ADDRESS_IRQ_STATUS]
+        assert status == [0x0, 0xB, 0x2, 0x0, 0xB, 0x0, 0x2, 0x0, 0x1], (taps, status)
+        cleared = enables = 0
+        for n, beat in enumerate(beats[:-1]):
+            if beat >> 31 and (beat >> 29) & 3 == hdp.KIND_WRITE and not beats[n + 1] >> 31:
+                if beat & 0xFFF == hdp.ADDRESS_IRQ_STATUS:
+                    cleared |= beats[n + 1] & 0xF
+                if beat & 0xFFF == hdp.ADDRESS_IRQ_ENABLE:
+                    enables |= ~beats[n + 1] & 0xF
+        assert cleared == 0xF and enables == 0xF, taps
+        crowded = next(r for r in records if r["type"] == hdp.RECORD_SUMMARY)
+        assert crowded["channel"] == make_cases.COLUMN_LAST and crowded["overflow"] and crowded["saturated"], taps
 
 
 # Run every check

@@ -50,6 +50,14 @@ modes = ["scan"]
 output_ns = [0.0, 6.5]
 load_ff = 20
 
+# Second testbench, with the runs that the power measures' hazards need. The sign-off runs it in
+# coverage and mutants.
+[[extra_bench]]
+top = "rainfall_hdp_extra_tb"
+files = ["tb_extra/rainfall_hdp_extra_tb.sv"]
+plusargs = ["+test=template_rewrite", "+test=reset_core_reuse", "+test=irq_follow"]
+timescale = "1ns/1ps"
+
 # SRAM abstracts with a gate area on every input pin, the copies that the layout was made with, and
 # behavioural models that keep the kit's timing of the read data but print nothing
 [[macro]]
