@@ -31,6 +31,7 @@ module config_regs #(
   output reg [9:0] walk_write_address,
   output reg [7:0] walk_write_data,
   output reg [4*TAPS*8-1:0] coefficients,
+  output template_write,
   output reg [3:0] cfar_rank,
   output reg [7:0] cfar_scale,
   output reg [23:0] min_level,
@@ -97,6 +98,22 @@ module config_regs #(
 
   wire apply = state == APPLY;
   wire write_now = apply & request_write;
+  wire request_taken = request & (in_flight == 4'd0) & ~clear_busy;
+
+  // clock the state, interrupt and walk clear registers only around events
+  // Keep this gate apart from u_gate, whose registers change only at a write. Count a request only once it
+  // can be taken, because one that waits for the histograms ahead of it changes nothing. Run the clock in
+  // reset too, since a simulator applies the asynchronous reset only at an edge.
+  wire event_clk;
+  wire event_enable = ~rst_n | (state != IDLE) | request_taken | clear_busy | walk_write_enable | histogram_accepted |
+                      summary | packet_error | (irq != (irq_status & irq_enable));
+
+  clock_gate u_event_gate (
+    .clk(clk),
+    .enable(event_enable),
+    .scan_en(scan_en),
+    .gated_clk(event_clk)
+  );
 
   // set interrupt status from events
   wire [3:0] events = {
@@ -107,36 +124,40 @@ module config_regs #(
   };
   wire [3:0] cleared = (write_now & is_irq_status) ? request_value[3:0] : 4'd0;
   wire [3:0] irq_status_next = (irq_status & ~cleared) | events;
+  wire [3:0] irq_next = irq_status & irq_enable;
 
-  always @(posedge clk or negedge rst_n)
+  always @(posedge event_clk or negedge rst_n)
     if (!rst_n) begin
       irq_status <= 4'd0;
       irq <= 4'd0;
     end else begin
       irq_status <= irq_status_next;
-      irq <= irq_status & irq_enable;
+      irq <= irq_next;
     end
 
   // count histograms ahead of a configuration packet
-  always @(posedge clk or negedge rst_n)
+  wire [3:0] in_flight_next = in_flight + {3'd0, histogram_accepted} - {3'd0, summary};
+
+  always @(posedge event_clk or negedge rst_n)
     if (!rst_n)
       in_flight <= 4'd0;
     else
-      in_flight <= in_flight + {3'd0, histogram_accepted} - {3'd0, summary};
+      in_flight <= in_flight_next;
 
   // clear the walk table after reset
-  always @(posedge clk or negedge rst_n)
+  wire clear_busy_next = clear_busy & (clear_address != 10'd1023);
+  wire [9:0] clear_address_next = clear_busy ? clear_address + 10'd1 : clear_address;
+  wire walk_write_enable_next = clear_busy | (write_now & is_walk);
+
+  always @(posedge event_clk or negedge rst_n)
     if (!rst_n) begin
       clear_busy <= 1'b1;
       clear_address <= 10'd0;
       walk_write_enable <= 1'b0;
     end else begin
-      walk_write_enable <= clear_busy | (write_now & is_walk);
-      if (clear_busy) begin
-        clear_address <= clear_address + 10'd1;
-        if (clear_address == 10'd1023)
-          clear_busy <= 1'b0;
-      end
+      clear_busy <= clear_busy_next;
+      clear_address <= clear_address_next;
+      walk_write_enable <= walk_write_enable_next;
     end
 
   always @(posedge clk)
@@ -153,39 +174,48 @@ module config_regs #(
   assign walk_read_address = walk_read ? request_address[9:0] : fit_walk_address;
 
   // apply a packet once no histogram is ahead of it
-  always @(posedge clk or negedge rst_n)
+  reg [2:0] state_next;
+  reg walk_read_next;
+
+  always @(*) begin
+    state_next = state;
+    walk_read_next = 1'b0;
+    case (state)
+      IDLE: begin
+        if (request_taken)
+          state_next = APPLY;
+      end
+      APPLY: begin
+        if (is_walk && !request_write) begin
+          walk_read_next = 1'b1;
+          state_next = WALK_LATCH;
+        end else begin
+          state_next = ECHO;
+        end
+      end
+      WALK_LATCH: begin
+        state_next = WALK_CAPTURE;
+      end
+      WALK_CAPTURE: begin
+        state_next = ECHO;
+      end
+      ECHO: begin
+        if (!record_full)
+          state_next = IDLE;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always @(posedge event_clk or negedge rst_n)
     if (!rst_n) begin
       state <= IDLE;
       walk_read <= 1'b0;
     end else begin
-      walk_read <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (request && in_flight == 4'd0 && !clear_busy)
-            state <= APPLY;
-        end
-        APPLY: begin
-          if (is_walk && !request_write) begin
-            walk_read <= 1'b1;
-            state <= WALK_LATCH;
-          end else begin
-            state <= ECHO;
-          end
-        end
-        WALK_LATCH: begin
-          state <= WALK_CAPTURE;
-        end
-        WALK_CAPTURE: begin
-          state <= ECHO;
-        end
-        ECHO: begin
-          if (!record_full)
-            state <= IDLE;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
+      walk_read <= walk_read_next;
     end
 
   wire file_clk;
@@ -198,6 +228,9 @@ module config_regs #(
     .scan_en(scan_en),
     .gated_clk(file_clk)
   );
+
+  // mark the cycle whose write lands in the coefficients
+  assign template_write = write_now & is_template;
 
   // Write table entries through constant selects, since a variable part-select on the left is
   // read differently by some tools.
@@ -286,11 +319,14 @@ module config_regs #(
   end
 
   // hold the walk value for the echo
+  wire echo_error_next = apply ? ~mapped : echo_error;
+
+  always @(posedge event_clk)
+    echo_error <= echo_error_next;
+
   always @(posedge clk) begin
-    if (state == APPLY) begin
-      echo_error <= ~mapped;
+    if (state == APPLY)
       echo_value <= request_value[7:0];
-    end
     if (state == WALK_CAPTURE)
       echo_value <= walk_read_data;
   end
@@ -307,5 +343,12 @@ module config_regs #(
   always @(posedge clk)
     if (rst_n)
       assert (!(walk_read && fit_walk_read));
+
+  // check that no event register would change while event_clk is stopped
+  always @(posedge clk)
+    if (rst_n && !event_enable)
+      assert ({irq_status, irq, in_flight, clear_busy, clear_address, walk_write_enable, state, walk_read, echo_error}
+              === {irq_status_next, irq_next, in_flight_next, clear_busy_next, clear_address_next,
+                  walk_write_enable_next, state_next, walk_read_next, echo_error_next});
 
 endmodule

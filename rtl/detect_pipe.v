@@ -8,6 +8,7 @@ module detect_pipe #(
   input                    rst_n,
   input                    scan_en,
   input  [4*TAPS*8-1:0]    coefficients,
+  input                    template_write,
   input  [3:0]             cfar_rank,
   input  [7:0]             cfar_scale,
   input  [23:0]            min_level,
@@ -46,11 +47,12 @@ module detect_pipe #(
   wire                     select_active;
 
   // Gate the clock while no word is in flight
-  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge,
+  // and at a template write, which the filter must see although the datapath is then idle.
 
   reg                      busy_flag;
 
-  wire                     enable = !rst_n || in_valid || busy_flag || filter_active || cfar_active || select_active || stream_done || win_cand || win_done;
+  wire                     enable = !rst_n || in_valid || busy_flag || filter_active || cfar_active || select_active || stream_done || win_cand || win_done || template_write;
 
   clock_gate u_gate (
     .clk(clk),
@@ -88,7 +90,9 @@ module detect_pipe #(
   ) u_filter (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .coefficients(coefficients),
+    .template_write(template_write),
     .in_valid(in_valid),
     .in_ctx(in_ctx),
     .in_first(in_first),
@@ -120,6 +124,7 @@ module detect_pipe #(
   ) u_cfar (
     .clk(gated_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfar_rank(cfar_rank),
     .cfar_scale(cfar_scale),
     .min_level(min_level),

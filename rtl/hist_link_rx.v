@@ -124,9 +124,26 @@ module hist_link_rx (
   // write the input register into the FIFO
   wire [3:0] write_pointer_next = write_pointer + {3'b000, input_valid};
 
-  always @(posedge write_clk)
-    if (input_valid)
-      storage[write_pointer[2:0]] <= input_data;
+  // clock each word only when it is written
+  // Take these gates from clk_hist itself. Their enables imply that of u_write_gate, so a gate behind it
+  // would only add a clock level.
+  genvar word_index;
+  generate
+    for (word_index = 0; word_index < DEPTH; word_index = word_index + 1) begin : g_word
+      localparam [2:0] WORD = word_index;
+      wire word_clk;
+
+      clock_gate u_word_gate (
+        .clk(clk_hist),
+        .enable(input_valid & (write_pointer[2:0] == WORD)),
+        .scan_en(scan_en),
+        .gated_clk(word_clk)
+      );
+
+      always @(posedge word_clk)
+        storage[word_index] <= input_data;
+    end
+  endgenerate
 
   always @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n) begin
@@ -163,9 +180,13 @@ module hist_link_rx (
   assign read_pointer_in_hist[0] = read_pointer_in_hist[1] ^ read_gray_in_hist[0];
 
   // Count the beat taken at this edge and the one in the input register, and keep room for two more.
-  wire [3:0] occupancy_next = write_pointer_next - read_pointer_in_hist + {3'b000, accept};
+  // Let the beat taken at this edge choose between two bounds, so that hist_valid reaches the enable of
+  // u_write_gate through a few gates and no adder. A count of 15 wraps to 0 with that beat, as in the sum.
+  wire [3:0] occupancy_held = write_pointer_next - read_pointer_in_hist;
+  wire room_held = occupancy_held <= DEPTH - 2;
+  wire room_taken = (occupancy_held <= DEPTH - 3) | (occupancy_held == 4'd15);
 
-  assign ready_next = read_alive_in_hist & (occupancy_next <= DEPTH - 2);
+  assign ready_next = read_alive_in_hist & (accept ? room_taken : room_held);
 
   always @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n)

@@ -7,7 +7,9 @@ module matched_filter #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    scan_en,
   input  [4*TAPS*8-1:0]    coefficients,
+  input                    template_write,
   input                    in_valid,
   input                    in_ctx,
   input                    in_first,
@@ -67,10 +69,36 @@ module matched_filter #(
 
   always @(posedge clk) begin
     operand_stage <= operands;
-    coefficient_stage <= coefficient_set;
     outside_stage <= outside[FLAGS-1:0];
     outside_pairs <= outside_stage;
   end
+
+  // Load coefficients when the template or its taps change
+
+  reg  [1:0]               stage_template;
+  reg                      stage_reload;
+  wire                     stage_load = stage_reload || in_template != stage_template;
+  wire                     stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_load),
+    .scan_en(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    coefficient_stage <= coefficient_set;
+    stage_template <= in_template;
+  end
+
+  // A pending reload loads the stage at the next edge, so the flag only holds the write strobe.
+  // It comes out of reset set, because a core reset restores the flat taps.
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      stage_reload <= 1'b1;
+    else
+      stage_reload <= template_write;
 
   // Carry tags beside the data
 

@@ -7,6 +7,7 @@ module os_cfar #(
 ) (
   input                 clk,
   input                 rst_n,
+  input                 scan_en,
   input  [3:0]          cfar_rank,
   input  [7:0]          cfar_scale,
   input  [23:0]         min_level,
@@ -130,6 +131,45 @@ module os_cfar #(
   genvar j;
   genvar k;
 
+  // Register the snapshot tags
+
+  reg                   held_valid;
+  reg                   held_ctx;
+  reg  [3:0]            held_order_ctx;
+  reg                   held_first;
+  reg                   held_last;
+  reg  [8:0]            held_index;
+  reg  [1:0]            held_tested;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else
+      held_valid <= in_valid;
+
+  // The order bits take four copies of held_ctx, each for every fourth position, so that each copy
+  // drives a small part of the load of use_lower, whose path through the rank network is the tightest
+  // of the stage.
+  always @(posedge clk) begin
+    held_ctx <= in_ctx;
+    held_order_ctx <= {4{in_ctx}};
+    held_first <= in_first;
+    held_last <= in_last;
+    held_index <= in_index;
+    held_tested <= in_tested;
+  end
+
+  // Clock the remaining snapshots only for a valid word
+
+  wire                  snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .scan_en(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
   // Shift the new pair into the context's window
 
   wire [SPAN*WIDTH-1:0] base_value;
@@ -160,23 +200,29 @@ module os_cfar #(
         end
 
         assign base_value[p*WIDTH +: WIDTH] = in_first ? {WIDTH{1'b0}} : (in_ctx ? window_value : stream_value);
+
+        // Read a held value from the context register, which took the same value at the same edge
+        if (held_value_needed(p)) begin : reused
+          assign held_value[p*WIDTH +: WIDTH] = held_ctx ? window_value : stream_value;
+        end
       end else begin : dropped
         assign base_value[p*WIDTH +: WIDTH] = {WIDTH{1'b0}};
       end
 
-      if (held_value_needed(p)) begin : held
+      if (held_value_needed(p) && !kept_value_needed(p)) begin : held
         reg [WIDTH-1:0] snapshot;
 
-        always @(posedge clk)
+        always @(posedge snapshot_clk)
           snapshot <= new_value[p*WIDTH +: WIDTH];
 
         assign held_value[p*WIDTH +: WIDTH] = snapshot;
-      end else begin : skipped
+      end else if (!held_value_needed(p)) begin : skipped
         assign held_value[p*WIDTH +: WIDTH] = {WIDTH{1'b0}};
       end
 
       for (d = 1; d <= REACH; d = d + 1) begin : order
         localparam BIT = p * REACH + d - 1;
+        localparam SELECT = d == 1 && (p == LOWER || p == UPPER || p == UPPER - 1);
 
         // Compare each new cell with the older cells it will be ranked against
         if (p < 2 && compare_needed(p, d)) begin : compared
@@ -199,46 +245,31 @@ module os_cfar #(
           end
 
           assign base_order[BIT] = in_first ? 1'b0 : (in_ctx ? window_order : stream_order);
+
+          // Read a held order bit from the context register, as for the values
+          if (held_order_needed(p, d) && !SELECT) begin : reused
+            assign held_order[BIT] = held_order_ctx[p%4] ? window_order : stream_order;
+          end
         end else begin : dropped
           assign base_order[BIT] = 1'b0;
         end
 
-        if (held_order_needed(p, d)) begin : held
+        // Keep a snapshot where no context register holds the bit, and for the three bits that pick the
+        // cell under test, because they select the rank network and a multiplexer ahead of them would eat
+        // the little slack of that path.
+        if (held_order_needed(p, d) && (SELECT || !kept_order_needed(p, d))) begin : held
           reg snapshot;
 
-          always @(posedge clk)
+          always @(posedge snapshot_clk)
             snapshot <= new_order[BIT];
 
           assign held_order[BIT] = snapshot;
-        end else begin : skipped
+        end else if (!held_order_needed(p, d)) begin : skipped
           assign held_order[BIT] = 1'b0;
         end
       end
     end
   endgenerate
-
-  // Register the snapshot tags
-
-  reg                   held_valid;
-  reg                   held_ctx;
-  reg                   held_first;
-  reg                   held_last;
-  reg  [8:0]            held_index;
-  reg  [1:0]            held_tested;
-
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      held_valid <= 1'b0;
-    else
-      held_valid <= in_valid;
-
-  always @(posedge clk) begin
-    held_ctx <= in_ctx;
-    held_first <= in_first;
-    held_last <= in_last;
-    held_index <= in_index;
-    held_tested <= in_tested;
-  end
 
   // Pick the cell of the pair that can be a local maximum
 

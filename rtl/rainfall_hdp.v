@@ -223,6 +223,7 @@ module rainfall_hdp #(
   wire [71:0] win_outputs;
   wire win_done;
   wire [4*TAPS*8-1:0] coefficients;
+  wire template_write;
   wire [4*20-1:0] gains;
   wire sub_read;
   wire sub_window;
@@ -454,6 +455,7 @@ module rainfall_hdp #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .coefficients(coefficients),
+    .template_write(template_write),
     .cfar_rank(cfar_rank),
     .cfar_scale(cfar_scale),
     .min_level(min_level),
@@ -557,6 +559,7 @@ module rainfall_hdp #(
     .walk_write_address(walk_write_address),
     .walk_write_data(walk_write_data),
     .coefficients(coefficients),
+    .template_write(template_write),
     .cfar_rank(cfar_rank),
     .cfar_scale(cfar_scale),
     .min_level(min_level),
