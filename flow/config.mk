@@ -44,9 +44,11 @@ export MAX_ROUTING_LAYER = met5
 export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
 # Clock tree, routing and finish
+include $(FLOW_DIR)/clock.mk
+export CLOCK_SLEW_AIM
 include $(FLOW_DIR)/route.mk

@@ -250,6 +250,9 @@ set clear_box [lmap value [list [expr {$core_notch_x - 3 * $site_width}] $core_b
 odb::dbBlockage_create $block {*}$clear_box
 
 # Block the channel mouths softly
+# The notch counts as a block too. Outline b's datapath filled the mouth of the channel between bank4
+# and the notch and overflowed met2 there by a track.
+dict set boxes notch [list $core_notch_x $core_bottom $width $core_notch_y]
 set mouth $::env(CHANNEL_MOUTH)
 set mouths 0
 set roles [dict keys $boxes]
