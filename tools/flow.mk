@@ -24,9 +24,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Settings that the flow's repair steps source from the router's own commands
 FLOW_REPAIR_HOOK = $(FLOW_ROOT)/tools/repair.tcl
 
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it. 0.2 ns keeps every register
-# within the 300 ps that sign-off allows around the mean arrival at the ports.
-FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.2
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and its leaves aim at the
+# libraries' pace unless -max_slew sets the aim. Both come from flow/clock.mk.
+include $(FLOW_ROOT)/flow/clock.mk
+FLOW_CTS_ARGS = -max_skew $(CLOCK_SKEW_LIMIT) -max_slew $(CLOCK_SLEW_AIM)
 
 # Run the router's own session on one stage database
 FLOW_SESSION = OUTLINE=$(OUTLINE) $(LAYPNR) -threads 8 -no_splash -exit
@@ -35,9 +36,10 @@ FLOW_SESSION = OUTLINE=$(OUTLINE) $(LAYPNR) -threads 8 -no_splash -exit
 FLOW_SYNTH_INPUTS = $(FLOW_NETLIST) $(addprefix $(FLOW_ROOT)/constraints/,flow.sdc common.sdc) $(FLOW_ROOT)/scripts/sram_views.py
 FLOW_FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(addprefix $(FLOW_ROOT)/flow/,settings.mk outline.tcl die.tcl \
 	scan_swap.tcl pins.tcl pins.csv floorplan.tcl tapcell.tcl pdn.tcl margins.tcl)
-FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl detail_place.tcl spares.tcl) \
-	$(if $(filter b,$(OUTLINE)),$(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_a/scan_chains.tsv)
-FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk cts_repair.tcl) $(FLOW_REPAIR_HOOK)
+FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,global_place.tcl gate_groups.tcl scan_stitch.tcl detail_place.tcl \
+	spares.tcl) $(if $(filter b,$(OUTLINE)),$(addprefix $(FLOW_WORK)/results/sky130hd/rainfall_hdp/outline_a/,scan_chains.tsv \
+	clock_gates.tsv))
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,clock.mk route.mk cts_repair.tcl) $(FLOW_REPAIR_HOOK)
 FLOW_GRT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk global_route.tcl antennas.tcl) $(FLOW_REPAIR_HOOK)
 FLOW_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk eco.tcl)
 FLOW_FINISH_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk fill_trim.tcl)
