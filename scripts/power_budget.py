@@ -815,10 +815,13 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
     totals = [sum(entry[index] for entry in edges.values()) for index in range(5)]
     edge_rows.append(["total", totals[0], totals[1] / 1e6, totals[2] / 1e6, totals[3] / 1e6,
                       100.0 * totals[3] / totals[1], 100.0 * totals[1] / totals[4]])
-    stem_rows = [[name, count, rising / 1e6, unchanged / 1e6, 100.0 * unchanged / rising if rising else 0.0,
-                  100.0 * rising / free, mw(own), mw(share), mw(behind)]
-                 for name, (count, rising, changes, unchanged, free, own, share, behind) in
-                 sorted(stems.items(), key=lambda item: -item[1][3])[:STEMS]]
+    # List every register group in the figures, so that a measure finds its group after a change,
+    # and the largest in the table
+    all_stem_rows = [[name, count, rising / 1e6, unchanged / 1e6, 100.0 * unchanged / rising if rising else 0.0,
+                      100.0 * rising / free, mw(own), mw(share), mw(behind)]
+                     for name, (count, rising, changes, unchanged, free, own, share, behind) in
+                     sorted(stems.items(), key=lambda item: -item[1][3])]
+    stem_rows = all_stem_rows[:STEMS]
     bands = Counter()
     for row in rows:
         bands[min(9, int(row[4] // 10))] += 1
@@ -860,7 +863,7 @@ def clock_gating(instances, activity, netlist, tree, sinks, unit_of, window_ns, 
                   "ungated_units": dict(ungated_units), "ungated_clock_mw": mw(ungated_clock),
                   "ungated_own_mw": mw(ungated_own), "clock_tree_mw": mw(clock_total),
                   "gating_by_unit": {row[0]: row[1:] for row in unit_rows},
-                  "unchanged": {row[0]: row[1:] for row in edge_rows}, "stems": stem_rows,
+                  "unchanged": {row[0]: row[1:] for row in edge_rows}, "stems": all_stem_rows,
                   "ahead_mw": mw(ahead), "gates_mw": mw(gates_power), "gate_duty": duty_of,
                   "place": {row[0]: row[1:] for row in place_rows},
                   "first_gate_tree_mw": [[majority(unit_below[gate], {}), gate, mw(power)]

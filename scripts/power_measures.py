@@ -83,14 +83,19 @@ def measures(facts):
     if config_duty is None:
         raise Broken("figures.json gives no duty for u_config.u_gate.u_cell")
     clear = CLEAR_CYCLES / figure(facts, "window_cycles")
-    registers = figure(facts, "ungated_units", "u_config")
-    tree = figure(facts, "ungated_tree_by_unit", "u_config")
-    own = figure(facts, "ungated_own_by_unit", "u_config")
-    saving = (own + tree) * (1 - config_duty - clear)
-    rows.append(["3", "ungated u_config registers behind a gate of their own", saving,
-                 "%d registers and the tree cells serving them alone, (%.3f + %.3f) x (1 - %.4f - %.4f), "
-                 "the enable duty taken at its lower bound, the u_config gate's and the clear's cycles" % (
-                     registers, own, tree, config_duty, clear)])
+    if "u_config" in figure(facts, "ungated_units"):
+        registers = figure(facts, "ungated_units", "u_config")
+        tree = figure(facts, "ungated_tree_by_unit", "u_config")
+        own = figure(facts, "ungated_own_by_unit", "u_config")
+        saving = (own + tree) * (1 - config_duty - clear)
+        rows.append(["3", "ungated u_config registers behind a gate of their own", saving,
+                     "%d registers and the tree cells serving them alone, (%.3f + %.3f) x (1 - %.4f - %.4f), "
+                     "the enable duty taken at its lower bound, the u_config gate's and the clear's cycles" % (
+                         registers, own, tree, config_duty, clear)])
+    else:
+        # Report the measure as in place once no u_config register runs on the ungated clock
+        rows.append(["3", "ungated u_config registers behind a gate of their own", 0.0,
+                     "in place, no u_config register is ungated"])
 
     # the filter's coefficient stage loaded on a template change
     stage = group(facts, "u_detect.u_filter.coefficient_stage[]")
