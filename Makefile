@@ -183,6 +183,7 @@ signoff-outline:
 
 # Both outlines and the pin comparison between them
 signoff-both:
+	$(MAKE) --no-print-directory bench-taps extra-bench-taps extra-bench-bad
 	$(MAKE) --no-print-directory signoff-outline OUTLINE=a
 	$(MAKE) --no-print-directory signoff-outline OUTLINE=b
 	$(MAKE) --no-print-directory compare-pins compare-pins-bad
