@@ -267,6 +267,60 @@ each is kept in the README.
      - The testbench's ``INFO`` read-back (``check_info``) in CI; release 1.2's
        bench failing on release 2.0 at that read (``make release-bench-1.2``,
        run 21); ``make check-revision`` on each final netlist and its bad case.
+   * - 28
+     - Measure 3 of the section Power put the 29 ungated ``u_config`` registers behind
+       the unit's write gate with a widened enable. After the walk-table clear,
+       ``walk_write_enable`` kept its last 1 and port 0 wrote entry 1023 in every
+       cycle (about 1.6 mW). The first configuration packet raised its request in
+       IDLE, but the state machine got no edge to leave IDLE, so the parser held
+       and every case hung. ``in_flight`` missed ``histogram_accepted``, and
+       ``irq`` missed the edge after each event.
+     - serious
+     - The 29 registers have a gate of their own, enabled whenever the state is not
+       IDLE, a request, clear or walk write is pending, a histogram is accepted or
+       summarized, a packet error occurs, ``irq`` differs from
+       ``IRQ_STATUS & IRQ_ENABLE``, or the core reset is asserted. An assertion in
+       ``config_regs`` holds every one of them to its next value while that enable
+       is low. The write gate keeps its own enable.
+     - Bench runs ``workload``, ``barrier`` and ``reset_core`` on the changed RTL;
+       the second bench's ``irq_follow``, which fails with ``irq`` on the write
+       gate's clock or a cycle late (``make extra-bench-bad``).
+   * - 29
+     - Measure 4 loaded the filter's coefficient stage only when the template index
+       changed. A histogram with template 2, a write of ``TEMPLATE[2][5]`` from 8
+       to 4 applied at the barrier, and a second histogram with template 2 kept the
+       old tap, as did a core reset alone whose first histogram reused the held
+       index, because the stage has no reset.
+     - serious
+     - The stage loads on an index change or a pending reload. The reload flag is
+       set by the core reset and by every applied ``TEMPLATE`` write, and cleared
+       when the stage loads.
+     - The second bench's ``template_rewrite`` at 6, 8 and 12 taps and
+       ``reset_core_reuse``, both failing on the index-only stage
+       (``make extra-bench-bad``); ``make four-state``.
+   * - 30
+     - Measure 2 moved the first gate of each clock path up to the root of its
+       subtree. Outline B's worst setup path ran from ``hist_valid`` to the enable
+       of ``u_link.u_write_gate`` at +0.119 ns, and the 4.0 ns input delay is a
+       requirement, so no clock cell can move ahead of that gate.
+     - serious
+     - That gate stays at the leaves and its term leaves the estimate. No other
+       gate moves up either: once the credit is restricted as in row 31, measure 2
+       is worth 0.178 mW on outline A and 0.265 mW on outline B, which the grouped
+       clock gates of the clocking section more than take.
+     - The power estimate (``make power-budget``), and func setup at ss on both
+       layouts, which holds the write gate's enable path.
+   * - 31
+     - Measures 2 and 3 spread the power of the top ``clk_core`` cells over every
+       clock pin below them and credited the gated pins' share as saved, although
+       those cells also serve the synchronizers and the ungated registers, and a
+       cell shared by several gates runs at the union of their enables.
+     - moderate
+     - ``scripts/power_measures.py`` credits only cells whose pins all sit behind one
+       first gate, and measure 3 only what lies below its new gate. Measure 2 falls
+       from 0.924 to 0.178 mW and measure 3 from 0.282 to 0.199 mW on outline A.
+     - ``make power-budget`` and its fifth bad input in ``make power-budget-bad``;
+       the sign-off's power check on the release layouts.
 
 Rows 14 to 16 come from a second review of the plan's subtraction loop, and rows 17 to
 20 from the review of the revised loop. The cases of rows 14 to 16 were run on the
@@ -274,7 +328,10 @@ model and the RTL as they then stood and failed on both. The case of row 17 fail
 the revised model before the D-cell rule, row 18 was run on the model, and row 20 was
 read from the register map. Rows 21 to 26 come from a review of the documents,
 constraints and run records after the freeze, in which nothing was run. Row 27 follows
-from release 1.1, which changed reset values while ``INFO`` stayed the same.
+from release 1.1, which changed reset values while ``INFO`` stayed the same. Rows 28 to
+31 come from a review of the section Power's measures before the power recovery of
+release 2.0. The cases of rows 28 and 29 were written as faults of the RTL and fail
+in the second bench, and rows 30 and 31 were read from the layouts and the estimate.
 
 The reviewers found these sound: the macro area (1.91 mm2) and the estimated outline
 at 42.3% (A) and 47.4% (B), the macro rows with their halos, pin counts against edge
