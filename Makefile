@@ -85,15 +85,13 @@ extra-bench:
 extra-bench-taps:
 	bash scripts/extra_bench.sh 6 8
 
-# Each fault is applied to the release 2.0 baseline RTL, in which its run must fail at every length
-EXTRA_BAD_RTL ?= 581104b
-
+# Each fault is applied to a copy of the RTL, in which its runs must fail at every length
 extra-bench-bad:
-	bash scripts/extra_bench.sh -r $(EXTRA_BAD_RTL) -o build/extra_bench/coefficient_stage_held \
+	bash scripts/extra_bench.sh -o build/extra_bench/coefficient_stage_held \
 	  -p tests/cases/faults/coefficient_stage_held.patch -f template_rewrite -f reset_core_reuse 6 8 12
-	bash scripts/extra_bench.sh -r $(EXTRA_BAD_RTL) -o build/extra_bench/irq_write_clock \
+	bash scripts/extra_bench.sh -o build/extra_bench/irq_write_clock \
 	  -p tests/cases/faults/irq_write_clock.patch -f irq_follow 6 8 12
-	bash scripts/extra_bench.sh -r $(EXTRA_BAD_RTL) -o build/extra_bench/irq_one_cycle_late \
+	bash scripts/extra_bench.sh -o build/extra_bench/irq_one_cycle_late \
 	  -p tests/cases/faults/irq_one_cycle_late.patch -f irq_follow 6 8 12
 
 # Layout up to placement
