@@ -93,6 +93,8 @@ extra-bench-bad:
 	  -p tests/cases/faults/irq_write_clock.patch -f irq_follow 6 8 12
 	bash scripts/extra_bench.sh -o build/extra_bench/irq_one_cycle_late \
 	  -p tests/cases/faults/irq_one_cycle_late.patch -f irq_follow 6 8 12
+	bash scripts/extra_bench.sh -o build/extra_bench/mutant_19 \
+	  -p tests/cases/faults/mutant_19_walk_select_active.patch -f scan_walk_hold 6 8 12
 
 # Layout up to placement
 place: flow-place

@@ -951,10 +951,49 @@ def make_irq_follow(taps, log):
     return [case]
 
 
+def make_scan_walk_hold(taps, log):
+    rng = random.Random(9400 + taps)
+    model = hdp.HdpModel(taps, GUARD)
+
+    # Draw the histogram of the b-segment under the reset values, to know its walk entries
+    fresh = hdp.HdpModel(taps, GUARD)
+    for _ in range(200):
+        draw = draw_isolated_histogram(rng, taps, 0, 3)
+        result = fresh.analyse(draw.bins)
+        if explains(result, draw):
+            break
+    else:
+        raise RuntimeError("scan_walk_hold: no draw gave the intended returns under the reset values")
+    used = sorted({walk_index(entry) for entry in result.entries} | {0, hdp.BINS - 1})
+
+    # Program those walk entries and read one back
+    first = Case("scan_walk_hold_a", model)
+    for index in used:
+        first.write(hdp.walk_address(index), walk_curve(index))
+    first.read(hdp.walk_address(used[-1]))
+    programmed = list(model.walk)
+
+    # The clear after the reset runs with every chip select inactive, so the walk table keeps
+    # its content while every register returns to its reset value
+    model.reset_core()
+    model.walk = programmed
+    last = Case("scan_walk_hold_b", model)
+    last.sequence = first.sequence
+    for index in used:
+        last.read(hdp.walk_address(index))
+    result = last.histogram(2, draw.bins)
+    assert result.entries and all(programmed[walk_index(entry)] for entry in result.entries)
+    last.read(hdp.ADDRESS_IRQ_STATUS)
+    log(f"  walk entries {', '.join(f'{index:#05x}' for index in used)}; after reset: {summary(result)}")
+    log(f"  records a {len(first.records)}, b {len(last.records)}")
+    return [first, last]
+
+
 EXTRA_MAKERS = {
     "template_rewrite": make_template_rewrite,
     "reset_core_reuse": make_reset_core_reuse,
     "irq_follow": make_irq_follow,
+    "scan_walk_hold": make_scan_walk_hold,
 }
 
 

@@ -575,7 +575,7 @@ def test_case_files_current():
 
 def test_case_file_format():
     beats_files = sorted(CASES.rglob("*.beats.hex"))
-    assert len(beats_files) == 3 * (15 + 5), len(beats_files)
+    assert len(beats_files) == 3 * (15 + 7), len(beats_files)
     for path in beats_files:
         beats = read_hex(path, 8)
         assert beats and beats[0] >> 31, path
@@ -686,6 +686,21 @@ def test_extra_irq_follow():
         assert cleared == 0xF and enables == 0xF, taps
         crowded = next(r for r in records if r["type"] == hdp.RECORD_SUMMARY)
         assert crowded["channel"] == make_cases.COLUMN_LAST and crowded["overflow"] and crowded["saturated"], taps
+
+
+def test_extra_scan_walk_hold():
+    for taps in make_cases.TAPS_LIST:
+        folder = EXTRA / f"t{taps}"
+        before = [hdp.decode_record(r) for r in read_hex(folder / "scan_walk_hold_a.records.hex", 16)]
+        after = [hdp.decode_record(r) for r in read_hex(folder / "scan_walk_hold_b.records.hex", 16)]
+        written = {r["address"]: r["value"] for r in before
+                   if r["type"] == hdp.RECORD_ECHO and r["write"] and r["address"] >= hdp.ADDRESS_WALK}
+        read_back = {r["address"]: r["value"] for r in after
+                     if r["type"] == hdp.RECORD_ECHO and not r["write"] and r["address"] >= hdp.ADDRESS_WALK}
+        assert written and read_back == written and all(written.values()), taps
+        returns = [r for r in after if r["type"] == hdp.RECORD_RETURN]
+        used = {hdp.ADDRESS_WALK + (r["intensity"] >> 2) for r in returns}
+        assert len(returns) == 3 and used <= set(written), taps
 
 
 # Run every check

@@ -31,7 +31,7 @@ if [ -n "$patch" ] && [ ! -f "$patch" ]; then
   exit 2
 fi
 
-runs="template_rewrite reset_core_reuse irq_follow"
+runs="template_rewrite reset_core_reuse irq_follow scan_walk_hold"
 for run in $must_fail; do
   case " $runs " in *" $run "*) ;; *) echo "extra-bench: no run named $run"; exit 2 ;; esac
 done
@@ -76,7 +76,7 @@ for taps in "$@"; do
   # Build the bench once for this length
   echo "extra-bench: building at $taps taps"
   files=$(for file in $sources; do echo "$dir/src/$file"; done)
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
     --top-module rainfall_hdp_extra_tb --Mdir "$dir/obj" -o bench $files tb/models/*.v \
     tb_extra/rainfall_hdp_extra_tb.sv > "$dir/build.log" 2>&1 \
     || { tail -20 "$dir/build.log"; echo "extra-bench: the build failed at $taps taps"; exit 2; }

@@ -14,6 +14,7 @@ module rainfall_hdp_extra_tb;
   localparam int STALL_CYCLES = 20000;
   localparam int RUN_CYCLES = 400000;
   localparam int WALK_CLEAR_CYCLES = 1024;
+  localparam int SCAN_MARGIN_CYCLES = 64;
   localparam int CUT_BEATS = 200;
   localparam int HOLD_CYCLES = 10000;
   localparam int NEVER = 1 << 30;
@@ -879,6 +880,26 @@ module rainfall_hdp_extra_tb;
       hold_record--;
   endfunction
 
+  // Check that the scan_walk_hold case programs a walk entry and reads it back after the reset
+  function automatic void check_walk_case();
+    logic [63:0] write_echo;
+    logic [63:0] read_echo;
+    for (int i = 0; i < segment_first[1]; i++) begin
+      write_echo = expected_records[i];
+      if (write_echo[63:62] == TYPE_ECHO && write_echo[49] && write_echo[47:46] == 2'b01 && write_echo[19:12] != 8'h00)
+        for (int j = segment_first[1]; j < expected_total; j++) begin
+          read_echo = expected_records[j];
+          if (read_echo[63:62] == TYPE_ECHO && !read_echo[49] && read_echo[47:36] == write_echo[47:36]
+              && read_echo[35:12] == write_echo[35:12]) begin
+            $display("walk entry %03h is written with %02h before the reset and read back after it", write_echo[45:36],
+                     write_echo[19:12]);
+            return;
+          end
+        end
+    end
+    fail("the scan_walk_hold case must write a walk entry before the reset and read the same value after it");
+  endfunction
+
   // Send one case whole and check its records
   task automatic run_case(input string name);
     int first;
@@ -970,6 +991,79 @@ module rainfall_hdp_extra_tb;
     check_final_irq("after reset_core_reuse_c");
   endtask
 
+  // Reset the core with scan_en at 1 through the walk-table clear, then read the walk table back
+  // The bench keeps the block idle while scan_en is 1, with no beat offered and no histogram in
+  // flight, because every clock gate is open and no macro answers a read then.
+  task automatic run_scan_walk_hold();
+    int first [0:1];
+    int beats [0:1];
+    int records [0:1];
+    int reset_packet;
+    int release_cycle;
+    load_beats("scan_walk_hold_a", first[0], beats[0]);
+    load_beats("scan_walk_hold_b", first[1], beats[1]);
+    require_header("scan_walk_hold_a", first[0]);
+    require_header("scan_walk_hold_b", first[1]);
+    load_records("scan_walk_hold_a", records[0]);
+    load_records("scan_walk_hold_b", records[1]);
+    plan_beats(first[0], beats[0]);
+    plan_core_reset();
+    reset_packet = packets_planned;
+    plan_beats(first[1], beats[1]);
+    plan_interrupts();
+    check_walk_case();
+    start_tracking(0);
+
+    // Program the walk entries
+    start_source(first[0], beats[0], 1'b0);
+    wait (source_next == source_end);
+    await_records(records[0], 100);
+
+    // Assert rst_core_n alone and raise scan_en while it is asserted
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    reset_assert_time = $realtime;
+    rst_core_n = 1'b0;
+    tracking = 1'b0;
+    core_reset_since_sample = 1'b1;
+    hist_reset_since_sample = 1'b1;
+    $display("rst_core_n asserted at core cycle %0d", core_cycle);
+    #0.5;
+    check_reset_outputs("right after rst_core_n was asserted");
+    repeat (2) @(posedge clk_core);
+    #(core_period * 0.3);
+    scan_en = 1'b1;
+    $display("scan_en raised at core cycle %0d", core_cycle);
+    repeat (2) @(posedge clk_core);
+    @(posedge clk_hist);
+    #(hist_period * 0.3);
+
+    // Release it and hold scan_en through the clear
+    packets_taken = reset_packet;
+    malformed_taken = after_dropped[reset_packet];
+    start_tracking(reset_packet);
+    rst_core_n = 1'b1;
+    release_cycle = core_cycle;
+    no_record_until = core_cycle + WALK_CLEAR_CYCLES;
+    no_record_reason = "within 1,024 core cycles of rst_core_n's release, before the walk table is cleared";
+    hist_release_pending = 1'b1;
+    $display("rst_core_n released at core cycle %0d with scan_en at 1", core_cycle);
+    while (core_cycle < release_cycle + WALK_CLEAR_CYCLES + SCAN_MARGIN_CYCLES) begin
+      @(posedge clk_core);
+      last_progress_cycle = core_cycle;
+    end
+    #(core_period * 0.3);
+    scan_en = 1'b0;
+    $display("scan_en lowered at core cycle %0d", core_cycle);
+
+    // Read the walk entries back and send a histogram that looks them up
+    start_source(first[1], beats[1], 1'b0);
+    wait (source_next == source_end);
+    $display("scan_walk_hold_b: all %0d beats sent at core cycle %0d", beats[1], core_cycle);
+    await_records(expected_total, DRAIN_CYCLES);
+    check_final_irq("after scan_walk_hold_b");
+  endtask
+
   // Main sequence
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -985,6 +1079,8 @@ module rainfall_hdp_extra_tb;
       run_case(test_name);
     else if (test_name == "reset_core_reuse")
       run_reset_reuse();
+    else if (test_name == "scan_walk_hold")
+      run_scan_walk_hold();
     else
       fail($sformatf("unknown test %s", test_name));
     $display("%0d histograms sent, %0d reported, %0d records checked, %0d packets and %0d malformed packets planned",
