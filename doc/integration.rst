@@ -108,7 +108,7 @@ IR drop
 
 The static drop limit is 3% on each rail, with each SRAM counted at 4 mW. The block's
 own drop, with its grid fed at every strap pin, is the same in both outlines
-(run 14):
+(run 25):
 
 ====== ============== ============== =============
 Rail   Worst drop     Share of 1.8 V Left to chip
@@ -119,7 +119,7 @@ VSS    0.40 mV        0.022%         2.978%
 
 It rests on the activity of the testbench's ``workload`` run (four returns in every
 histogram, the link saturated), with 4 mW added for each SRAM, for a block power of
-57.5 mW in A and 57.6 mW in B, 31.2 mW of it in the SRAMs. It is an estimate, because
+51.8 mW in A and 52.0 mW in B, 31.2 mW of it in the SRAMs. It is an estimate, because
 the SRAM power rests on typical-only views and the activity comes from a run without
 cell delays. Your grid's drop down to the strap pins adds to the block's, so the chip
 may spend the rest of the 3% on each rail.

@@ -35,14 +35,15 @@ Every landing runs the checks of::
     make ci
 
 That runs the reference model's checks, the four-state reset check and its bad case,
-the testbench with mutants and coverage through the sign-off command, synthesis and
+the testbench with mutants and coverage through the sign-off command, the second
+testbench's fault cases (``make extra-bench-bad``), synthesis and
 the spare check's small case with its bad copy. Then, for outline A and then outline
 B, it runs the layout flow through global placement and the floorplan and scan check
 of that layout, followed by the revision tie check on outline A's placed netlist with
 its bad case, and the bad cases of the pin comparison, the floorplan check and the
 abstract check. It ends, again for each outline, with the equivalence check of
 the globally placed netlist against the RTL and the early sign-off of that layout, and
-prints a count of passed and failed steps (19 steps). Outline B is placed after
+prints a count of passed and failed steps (20 steps). Outline B is placed after
 outline A because it stitches its scan chains by outline A's chain table. The model's
 checks print ``test_model: FAIL, ..., 0 failed, 1 known miss``, because the test of
 design-review finding 1 stays in as a known miss. CI passes that step when nothing
@@ -143,6 +144,10 @@ Target                     What it does
 ========================== ==========================================================
 ``make bench``             The testbench on the RTL, as sign-off runs it
 ``make bench-taps``        The testbench at 6 and 8 taps, on a copy of the top
+``make extra-bench``       The second testbench (``tb_extra``) at 12 taps, and
+                           ``extra-bench-taps`` at 6 and 8
+``make extra-bench-bad``   The second testbench on copies of the RTL with each fault
+                           of ``tests/cases/faults`` that it must catch
 ``make model``             The two Murphi models and their seeded faults (outside CI,
                            needs the Debian package ``rumur``, ``make setup``)
 ``make syn``               Synthesis into ``build/syn``
@@ -189,6 +194,7 @@ Folder              Contents
 ``doc/``            Specification, interface, integration, design review, releases
 ``rtl/``            The RTL, one module per file
 ``tb/``             Testbench and the simulation models of the kit cells
+``tb_extra/``       Second testbench, for the hazards of the power measures
 ``model/``          Reference model, case generator, protocol models
 ``tests/cases/``    Cases written by the reference model, and bad inputs of checks
 ``constraints/``    SDC by mode: ``func``, ``scan`` and the flow's
@@ -269,7 +275,16 @@ places the spare cells after detailed placement and before the clock trees, by t
 rule of ECO 2, on both outlines. Run 22 signed it off on both outlines from a fresh
 clone of commit ``024a648`` with ``--record`` (``runs/r22_signoff_2_0.rst``), and its
 figures are the baseline of the power recovery that the specification's section Power
-plans (run 23). No run with the release bars was made on it.
+plans (run 23).
+
+The release adds the power recovery to that baseline: gates for the link FIFO words,
+for the configuration unit's event registers, for the filter's coefficient stage and
+for the CFAR's remaining snapshots, no CFAR snapshot where a context register holds
+the same value, and clock trees designed for power (the specification's section on
+clock trees). It draws 51.813 mW on outline A and 51.981 mW on outline B on the
+workload, against 57.815 and 58.568 mW, within the goal of 54.0 mW. Run 25 signed it
+off on both outlines from a fresh clone with ``--record`` and then with the release
+bars, and handed it off (``runs/r25_release_2_0.rst``).
 
 Hand-off
 --------

@@ -592,6 +592,116 @@ is ``scan_en``, so that shift reaches every register. While ``scan_en`` is 1 eve
 macro's chip selects are held inactive. The block has nine scan chains: chains 0 to
 7 on ``clk_core`` and chain 8 on ``clk_hist``.
 
+Release 2.0 adds eleven gates of its own, each a ``clock_gate`` on ``scan_en``:
+
+=================================== ========= ==============================================
+Gate                                Registers Enabled by
+=================================== ========= ==============================================
+``u_link.g_word[k].u_word_gate``    32 each   ``input_valid`` with the write pointer at word
+(8, on ``clk_hist``)                          k
+``u_config.u_event_gate``           29        the core reset, a state other than IDLE, a
+                                              request that can be taken, the walk-table
+                                              clear or a walk write, an accepted or
+                                              summarized histogram, a packet error, or
+                                              ``irq`` unequal to ``IRQ_STATUS & IRQ_ENABLE``
+``u_detect.u_filter.u_stage_gate``  98        a template index unlike the loaded one, or a
+                                              reload set by the core reset and by every
+                                              applied ``TEMPLATE`` write
+``u_detect.u_cfar.u_snapshot_gate`` 95        ``in_valid`` of the CFAR's input
+=================================== ========= ==============================================
+
+The word gates take ``clk_hist`` itself and not the write gate's output, because their
+enables imply the write gate's. An assertion in ``config_regs`` holds each of the 29
+registers to its next value while ``u_event_gate`` is closed. A template write also
+opens the detection datapath's gate for one edge, so that the filter sees the reload
+at the barrier, when the datapath is otherwise stopped.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock trees are built after detailed placement, and they are designed for power,
+because before release 2.0's power recovery the tree of ``clk_core`` drew a fifth of
+the block's power (11.6 mW of 57.8 mW, run 22) with 1,984 buffers and inverters for
+7,810 clock pins. Four settings shape them.
+
+**Gates among their registers.** Synthesis gives each register enable a gate for
+about eleven registers, taken in name order, so that a gate's registers lay spread
+over the datapath and the tree builder put a buffer behind nearly every gate. Gates
+with the same clock, enable and test enable are interchangeable. After global
+placement the flow (``flow/gate_groups.tcl``) splits the registers of each such set by
+recursive bisection into as many compact groups as the set has gates, gives each gate
+the group nearest to it and places the gate at the group's centre. Outline B takes
+outline A's groups from ``clock_gates.tsv``, as it takes the scan chains, so that both
+outlines hold one netlist. On outline A (run 24, trial 3) the 602 gates' groups span
+176 um on average against 199 um as synthesized (the CFAR's 135 gates, 210 um against
+276 um), and a gate stands 9 um from its registers' centre after detailed placement,
+against 98 um in run 22 (91 um in the CFAR).
+
+**Slew aim.** A register clock pin may see at most 150 ps at the typical corner. Run
+22's slowest clock pin read 175 ps at the slow corner before routing and 101 ps at the
+typical corner in sign-off, a ratio of 0.58, so the limit stands at about 250 ps at
+the slow corner. The leaves aim at 220 ps there (``CLOCK_SLEW_AIM`` in
+``flow/clock.mk``), 12% under that, in place of the libraries' pace of 163 ps. At the
+slow corner a ``clkbuf_8`` reaches 220 ps at about 75 fF and an ``sdlclkp_4`` at about
+40 fF. A register clock pin is 1.66 fF and its share of a leaf wire about 3 fF, so a
+gate drives about eight registers and a ``clkbuf_8`` about fifteen at that aim,
+against five and ten at the libraries' pace. The tree builder fills each leaf up to
+the aim, so it needs no cluster size of its own. Given clusters of 30 within 100 um,
+it split the gates' groups and built 2,296 cells, and given a list of clock buffers
+without inverters its skew rose to 497 ps (run 24). Where rows lack room the builder
+eases the aim. On outline B it left two gates at bank 5's capture registers 15% over,
+which the typical corner read at 151.6 ps, so after the tree every leaf driver over the
+aim takes the next size of its own cell.
+
+**Skew limit.** The registers at the ports must stay within 300 ps of their mean
+arrival at every corner. The tree builder's limit of 0.2 ns (``CLOCK_SKEW_LIMIT``)
+includes what it keeps back for routing, and leaves a third of the window to the
+routed wires and the corners' spread.
+
+**Buffer list.** The builder picks buffers and inverters from the library by load.
+Inverter pairs stay allowed, because without them the tree came out later and with
+more skew.
+
+========================= =========== ============ =========== ============
+Figure                    Run 22, A   Release 2.0, Run 22, B   Release 2.0,
+                                      A                        B
+========================= =========== ============ =========== ============
+clk_core buffers          1,240       776          1,271       738
+clk_core inverters        745         472          686         515
+clk_core levels           15-19       11-16        14-19       12-16
+clk_core tree wire (mm)   257.3       209.1        249.2       206.3
+Clock network power (mW)  11.637      8.495        11.744      8.367
+========================= =========== ============ =========== ============
+
+The release figures are from run 24's third trial, whose layouts release 2.0
+reproduces (run 25).
+
+The clock tree step warns when the clock paths of two registers differ in more than
+16 cells. Release 2.0's trees give 18 cells on outline A and 20 on outline B, against
+24 and 22 in run 22. The project's sign-off times by the tables, which have no such
+rule, and the slack check passed on both outlines. ``make power-clock-paths`` reads
+the step's DEF and the final DEF, which agree on both outlines:
+
+========================================================= ========= =========
+Reading of release 2.0's trees                            Outline A Outline B
+========================================================= ========= =========
+A shallowest against a deepest ``clk_core`` register      21        18, 20, 22
+Two ``clk_core`` registers joined by a data path, at most 24        23
+``u_link.read_alive`` against its synchronizer            18        19
+A FIFO word against ``u_link.beat_data``                  20        20
+Count of the warning                                      18        20
+========================================================= ========= =========
+
+On outline A only the crossing from ``u_link.read_alive`` (13 cells from ``clk_core``)
+to the first stage of its synchronizer (5 cells from ``clk_hist``) gives 18. On outline
+B the commonest pair of a shallowest and a deepest register (``u_detect.busy_flag``,
+12 cells, against ``u_subtract.entry_outputs[135]``, 16 cells, sharing 4) gives 20, and
+so does a FIFO word against ``u_link.beat_data``. No one reading gives the count on
+both outlines, here or in run 22, so the step's count is not a pair of the final
+trees that the DEFs show, and its log names none. The spread itself comes from the
+gated branches: a register behind two gates is up to 16 cells from the port, and one
+behind no gate or one gate as few as 11 or 12.
+
 Floorplan
 ~~~~~~~~~
 
@@ -684,9 +794,90 @@ pairs in the clock tree step's DEF and in the final DEF
 failing on a broken instance table, a report without ``clock_power_mw``, a DEF cut
 after its header and budget figures without the link beats.
 
-Every figure in this section is from release 2.0's sign-off in run 22 (commit
-``024a648``), on outline A with outline B beside it, broken down in run 23
-(``runs/r23_power_budget.rst``).
+Release 2.0 is measured against its baseline, the layouts of run 22 (commit
+``024a648``), which had all of release 2.0's function but none of the power measures.
+The first subsection gives the two side by side. The breakdown after it is the
+baseline's, from run 22, broken down in run 23 (``runs/r23_power_budget.rst``), and it
+is what the measures were chosen from.
+
+Release 2.0 against its baseline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 keeps the baseline's function, cycle count (694 cycles a histogram) and
+workload, and draws 6.0 mW less on outline A and 6.6 mW less on outline B. The release
+figures are from run 24's third trial, whose layouts release 2.0 reproduces (run 25),
+and the goal of the specification is at most 54.0 mW on each outline.
+
+======================== ========= ========= ========= =========
+Group (mW)               Baseline, Release   Baseline, Release
+                         A         2.0, A    B         2.0, B
+======================== ========= ========= ========= =========
+Clock network            11.637    8.495     11.744    8.367
+Sequential               9.905     7.265     10.149    7.337
+Combinational            5.067     4.848     5.470     5.071
+SRAMs, by their Liberty  3.205     3.206     3.206     3.206
+SRAMs, fixed 7 x 4 mW    28.000    28.000    28.000    28.000
+Total                    57.815    51.813    58.568    51.981
+======================== ========= ========= ========= =========
+
+===================== =========== =========== ============ ============
+Unit, outline A (mW)  Own,        Own,        Tree share,  Tree share,
+                      baseline    release 2.0 baseline     release 2.0
+===================== =========== =========== ============ ============
+``u_detect.u_cfar``   6.756       5.121       4.640        2.867
+``u_detect.u_filter`` 3.599       3.337       1.703        1.347
+``u_link``            1.542       0.714       0.864        0.616
+``u_subtract``        0.491       0.480       1.109        0.889
+``u_xbar``            0.454       0.462       0.756        0.677
+``u_config``          0.335       0.239       0.444        0.300
+``u_parser``          0.301       0.284       0.244        0.190
+``u_fill``            0.253       0.237       0.330        0.243
+``u_detect.u_select`` 0.124       0.110       0.343        0.282
+``u_record``          0.080       0.098       0.153        0.144
+===================== =========== =========== ============ ============
+
+The savings came from three kinds of change, in this order of size:
+
+* **Redundant CFAR loads.** The CFAR held a snapshot of its whole window for the
+  stage that ranks the cell under test (``position[].held.snapshot[]``, 528 value bits
+  and 152 order bits), loaded in every cycle. In the cycle after a valid word, the
+  context register of the same position (``stream_value`` or ``window_value``, and
+  their order bits) was loaded with the same value at the same edge, so the snapshot
+  copied it. The ranking stage now reads the context register of the word's context
+  instead, through a multiplexer on a copy of the word's context bit. Snapshots stay
+  only for the window's last two positions, which no context register keeps, and for
+  the three order bits that select the rank network, whose path had 0.49 ns of slack.
+  These 95 registers load only when the CFAR's input is valid. The snapshot groups fell
+  from 3.348 mW to 0.489 mW on outline A, with their tree share, and the CFAR's logic
+  drew no more (1.662 mW against 1.702 mW). The context registers are loaded only when
+  their window position advances, for a word of their context, and their unchanged
+  edges are those of unchanged data bits, so they keep their loads.
+* **The clock tree plan** of the section on clock trees. On the baseline's netlist it
+  saved 1.52 mW on outline A and 3.13 mW on outline B (run 24, trial 1).
+* **Measures 1, 3 and 4**, with the design review's fixes (rows 28 and 29).
+
+=========================================== ============= =================== ==========
+Measure (outline A)                         Estimated     Registers and tree  Saved
+                                            saving (mW)   share (mW)          (mW)
+=========================================== ============= =================== ==========
+1. Link FIFO words, a gate each             1.133         1.271 to 0.316      0.955
+2. First gates moved up their subtrees      0.178         not made            0
+3. Configuration unit's ungated registers   0.199         0.602 to 0.355      0.247
+4. Coefficient stage, loaded on a change    0.440         0.444 to 0.027      0.417
+CFAR snapshots                              not estimated 3.348 to 0.489      2.859
+=========================================== ============= =================== ==========
+
+The middle column is each group's own power with its share of its own tree, so part of
+each saving is the tree plan's. Measure 3's row holds all of ``u_config``'s registers.
+Measure 2 was not made. Once only the cells that serve one gate alone are credited, it
+is worth 0.178 mW on outline A and 0.265 mW on outline B, the link's write gate must
+stay at the leaves for its enable path from ``hist_valid``, and the grouped gates of the
+clock tree plan already cut most of the cells behind the gates. Measures 5 to 7 stay
+as the baseline found them, and measure 8 became the clock tree plan.
+
+The release's timing stays within the specification: setup +0.351 ns and hold
++0.050 ns on outline A, +0.883 ns and +0.088 ns on outline B (run 24), and the measures
+moved no gate's clock edge, so no enable path lost time to them.
 
 Release 2.0's layouts carry the spare clusters that the flow places, 76 on outline A
 (1,368 cells) and 69 on outline B (1,242 cells). Their inputs are tied off and their
@@ -987,26 +1178,32 @@ the existing gates is counted.
    walk-table port gate, or an inferred gate) moves to the root of its subtree, so that
    the buffers now ahead of it run only at its duty. The saving is the tree power ahead
    of each gate that serves the pins behind it, times one minus the gate's duty, summed
-   over the gates: **0.924 mW** (0.921 mW), of which the banks and the walk table
-   0.421, ``u_config`` 0.219, ``u_record`` 0.068 and ``u_manager`` 0.055. This is the
+   over the gates. Only a cell whose pins all sit behind one first gate counts, since
+   the top cells also serve the synchronizers and the ungated registers, and a cell
+   shared by several gates runs at the union of their enables. The link's write gate
+   is left out, because its enable comes from ``hist_valid`` on the worst setup path of
+   outline B. That gives **0.178 mW** (0.265 mW), of which the banks and the walk table
+   0.134 and ``u_config`` 0.022. This is the
    decloning of section III.3 (Clock Gating) of *A 90nm Power Optimization Methodology
    and its' Application to the ARM 1136JF-S Microprocessor*, in which gating moves to
    the highest node of the clock tree. Cost: each enable must arrive before an earlier
    clock edge, by up to the 2.3 ns (2.9 ns) that the tree spends between its root and
-   the last register, and each enable path must be timed again. Changes the flow
-   (placement of the gates and the clock tree step). The banks' capture registers keep
-   their 100 um region.
+   the last register, so each gate could move only as far as its enable's slack
+   allows. Changes the flow (placement of the gates and the clock tree step). Not made
+   in release 2.0.
 3. **Gating the ungated ``u_config`` registers.** The 29 registers (the walk-table
-   clear address, the interrupt registers and the access state among them) move behind ``u_config``'s
-   gate, whose enable is widened by the clear and the interrupt events. With the gate's
-   duty of 3.2% and the clear's 1,024 cycles (2.9% of the window):
-   (0.185 + 0.115) x 0.939 = **0.282 mW** (0.320 mW). Cost: a few enable terms and no
-   new cell. The reset synchronizers and the ``u_link`` pointer synchronizers stay
+   clear address, the interrupt registers and the access state among them) get a gate
+   of their own, whose enable is listed under clock gating and test (the unit's write
+   gate would stop the unit, design review row 28). Counting only these registers and
+   the tree cells that serve them alone, with an enable duty of at least the write
+   gate's 3.2% and the clear's 2.9%: (0.115 + 0.097) x 0.939 = **0.199 mW**
+   (0.216 mW). Cost: one gate and its enable. The reset synchronizers and the ``u_link`` pointer synchronizers stay
    ungated, because they must sample at every edge. Changes the RTL (``config_regs``).
 4. **Loading the filter's coefficient stage only when the template changes.** 99.8% of
    its edges leave it unchanged: 0.998 x (0.230 + 0.211) = **0.440 mW** (0.435 mW).
-   Cost: one gate, a 2-bit compare of the template index and two registers. Changes
-   the RTL (``matched_filter``).
+   Cost: one gate, a 2-bit compare of the template index, the index register and a
+   reload flag, set by the core reset and by each applied ``TEMPLATE`` write (design
+   review row 29). Changes the RTL (``matched_filter``).
 5. **SRAM clocks and chip selects.** The port gates already pass the clock to a macro
    only at an access, and the accesses equal what the function needs, so gating them
    further saves **0 mW**. The fixed 28 mW is outside any design measure.
@@ -1028,9 +1225,9 @@ the existing gates is counted.
 ======================================== ========= =========
 Measures 1 to 4                          Outline A Outline B
 ======================================== ========= =========
-Estimated saving (mW)                    2.779     2.928
-Share of the power that measures reach   9.3%      9.6%
-Share of the total power                 4.8%      5.0%
+Estimated saving (mW)                    1.950     2.168
+Share of the power that measures reach   6.5%      7.1%
+Share of the total power                 3.4%      3.7%
 ======================================== ========= =========
 
 Together they cost about ten clock gates with their enables, and measure 2 the timing

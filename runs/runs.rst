@@ -48,6 +48,13 @@ r22   sign-off, A, B,  12     +0.194 (A) 0          +0.092 0        0     28,014
       release 2.0             +0.119 (B)            +0.087                              47.18% (B)
 r23   power budget,    12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
       release 2.0
+r24   power trials,    12     +0.351 (A) 0          +0.050 0        0     28,073        n/a
+      A, B                    +0.883 (B)            +0.088
+r25   sign-off and     12     +0.351 (A) 0          +0.050 0        0     28,073        41.97% (A)
+      release bars,           +0.883 (B)            +0.088                              46.75% (B)
+      release 2.0
+r26   CI, release 1.2  12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
+      from its commit
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -66,7 +73,8 @@ release 1.0's cells but for five registers.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the
 figures that its ``record`` check compares later runs with. It holds both outlines of
-release 2.0 from run 22. The figures of releases 1.0 to 1.2 stay in their own
+release 2.0 from run 25. The row of r24 gives its third trial, whose layouts run 25
+reproduced. The figures of releases 1.0 to 1.2 stay in their own
 commits (runs 14, 16 and 18).
 The slack of r17 is sign-off's for ECO 2 on outline A; r17's other runs were partial
 or were made again. The cells of r18 are those of release 1.2's synthesized netlist;
@@ -81,10 +89,11 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r11_route_b.rst``, ``r12_signoff_b.rst``, ``r13_signoff_a_b.rst``,
 ``r14_clean_checkout.rst``, ``r15_release_1_0_again.rst``, ``r16_eco1.rst``,
 ``r17_spares_revision.rst``, ``r18_release_1_2.rst``, ``r19_make_signoff.rst``,
-``r20_bench_2_0.rst``, ``r21_releases_from_commits.rst``, ``r22_signoff_2_0.rst``, ``r23_power_budget.rst``. The
+``r20_bench_2_0.rst``, ``r21_releases_from_commits.rst``, ``r22_signoff_2_0.rst``, ``r23_power_budget.rst``,
+``r24_power_trials.rst``, ``r25_release_2_0.rst``, ``r26_release_1_2_ci.rst``. The
 pictures ``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png``
 and ``congestion_b.png`` show the layouts of run 14, ``routed_a_eco1.png`` outline
 A of release 1.1 in run 16, with the five replaced registers ringed, and
 ``routed_a_1_2.png`` outline A of release 1.2 in run 18, with the spare clusters and
-the spares in use marked. ``routed_a_2_0.png`` is outline A of release 2.0 in run 22,
+the spares in use marked. ``routed_a_2_0.png`` is outline A of release 2.0 in run 25,
 as the flow draws it (``flow/picture.tcl``).
