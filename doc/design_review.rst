@@ -330,8 +330,10 @@ read from the register map. Rows 21 to 26 come from a review of the documents,
 constraints and run records after the freeze, in which nothing was run. Row 27 follows
 from release 1.1, which changed reset values while ``INFO`` stayed the same. Rows 28 to
 31 come from a review of the section Power's measures before the power recovery of
-release 2.0. The cases of rows 28 and 29 were written as faults of the RTL and fail
-in the second bench, and rows 30 and 31 were read from the layouts and the estimate.
+release 2.0. The case of row 29 and the ``irq`` part of row 28 were written as faults of
+the RTL and fail in the second bench. The rest of row 28 was read from the RTL, and the
+locked bench's runs, every one of which sends configuration packets, pass with the fix.
+Rows 30 and 31 were read from the layouts and the estimate.
 
 The reviewers found these sound: the macro area (1.91 mm2) and the estimated outline
 at 42.3% (A) and 47.4% (B), the macro rows with their halos, pin counts against edge
