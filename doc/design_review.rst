@@ -309,7 +309,8 @@ each is kept in the README.
        is worth 0.178 mW on outline A and 0.265 mW on outline B, which the grouped
        clock gates of the clocking section more than take.
      - The power estimate (``make power-budget``), and func setup at ss on both
-       layouts, which holds the write gate's enable path.
+       layouts of run 25, where the write gate's enable from ``hist_valid`` has
+       +1.262 ns (A) and +1.620 ns (B) against +0.119 ns on B in run 22.
    * - 31
      - Measures 2 and 3 spread the power of the top ``clk_core`` cells over every
        clock pin below them and credited the gated pins' share as saved, although

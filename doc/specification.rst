@@ -670,8 +670,19 @@ clk_core buffers          1,240       776          1,271       738
 clk_core inverters        745         472          686         515
 clk_core levels           15-19       11-16        14-19       12-16
 clk_core tree wire (mm)   257.3       209.1        249.2       206.3
+clk_core tree power (mW)  11.048      8.057        11.007      7.918
+clk_hist buffers          2           20           4           16
+clk_hist inverters        16          29           22          38
+clk_hist levels           4-7         5-7          3-5         5-6
+clk_hist tree wire (mm)   4.5         9.4          4.5         9.5
+clk_hist tree power (mW)  0.589       0.437        0.737       0.449
 Clock network power (mW)  11.637      8.495        11.744      8.367
 ========================= =========== ============ =========== ============
+
+The clock network's power is the sign-off's clock group, which also holds the gates
+that the trees pass through. ``clk_hist`` gained the eight word gates of the link FIFO,
+whose registers it now reaches through them, so its tree has more cells and wire but
+draws less.
 
 The release figures are from run 24's third trial, whose layouts release 2.0
 reproduces (run 25).
@@ -877,7 +888,10 @@ as the baseline found them, and measure 8 became the clock tree plan.
 
 The release's timing stays within the specification: setup +0.351 ns and hold
 +0.050 ns on outline A, +0.883 ns and +0.088 ns on outline B (run 24), and the measures
-moved no gate's clock edge, so no enable path lost time to them.
+moved no gate's clock edge, so no enable path lost time to them. The link's write gate
+takes its enable from ``hist_valid`` with +1.262 ns (A) and +1.620 ns (B) at the slow
+corner, against +0.119 ns on outline B before, because its tree now serves the link's
+control registers alone and the ready logic keeps an adder off that path.
 
 Release 2.0's layouts carry the spare clusters that the flow places, 76 on outline A
 (1,368 cells) and 69 on outline B (1,242 cells). Their inputs are tied off and their
@@ -1249,7 +1263,8 @@ What rests on estimates
   against 3.205 mW over the window).
 * The clock tree shares spread each cell's power evenly over the clock pins below it,
   and the savings assume that a register's power scales with the clock edges that
-  reach it. No measure was tried on a layout.
+  reach it. The measured savings of release 2.0 are given above, beside these
+  estimates.
 * The log of the clock tree step does not say which register pairs its depth count
   covers, and outline B's 22 cells were not reproduced.
 
