@@ -382,8 +382,11 @@ include the six banks and the walk table (1.911 mm2 of macros together). Clock t
 repair buffers and taps add to the count in the layout. Release 2.0, with the CFAR
 reset values and the revision tie cells in its RTL, synthesizes to 28,014 standard
 cells with the same 8,105 registers and 616 clock gates (``make syn``), because
-synthesis restructures some decode logic. Its layout counts are in the run record of
-its first sign-off.
+synthesis restructures some decode logic. With the power measures it synthesizes to
+28,073 standard cells, with 7,527 registers and 626 clock gates (run 25): the CFAR
+keeps 585 fewer snapshot registers and reads its context registers through
+multiplexers instead, and the link receiver loses its FIFO's hold multiplexers. Its
+layout counts are in the run records of runs 22 and 25.
 
 Detection datapath contract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
