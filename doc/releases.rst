@@ -52,15 +52,20 @@ else fails and the miss is listed in ``signoff/pending``.
 To sign off release 2.0 and hand it off, run from a fresh clone::
 
     make signoff SIGNOFF_ARGS=--record
+    signoff run signoff/rainfall_hdp.toml --release
+    signoff run signoff/rainfall_hdp_b.toml --release
     make handoff HANDOFF_RUN=rNN
 
-``make signoff`` synthesizes the RTL, lays out outline A and then outline B to GDS,
+``make signoff`` first runs both benches at 6 and 8 taps and the second bench's
+faults. It then synthesizes the RTL, lays out outline A and then outline B to GDS,
 runs the spare check and its bad case, the project's own checks and the whole
 sign-off of each outline, and compares the pins of the two. ``SIGNOFF_ARGS`` goes to
 both sign-off runs. With ``--record`` a run writes its figures into
 ``runs/signoff.csv``, where the next run is held to them, and without it the run is
-compared with them. ``make handoff`` then builds the hand-off of both outlines in
-``build/handoff/`` from those layouts and their sign-off reports. The thread count of
+compared with them. The two release runs apply the release bars to the same layouts,
+with nothing open, and their reports replace the first runs' in ``build/signoff/``.
+``make handoff`` then builds the hand-off of both outlines in ``build/handoff/`` from
+those layouts and the release runs' reports. The thread count of
 every layout step is pinned, so the same commit gives the same layout.
 
 ``build/`` holds every result. It may be a link to a cache folder, and a clean
