@@ -17,11 +17,11 @@ top_supply_layer = "met5"
 macro_mw."sky130_sram_2kbyte_1rw1r_32x512_8" = 4.0
 macro_mw."sky130_sram_1kbyte_1rw1r_8x1024_8" = 4.0
 
-# core clock, 84 MHz
+# core clock, 98 MHz fast grade: 140,000 histograms a second at 700 cycles
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 11.9
+period_ns = 10.2
 uncertainty_ns = [0.05, 0.40]
 
 # builder clock, 100 MHz
@@ -82,7 +82,7 @@ max = 700
 figure = "die_area_um2"
 max = 6583248
 
-# workload power at tt, release 2.0 power recovery on both outlines
+# workload power at tt on both outlines: release 2.0's energy a histogram at 10.20 ns, and 300 flip-flops for speed
 [[goal]]
 figure = "power_mw"
-max = 54.0
+max = 60.0
