@@ -47,6 +47,7 @@ help:
 	@echo "make release-1.0  release 1.0 from its commit in build/release/1.0: sign-off of both outlines, then hand-off (HANDOFF_RUN=rNN)"
 	@echo "make release-1.1  the same for release 1.1"
 	@echo "make release-1.2  the same for release 1.2 (RELEASE_COMMAND=.ci/run runs the tree's CI instead)"
+	@echo "make release-2.0  the same for release 2.0, the 84 MHz grade"
 	@echo "make release-bench-1.2  release 1.2's bench and cases on the new RTL, which must fail at the INFO read (outside CI)"
 
 # Debian packages of the checks that run outside the installed tools

@@ -1,9 +1,10 @@
-# Releases 1.0 to 1.2
+# Releases 1.0 to 2.0
 
-RELEASES = 1.0 1.1 1.2
+RELEASES = 1.0 1.1 1.2 2.0
 RELEASE_COMMIT_1.0 = 764d3b5
 RELEASE_COMMIT_1.1 = 26feabc
 RELEASE_COMMIT_1.2 = 49efb01
+RELEASE_COMMIT_2.0 = 9571884
 RELEASE_WORK = build/release
 
 # Each commit's own sign-off of both outlines and hand-off, as its README gives them
@@ -16,6 +17,9 @@ RELEASE_HANDOFF_1.1 = make eco-handoff
 RELEASE_SIGNOFF_1.2 = make eco3-signoff-both SIGNOFF_ARGS=--record && \
 	signoff run signoff/rainfall_hdp_eco3.toml --release && signoff run signoff/rainfall_hdp_b_eco3.toml --release
 RELEASE_HANDOFF_1.2 = make eco3-handoff
+# Release 2.0 is the 84 MHz grade, signed off from its RTL with its own limits
+RELEASE_SIGNOFF_2.0 = make signoff
+RELEASE_HANDOFF_2.0 = make handoff
 
 # Another command of the tree in place of the sign-off and hand-off, such as .ci/run or "make ci"
 RELEASE_COMMAND ?=
