@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 11.9,
-      "target_ns": 11.9
+      "period_ns": 10.2,
+      "target_ns": 10.2
     },
     {
       "port": "clk_hist",

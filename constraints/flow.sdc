@@ -1,6 +1,6 @@
 # Rainfall-HDP constraints for placement and routing
 
-create_clock -name clk_core -period 11.90 [get_ports clk_core]
+create_clock -name clk_core -period 10.20 [get_ports clk_core]
 create_clock -name clk_hist -period 10.00 [get_ports clk_hist]
 
 source [file join [file dirname [info script]] common.sdc]
@@ -19,7 +19,7 @@ set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get
 set_false_path -from [get_clocks clk_hist] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # scan_mode is static in every mode, so it is timed here with no input delay. As a 6 ns input of clk_core
-# it put 12 ns of reset tree behind the bypass multiplexers onto an 11.9 ns recovery check that no sign-off
+# it put 12 ns of reset tree behind the bypass multiplexers onto a one-period recovery check that no sign-off
 # mode has. A case analysis instead leaves the clears behind the bypass untimed for synthesis, which then
 # gates no register enable. The scan mode times the bypass with scan_mode at 1 against the 40 ns shift clock.
 set_input_delay {*}[at_mean_arrival clk_core] -max 0.0 [get_ports scan_mode]

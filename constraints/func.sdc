@@ -1,6 +1,6 @@
 # Rainfall-HDP functional mode
 
-create_clock -name clk_core -period 11.90 [get_ports clk_core]
+create_clock -name clk_core -period 10.20 [get_ports clk_core]
 create_clock -name clk_hist -period 10.00 [get_ports clk_hist]
 
 # Scan is idle in operation, so both test controls are held low.

@@ -2,6 +2,10 @@
 # Testbench at other template lengths
 set -euo pipefail
 
+# Take the core period from the design description
+period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
+[ -n "$period" ] || { echo "bench-taps: design.json gives no clk_core period"; exit 2; }
+
 root=$(pwd)
 work=build/bench_taps
 total_passed=0
@@ -33,7 +37,7 @@ for taps in "$@"; do
     name=$(echo $plusargs | tr -d '+' | tr ' ' ',')
     log="$dir/$name.log"
     # The simulator prints its own summary after the bench's last line, so the verdict is searched for
-    if timeout 120 "$dir/obj/bench" $plusargs +cases=tests/cases/t$taps +period_ns=11.9 > "$log" 2>&1 \
+    if timeout 120 "$dir/obj/bench" $plusargs +cases=tests/cases/t$taps +period_ns=$period > "$log" 2>&1 \
        && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
       echo "bench-taps: $taps taps, $name passed $(grep -h '^FIGURE' "$log" || true)"
       total_passed=$((total_passed + 1))

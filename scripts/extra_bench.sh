@@ -2,6 +2,10 @@
 # Second testbench at other template lengths
 set -uo pipefail
 
+# Take the core period from the design description
+period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
+[ -n "$period" ] || { echo "extra-bench: design.json gives no clk_core period"; exit 2; }
+
 usage() {
   echo "usage: scripts/extra_bench.sh [-r REVISION] [-p PATCH -f RUN...] [-o DIR] TAPS..."
   exit 2
@@ -85,7 +89,7 @@ for taps in "$@"; do
   for run in $runs; do
     log=$dir/$run.log
     start=$(date +%s.%N)
-    timeout 120 "$dir/obj/bench" +test=$run +cases=tests/cases/extra/t$taps +period_ns=11.9 > "$log" 2>&1
+    timeout 120 "$dir/obj/bench" +test=$run +cases=tests/cases/extra/t$taps +period_ns=$period > "$log" 2>&1
     status=$?
     seconds=$(python3 -c "print(f'{$(date +%s.%N) - $start:.2f}')")
 

@@ -83,7 +83,7 @@ module rainfall_hdp_extra_tb;
   string test_name;
   string cases_dir;
   logic cases_given = 1'b0;
-  real core_period = 11.9;
+  real core_period = 10.2;
   real hist_period = 10.0;
   logic [31:0] random_state = 32'h1234_5679;
 
@@ -195,7 +195,7 @@ module rainfall_hdp_extra_tb;
       test_name = "template_rewrite";
     cases_given = $value$plusargs("cases=%s", cases_dir) != 0;
     if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 11.9;
+      core_period = 10.2;
     if (!$value$plusargs("hist_period_ns=%f", hist_period))
       hist_period = 10.0;
     if (core_period < 2.0 || hist_period < 2.0)
