@@ -2,6 +2,10 @@
 # Four-state reset check on the simulator
 set -uo pipefail
 
+# Take the core period from the design description
+period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"))')
+[ -n "$period" ] || { echo "four-state: design.json gives no clk_core period"; exit 2; }
+
 # Usage: four_state.sh OUT_DIR [PATCH]
 # With a patch, the RTL is copied and patched first, and the check must then fail.
 out=$1
@@ -27,7 +31,7 @@ passed=0
 failed=0
 for run in $runs; do
   log=$out/$run.log
-  if timeout 600 poppy sim -f "$out/files.f" --top rainfall_hdp_tb --seed 1 +test=$run +period_ns=11.9 > "$log" 2>&1 \
+  if timeout 600 poppy sim -f "$out/files.f" --top rainfall_hdp_tb --seed 1 +test=$run +period_ns=$period > "$log" 2>&1 \
      && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
     echo "four-state: $run passed"
     passed=$((passed + 1))
