@@ -17,8 +17,11 @@ RELEASE_HANDOFF_1.1 = make eco-handoff
 RELEASE_SIGNOFF_1.2 = make eco3-signoff-both SIGNOFF_ARGS=--record && \
 	signoff run signoff/rainfall_hdp_eco3.toml --release && signoff run signoff/rainfall_hdp_b_eco3.toml --release
 RELEASE_HANDOFF_1.2 = make eco3-handoff
-# Release 2.0 is the 84 MHz grade, signed off from its RTL with its own limits
-RELEASE_SIGNOFF_2.0 = make signoff
+# Release 2.0 is the 84 MHz grade, signed off from its RTL with its own limits. Its make signoff starts
+# with extra-bench-bad, which takes the faults' base RTL from the git history that an exported tree lacks,
+# so the other steps of make signoff are named here.
+RELEASE_SIGNOFF_2.0 = make bench-taps extra-bench-taps && make signoff-outline OUTLINE=a && \
+	make signoff-outline OUTLINE=b && make compare-pins compare-pins-bad
 RELEASE_HANDOFF_2.0 = make handoff
 
 # Another command of the tree in place of the sign-off and hand-off, such as .ci/run or "make ci"

@@ -27,3 +27,13 @@ report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registe
 # Report the limits
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# List every endpoint within 1 ns of failing, one path each, for the family table
+puts "Endpoints within 1.0 ns, worst path each"
+set near_paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1.0]
+foreach path $near_paths {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts [format "ENDPOINT %.3f %s %s" [get_property $path slack] $start $end]
+}
+puts "Endpoints listed: [llength $near_paths]"
