@@ -127,8 +127,9 @@ may spend the rest of the 3% on each rail.
 Clocks and resets
 -----------------
 
-``clk_core`` runs at 84 MHz (11.9 ns) and ``clk_hist`` at 100 MHz (10.0 ns). The two
-are asynchronous to each other, and the link FIFO passes data between them through
+``clk_core`` runs at 98 MHz (10.2 ns) in release 3.0, the fast grade, and at 84 MHz
+(11.9 ns) in release 2.0. ``clk_hist`` runs at 100 MHz (10.0 ns) in both. The two
+clocks are asynchronous to each other, and the link FIFO passes data between them through
 synchronizers. In the scan mode both clock pins carry the same
 25 MHz shift clock.
 
@@ -179,9 +180,9 @@ Ports                          Clock     Outside the block  Kept by the block
 ============================== ========= ================== ====================
 ``hist_valid``, ``hist_data``  clk_hist  4.0 ns, input      6.0 of 10.0 ns
 ``hist_ready``                 clk_hist  4.0 ns, output     6.0 of 10.0 ns
-``rec_ready``                  clk_core  5.0 ns, input      6.9 of 11.9 ns
-``rec_valid``, ``rec_data``    clk_core  5.0 ns, output     6.9 of 11.9 ns
-``irq``                        clk_core  6.5 ns, output     5.4 of 11.9 ns
+``rec_ready``                  clk_core  5.0 ns, input      5.2 of 10.2 ns
+``rec_valid``, ``rec_data``    clk_core  5.0 ns, output     5.2 of 10.2 ns
+``irq``                        clk_core  6.5 ns, output     3.7 of 10.2 ns
 ``scan_in``, ``scan_en``       shift     6.0 ns, input      34.0 of 40.0 ns
 ``scan_out``                   shift     6.0 ns, output     34.0 of 40.0 ns
 ============================== ========= ================== ====================

@@ -25,7 +25,7 @@ Ports
 ================ ===== ====== ========== =============================================
 Port             Dir   Width  Clock      Function
 ================ ===== ====== ========== =============================================
-``clk_core``     in    1                 Core clock, 84 MHz
+``clk_core``     in    1                 Core clock, 98 MHz (84 MHz in release 2.0)
 ``rst_core_n``   in    1      async      Core reset, active low
 ``clk_hist``     in    1                 Builder clock, 100 MHz, asynchronous to the core
 ``rst_hist_n``   in    1      async      Builder-side reset, active low

@@ -439,9 +439,9 @@ Outputs:
 Cycle budget
 ~~~~~~~~~~~~
 
-At 120,000 histograms a second the core has 700 cycles of 11.90 ns for each
-histogram. The detection datapath is the shared resource, so its slots set the
-budget. With the block's sizing (T = 12, G = 3, so K = 8 and windows of 40 words), a
+At 140,000 histograms a second the core has 700 cycles of 10.20 ns for each
+histogram (120,000 and 11.90 ns in the 84 MHz grade of release 2.0). The detection
+datapath is the shared resource, so its slots set the budget. With the block's sizing (T = 12, G = 3, so K = 8 and windows of 40 words), a
 histogram with four returns uses:
 
 ====================================================== =========================
@@ -464,6 +464,67 @@ Each guard cell widens a window by four bins, so G is limited to 3: at T = 12 an
 G = 4 the windows grow to 43 words and the total to about 709 cycles. The
 fill of the next bank (512 words at one a cycle), the subtraction's own reads and
 writes, and the fit run beside the detection datapath on other banks and units.
+
+Fast grade
+~~~~~~~~~~
+
+Release 3.0 is a faster grade of the same block for a 14-channel head at the same
+10 kHz column rate, which needs 140,000 histograms a second. The cycle budget stays at
+700 core cycles for a histogram with four returns, so ``clk_core`` must run at
+140,000 x 700 = 98.0 MHz. The period is set to 10.20 ns (98.04 MHz, 140,056
+histograms a second at 700 cycles). Release 2.0 is the 84 MHz grade (11.90 ns, 120,000
+histograms a second) and stays buildable from its own commit with
+``make release-2.0``. Everything else is as in release 2.0: ``clk_hist`` at 100 MHz
+and asynchronous to the core, the 25 MHz shift clock, the port delays, the
+uncertainties and derates, the corners, the outlines and the pin table.
+
+The detection datapath sets the cycle count, and its pipeline drains at each bank
+hand-off, so every register stage added to it costs one cycle a histogram. The
+budget above measures 694 cycles at 12 taps in the ``workload`` run, which leaves six
+stages to spare against 700, and the windows of four returns (160 cycles) still overlap
+the next first pass (520 cycles) with any of them. A stage may therefore be added to
+the filter, the CFAR or peak selection when timing needs it, and each one is counted
+here:
+
+========================================== =========== ===================
+Change for 10.20 ns                         Stages      Cycles a histogram
+========================================== =========== ===================
+Release 2.0 at 10.20 ns                     (none)      694
+Subtraction loop: tap decode a cycle early  0           694
+Record FIFO count: two sums ahead of        0           694
+``rec_ready``
+========================================== =========== ===================
+
+The subtraction loop and the fit run beside the detection datapath on other banks,
+so their pipelines do not enter this count. The residual word is still read, reduced
+and written back within five cycles, with its saturating subtract in one cycle.
+
+At 10.20 ns the port delays leave less time inside the block on the core clock. Each
+budget below is the period less the delay outside the block and the 0.40 ns setup
+uncertainty:
+
+===================== ========== ============= ============= ==============
+Ports                 Clock      Outside       Inside,       Inside,
+                                               11.90 ns      10.20 ns
+===================== ========== ============= ============= ==============
+``rec_ready``,        clk_core   5.0 ns        6.50 ns       4.80 ns
+``rec_valid``,
+``rec_data``
+``irq``               clk_core   6.5 ns        5.00 ns       3.30 ns
+Scan pins of the      clk_core   6.0 ns        5.50 ns       3.80 ns
+core chains (flow)
+Link (``hist_*``)     clk_hist   4.0 ns        5.60 ns       5.60 ns
+===================== ========== ============= ============= ==============
+
+Power is held to release 2.0's energy a histogram plus the registers that the speed
+needs. The SRAMs draw a fixed 28 mW (seven at 4 mW), and release 2.0's goal left
+26 mW above them at 11.90 ns, which is 26 x 11.90 / 10.20 = 30.3 mW at 10.20 ns. A
+flip-flop behind the detection gate costs 2.33 mW / 480 = 4.85 uW at 11.90 ns (the CFAR
+snapshot bits that release 2.0 removed), which is 5.7 uW at 10.20 ns. The register
+budget for speed is 300 flip-flops, 1.7 mW, and the ceiling is
+28 + 30.3 + 1.7 = 60.0 mW on the workload at tt on each outline. A register that replaces
+one already there costs only the difference, and a change that needs more than the
+budget must be paid for by a saving of the same size.
 
 Banks and their roles
 ~~~~~~~~~~~~~~~~~~~~~
@@ -499,7 +560,7 @@ Clocks and resets
 ============ =========== ========= ==============================================
 Clock        Port        Period    Registers
 ============ =========== ========= ==============================================
-Core         clk_core    11.90 ns  Everything but the link receiver
+Core         clk_core    10.20 ns  Everything but the link receiver
 Builder      clk_hist    10.00 ns  Link input register, FIFO write side and
                                    storage, ``hist_ready``, its reset synchronizer
 ============ =========== ========= ==============================================
@@ -521,7 +582,7 @@ functional paths.
 ======== ============================ ===================================================
 Mode     Clocks                       Test controls
 ======== ============================ ===================================================
-``func`` clk_core 11.90 ns,           ``scan_mode`` and ``scan_en`` held at 0
+``func`` clk_core 10.20 ns,           ``scan_mode`` and ``scan_en`` held at 0
          clk_hist 10.00 ns
 ``scan`` 40.0 ns on both clock pins   ``scan_mode`` held at 1, ``scan_en`` timed as an
                                       input of both clocks (6.0 ns)
@@ -1370,7 +1431,7 @@ are the placed standard cells other than tap cells and spares.
 The 20 um between the planned 280 um and the stated 300 um allow for the spread of a
 cluster's cells around its point. Every logic cell thus lies within 300 um of a
 cluster's centre. At the slow corner a spare x1
-gate that drives 300 um of wire adds roughly 0.5 ns, against the 11.9 ns period, and
+gate that drives 300 um of wire adds roughly 0.5 ns, against the 10.2 ns period, and
 a fix stays within reach of a few clusters.
 
 Outline B gets its own clusters from its own placement, so the two outlines differ in
