@@ -47,7 +47,7 @@ FLOW_GDS_INPUTS = $(addprefix $(FLOW_ROOT)/scripts/,klayout_tech.py gds_finish.p
 FLOW_VIEW_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,views.mk final_timing.tcl views.tcl abstract.tcl) \
 	$(FLOW_ROOT)/scripts/lef_outline.py
 
-.PHONY: flow-gpl flow-place flow-picture flow-cts flow-grt flow-route flow-views flow-clean FORCE
+.PHONY: flow-families flow-gpl flow-place flow-picture flow-cts flow-grt flow-route flow-views flow-clean FORCE
 FORCE:
 
 # A stamp is rewritten only when the checksums of its inputs change, so its date moves with their content.
@@ -214,6 +214,16 @@ $(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/co
 	STAGE_DEF=$(FLOW_RESULTS)/5_1_grt.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_LEFS) \
 	MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met5 FLOW_DIR=$(FLOW_ROOT)/flow \
 	$(FLOW_PICTURE_TOOL) -threads 8 -no_splash -exit $(FLOW_ROOT)/flow/congestion.tcl
+
+# Endpoint families of the routed layout, on the extraction of a sign-off run (FAMILY_RUN)
+FAMILY_RUN ?= $(FLOW_ROOT)/build/signoff/rainfall_hdp-$(OUTLINE)
+
+flow-families: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/report_routed.tcl
+	@test -f $(FAMILY_RUN)/parasitics/ss_100C_1v60.spef || { echo "families: no slow extraction in $(FAMILY_RUN)"; exit 1; }
+	STAGE_DB=$< STAGE_SPEF=$(FAMILY_RUN)/parasitics/ss_100C_1v60.spef SDC_FILE=$(FLOW_ROOT)/constraints/func.sdc \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SLOW_CELL_LIB=$(FLOW_SLOW_LIB) ADDITIONAL_LIBS="$(FLOW_SRAM_LIBS)" \
+	OUTLINE=$(OUTLINE) $(LAYPNR) -threads 4 -no_splash -exit $(FLOW_ROOT)/flow/report_routed.tcl > $(FLOW_REPORTS)/routed_families.rpt
+	python3 $(FLOW_ROOT)/scripts/timing_families.py $(FLOW_REPORTS)/routed_families.rpt | tee $(FLOW_REPORTS)/routed_families.txt
 
 flow-gpl: $(FLOW_REPORTS)/gpl_checks.log
 
