@@ -15,7 +15,7 @@ include flow/spares.mk
 include releases.mk
 include scripts/power.mk
 
-.PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps extra-bench extra-bench-taps extra-bench-bad place early early-gpl eq-place eq-gpl ci signoff signoff-outline signoff-both signoff-only
+.PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps bench-bad extra-bench extra-bench-taps extra-bench-bad place early early-gpl eq-place eq-gpl ci signoff signoff-outline signoff-both signoff-only
 
 help:
 	@echo "make setup        install the Debian packages that the project uses"
@@ -23,6 +23,7 @@ help:
 	@echo "make model-test   run the reference model's own checks"
 	@echo "make bench        run the testbench on the RTL through the sign-off command"
 	@echo "make bench-taps   run the testbench at 6 and 8 taps"
+	@echo "make bench-bad    the testbench at 6, 8 and 12 taps on RTL whose CFAR statistic is read a cycle late, which must fail"
 	@echo "make extra-bench  run the second testbench (tb_extra) at 12 taps, extra-bench-taps at 6 and 8"
 	@echo "make extra-bench-bad  the second testbench on RTL with each fault of tests/cases/faults that it must catch"
 	@echo "make model        check the protocol models (outside CI)"
@@ -78,6 +79,10 @@ bench-mutants:
 # The sign-off bench cannot set parameters, so the other template lengths run on a copy of the top
 bench-taps:
 	bash scripts/bench_taps.sh 6 8
+
+# The fault is applied to a copy of the RTL, and at every length at least one run must fail
+bench-bad:
+	bash scripts/bench_taps.sh -o build/bench_bad -p tests/cases/faults/cfar_late_statistic.patch 6 8 12
 
 # Second testbench, with the runs that the power measures' hazards need
 extra-bench:
@@ -184,7 +189,7 @@ signoff-outline:
 
 # Both outlines and the pin comparison between them
 signoff-both:
-	$(MAKE) --no-print-directory bench-taps extra-bench-taps extra-bench-bad
+	$(MAKE) --no-print-directory bench-taps bench-bad extra-bench-taps extra-bench-bad
 	$(MAKE) --no-print-directory signoff-outline OUTLINE=a
 	$(MAKE) --no-print-directory signoff-outline OUTLINE=b
 	$(MAKE) --no-print-directory compare-pins compare-pins-bad

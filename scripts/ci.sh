@@ -51,6 +51,7 @@ step four_state make --no-print-directory four-state
 step four_state_bad make --no-print-directory four-state-bad
 step bench run_signoff build/ci/bench.out make --no-print-directory bench-ci
 step extra_bench_bad make --no-print-directory extra-bench-bad
+step bench_bad make --no-print-directory bench-bad
 step synthesis make --no-print-directory syn
 step spares_case make --no-print-directory spares-case
 
