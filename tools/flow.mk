@@ -218,9 +218,10 @@ $(FLOW_REPORTS)/congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROOT)/flow/co
 # Endpoint families of the routed layout, on the extraction of a sign-off run (FAMILY_RUN)
 FAMILY_RUN ?= $(FLOW_ROOT)/build/signoff/rainfall_hdp-$(OUTLINE)
 
-flow-families: $(FLOW_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/report_routed.tcl
+flow-families:
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "families: no routed layout in $(FLOW_RESULTS)"; exit 1; }
 	@test -f $(FAMILY_RUN)/parasitics/ss_100C_1v60.spef || { echo "families: no slow extraction in $(FAMILY_RUN)"; exit 1; }
-	STAGE_DB=$< STAGE_SPEF=$(FAMILY_RUN)/parasitics/ss_100C_1v60.spef SDC_FILE=$(FLOW_ROOT)/constraints/func.sdc \
+	STAGE_DB=$(FLOW_RESULTS)/6_final.odb STAGE_SPEF=$(FAMILY_RUN)/parasitics/ss_100C_1v60.spef SDC_FILE=$(FLOW_ROOT)/constraints/func.sdc \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SLOW_CELL_LIB=$(FLOW_SLOW_LIB) ADDITIONAL_LIBS="$(FLOW_SRAM_LIBS)" \
 	OUTLINE=$(OUTLINE) $(LAYPNR) -threads 4 -no_splash -exit $(FLOW_ROOT)/flow/report_routed.tcl > $(FLOW_REPORTS)/routed_families.rpt
 	python3 $(FLOW_ROOT)/scripts/timing_families.py $(FLOW_REPORTS)/routed_families.rpt | tee $(FLOW_REPORTS)/routed_families.txt
