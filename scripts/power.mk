@@ -7,12 +7,20 @@ POWER_CTS_DEF ?= $(dir $(POWER_DEF))4_cts.def
 POWER_OUT ?= build/power/outline_$(OUTLINE)
 POWER_LABEL ?= outline $(OUTLINE)
 POWER_BAD ?= build/power/bad
+POWER_REGISTERS_BASE ?= runs/r25_registers.tsv
 POWER_BUDGET = python3 scripts/power_budget.py --limits signoff/rainfall_hdp.limits.toml --cases tests/cases/t12
 
-.PHONY: power-budget power-budget-bad power-clock-paths
+.PHONY: power-budget power-budget-bad power-clock-paths power-registers-base
 
 power-budget:
-	$(POWER_BUDGET) --run $(POWER_RUN) --def $(POWER_DEF) --out $(POWER_OUT) --label "$(POWER_LABEL)"
+	$(POWER_BUDGET) --run $(POWER_RUN) --def $(POWER_DEF) --out $(POWER_OUT) --label "$(POWER_LABEL)" \
+	  --registers-base $(POWER_REGISTERS_BASE)
+
+# Register count by unit of a release, the base of later budgets: POWER_LABEL names the release and run,
+# such as "2.0, outline A, run 25", and POWER_RUN and POWER_DEF point at that release's outline A
+power-registers-base:
+	$(POWER_BUDGET) --run $(POWER_RUN) --def $(POWER_DEF) --out $(POWER_OUT) --label "$(POWER_LABEL)" \
+	  --registers-out $(POWER_REGISTERS_BASE)
 	python3 scripts/power_measures.py --budget $(POWER_OUT)
 
 # Clock path depth at the clock tree step and in the final layout
@@ -63,4 +71,9 @@ power-budget-bad:
 	@if python3 scripts/power_measures.py --budget $(POWER_BAD)/budget > $(POWER_BAD)/gates.log 2>&1; \
 	then cat $(POWER_BAD)/gates.log; echo "power measures: passed figures without the first gates' tree power"; exit 1; fi
 	@grep "figures.json lacks first_gate_tree_mw" $(POWER_BAD)/gates.log || { cat $(POWER_BAD)/gates.log; exit 1; }
-	@echo "power budget: all five bad inputs failed as they must"
+	@sed '3s/\t[0-9]*$$/\tmany/' $(POWER_REGISTERS_BASE) > $(POWER_BAD)/registers.tsv
+	@echo "power budget with a register base whose third line has no count, which must fail"
+	@if $(POWER_BUDGET) --run $(POWER_RUN) --def $(POWER_DEF) --out $(POWER_BAD)/out --registers-base $(POWER_BAD)/registers.tsv \
+	  > $(POWER_BAD)/registers.log 2>&1; then cat $(POWER_BAD)/registers.log; echo "power budget: passed a broken register base"; exit 1; fi
+	@grep "cannot read line 3 of" $(POWER_BAD)/registers.log || { cat $(POWER_BAD)/registers.log; exit 1; }
+	@echo "power budget: all six bad inputs failed as they must"
