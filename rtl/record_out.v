@@ -20,16 +20,21 @@ module record_out (
   reg [63:9] storage [0:DEPTH-1];
   reg [2:0] write_pointer;
   reg [2:0] read_pointer;
-  reg [3:0] count;
+  // Bit k is set while more than k records are held. rec_ready then only selects between shifts, where a
+  // binary count put an adder behind it.
+  reg [DEPTH-1:0] occupancy;
 
   wire push = fit_push | echo_push;
   wire [63:0] push_record = echo_push ? echo_record : fit_record;
 
   // Load the output register from rec_ready directly. A registered copy would lose or repeat a record when back-pressure starts.
   wire load = rec_ready | ~rec_valid;
-  wire pop = load & (count != 4'd0);
+  wire pop = load & occupancy[0];
 
-  assign full = count == DEPTH;
+  assign full = occupancy[DEPTH-1];
+
+  wire [DEPTH-1:0] occupancy_up = {occupancy[DEPTH-2:0], 1'b1};
+  wire [DEPTH-1:0] occupancy_down = {1'b0, occupancy[DEPTH-1:1]};
 
   wire unit_clk;
 
@@ -37,7 +42,7 @@ module record_out (
   // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
   clock_gate u_gate (
     .clk(clk),
-    .enable(~rst_n | push | rec_valid | (count != 4'd0)),
+    .enable(~rst_n | push | rec_valid | occupancy[0]),
     .scan_en(scan_en),
     .gated_clk(unit_clk)
   );
@@ -47,16 +52,19 @@ module record_out (
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
-      count <= 4'd0;
+      occupancy <= {DEPTH{1'b0}};
       rec_valid <= 1'b0;
     end else begin
       if (push)
         write_pointer <= write_pointer + 3'd1;
       if (pop)
         read_pointer <= read_pointer + 3'd1;
-      count <= count + {3'd0, push} - {3'd0, pop};
+      if (push && !pop)
+        occupancy <= occupancy_up;
+      else if (pop && !push)
+        occupancy <= occupancy_down;
       if (load)
-        rec_valid <= count != 4'd0;
+        rec_valid <= occupancy[0];
     end
 
   always @(posedge unit_clk) begin
