@@ -514,8 +514,16 @@ module subtract_loop #(
           tap_coefficient = coefficients[(template_choice * TAPS + tap) * 8 +: 8];
   end
 
-  wire [7:0] fraction = offset[7:0];
-  wire [8:0] fraction_rest = 9'd256 - {1'b0, fraction};
+  // copy the fraction and its complement next to the scale multipliers
+  // The offset settles in GAIN, at least two edges before the first SCALE product reads the copies.
+  reg [7:0] fraction;
+  reg [8:0] fraction_rest;
+
+  always @(posedge unit_clk) begin
+    fraction <= offset[7:0];
+    fraction_rest <= 9'd256 - {1'b0, offset[7:0]};
+  end
+
   wire scale_issue = (state == SCALE) & (scale_tap <= TAPS);
   wire [16:0] current_product = fraction_rest * coefficient;
   wire [17:0] low_product = amplitude[9:0] * weight[7:0];
@@ -598,10 +606,17 @@ module subtract_loop #(
     end
   end
 
-  // select the scaled taps under each word
-  wire signed [11:0] tap_index_low = $signed({2'b00, pending_word_2, 1'b0}) + $signed(tap_base);
-  wire signed [11:0] tap_index_high = tap_index_low + 12'sd1;
+  // decode the taps under each word a cycle ahead
+  // Bit t of tap_hit_2 is set when the word's low cell falls on tap t - 1, so its high cell falls on tap t.
+  wire signed [11:0] tap_index_low = $signed({2'b00, pending_word_1, 1'b0}) + $signed(tap_base);
+  reg [TAPS+1:0] tap_hit_2;
+  integer hit;
 
+  always @(posedge unit_clk)
+    for (hit = 0; hit <= TAPS + 1; hit = hit + 1)
+      tap_hit_2[hit] <= tap_index_low == hit - 1;
+
+  // select the scaled taps under each word
   reg [11:0] select_low;
   reg [11:0] select_high;
 
@@ -609,10 +624,8 @@ module subtract_loop #(
     select_low = 12'd0;
     select_high = 12'd0;
     for (tap = 0; tap <= TAPS; tap = tap + 1) begin
-      if (tap_index_low == tap[11:0])
-        select_low = scaled[tap];
-      if (tap_index_high == tap[11:0])
-        select_high = scaled[tap];
+      select_low = select_low | (tap_hit_2[tap + 1] ? scaled[tap] : 12'd0);
+      select_high = select_high | (tap_hit_2[tap] ? scaled[tap] : 12'd0);
     end
   end
 
@@ -655,6 +668,7 @@ module subtract_loop #(
       assert (!((state != IDLE) && (|(moved & done))));
       assert (!((state == READ) && (|stale)));
       assert (!(candidate_valid && (state != WINDOW) && (state != WAIT_WINDOW)));
+      assert (!(coefficient_valid && (fraction != offset[7:0])));
     end
 
 endmodule
