@@ -281,10 +281,13 @@ module os_cfar #(
   wire                  use_lower = lower_peak;
   wire                  possible = (lower_peak && held_tested[0]) || (upper_peak && held_tested[1]);
 
-  // Rank the references of that cell by counting
-
-  wire [16*16-1:0]      beats;
-  wire [15:0]           match;
+  // Rank the references of both cells by counting
+  // Both cells are ranked side by side and use_lower picks the hit at the end, because ahead of the
+  // counts its fan-out to every comparison bit was a third of the rank path.
+  wire [16*16-1:0]      lower_beats;
+  wire [16*16-1:0]      upper_beats;
+  wire [15:0]           lower_match;
+  wire [15:0]           upper_match;
 
   generate
     for (j = 0; j < 16; j = j + 1) begin : slot
@@ -292,18 +295,24 @@ module os_cfar #(
         if (k < j) begin : newer
           localparam NEAR = slot_position(k);
           localparam DISTANCE = slot_position(j) - NEAR;
-          wire above = use_lower ? held_order[(NEAR+1)*REACH+DISTANCE-1] : held_order[NEAR*REACH+DISTANCE-1];
+          wire lower_above = held_order[(NEAR+1)*REACH+DISTANCE-1];
+          wire upper_above = held_order[NEAR*REACH+DISTANCE-1];
 
-          assign beats[j*16+k] = above;
-          assign beats[k*16+j] = !above;
+          assign lower_beats[j*16+k] = lower_above;
+          assign lower_beats[k*16+j] = !lower_above;
+          assign upper_beats[j*16+k] = upper_above;
+          assign upper_beats[k*16+j] = !upper_above;
         end else if (k == j) begin : itself
-          assign beats[j*16+k] = 1'b0;
+          assign lower_beats[j*16+k] = 1'b0;
+          assign upper_beats[j*16+k] = 1'b0;
         end
       end
 
-      wire [4:0] count = count_ones(beats[j*16 +: 16]);
+      wire [4:0] lower_count = count_ones(lower_beats[j*16 +: 16]);
+      wire [4:0] upper_count = count_ones(upper_beats[j*16 +: 16]);
 
-      assign match[j] = count[3:0] == cfar_rank;
+      assign lower_match[j] = lower_count[3:0] == cfar_rank;
+      assign upper_match[j] = upper_count[3:0] == cfar_rank;
     end
   endgenerate
 
@@ -319,13 +328,13 @@ module os_cfar #(
       wire lower_hit;
 
       if (AS_UPPER >= 0) begin : upper_slot
-        assign upper_hit = match[AS_UPPER];
+        assign upper_hit = upper_match[AS_UPPER];
       end else begin : upper_none
         assign upper_hit = 1'b0;
       end
 
       if (AS_LOWER >= 0) begin : lower_slot
-        assign lower_hit = match[AS_LOWER];
+        assign lower_hit = lower_match[AS_LOWER];
       end else begin : lower_none
         assign lower_hit = 1'b0;
       end
