@@ -7,8 +7,10 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(STAGE_DEF)
 
 # Route as the flow does
+# The picture's router stops after ten rounds. With the clock nets kept on met4 and met5 it spent all
+# 50 rounds, about 15 minutes, on edges that the flow's own route had cleared.
 source $::env(FLOW_DIR)/global_route.tcl
-global_route -allow_congestion -verbose
+global_route -allow_congestion -congestion_iterations 10 -verbose
 
 # Draw the congestion over the cells alone
 # The heat map is filled only inside the viewer, so the drawing runs there.

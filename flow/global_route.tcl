@@ -9,7 +9,10 @@ if { [info exists ::env(REPAIR_HOOK_TCL)] } {
 
 # Set the layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
+# Keep the clock nets on met4 and met5
+# Their trunks and their doubled spacing filled the last met3 tracks in the band under the top banks,
+# where the datapath's buses run east and west, and left two edges short at 10.20 ns. met5 is 2% used.
+set_routing_layers -clock met4-$::env(MAX_ROUTING_LAYER)
 
 # Reserve room for the detailed router
 # These are set here and not in the floorplan, because the placer reads them there and spreads the
@@ -19,10 +22,12 @@ set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
 # short in outline b, just above the east mouth of the channel under bank 5, where the buses leave
 # the channel past the via stacks of the met4 straps. A soft placement density of 0.33 only moved
 # such edges elsewhere. met2 and met4 are a fifth and a tenth used, so their reserve is cut to 0.10
-# and none. A region with no reserve over the mouth alone drew the wires to its edge.
-set_global_routing_layer_adjustment met1 0.30
+# and none. A region with no reserve over the mouth alone drew the wires to its edge. At 10.20 ns the
+# repaired filter left one horizontal edge over its pair adders a track short on met1 in outline a,
+# with met1 13% used, so its reserve is 0.25, and met3 keeps 0.05.
+set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.10
-set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.0
 set_global_routing_layer_adjustment met5 0.1
 

@@ -7,7 +7,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export LAYOUT_SDC = $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 0
+# Repair aims 0.1 ns above zero, since at 10.20 ns the filter, CFAR and subtraction loop families end
+# within 0.1 ns of it and swing by up to 0.2 ns between the outlines.
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global route
