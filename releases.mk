@@ -19,9 +19,10 @@ RELEASE_SIGNOFF_1.2 = make eco3-signoff-both SIGNOFF_ARGS=--record && \
 RELEASE_HANDOFF_1.2 = make eco3-handoff
 # Release 2.0 is the 84 MHz grade, signed off from its RTL with its own limits. Its make signoff starts
 # with extra-bench-bad, which takes the faults' base RTL from the git history that an exported tree lacks,
-# so the other steps of make signoff are named here.
-RELEASE_SIGNOFF_2.0 = make bench-taps extra-bench-taps && make signoff-outline OUTLINE=a && \
-	make signoff-outline OUTLINE=b && make compare-pins compare-pins-bad
+# so the other steps of make signoff are named here. Commit 9571884 holds the baseline's recorded figures
+# (run 22), so each outline is recorded, as in the release's own sign-off (run 25).
+RELEASE_SIGNOFF_2.0 = make bench-taps extra-bench-taps && make signoff-outline OUTLINE=a SIGNOFF_ARGS=--record && \
+	make signoff-outline OUTLINE=b SIGNOFF_ARGS=--record && make compare-pins compare-pins-bad
 RELEASE_HANDOFF_2.0 = make handoff
 
 # Another command of the tree in place of the sign-off and hand-off, such as .ci/run or "make ci"
