@@ -29,6 +29,7 @@ module matched_filter #(
   localparam [11:0] FIRST_CELL = LAG[11:0];
   localparam [11:0] LAST_CELL = 12'd1023 + FIRST_CELL;
   localparam HISTORY = TAPS - 1;
+  localparam DIGITS = 5;
   localparam PAIRS = (TAPS + 1) / 2;
 
   // With an even LAG both cells of a word leave the histogram together.
@@ -63,7 +64,7 @@ module matched_filter #(
   // Register operands
 
   reg  [(TAPS+1)*12-1:0]   operand_stage;
-  reg  [TAPS*8-1:0]        coefficient_stage;
+  reg  [TAPS*DIGITS*3-1:0] digit_stage;
   reg  [FLAGS-1:0]         outside_stage;
   reg  [FLAGS-1:0]         outside_pairs;
 
@@ -72,6 +73,50 @@ module matched_filter #(
     outside_stage <= outside[FLAGS-1:0];
     outside_pairs <= outside_stage;
   end
+
+  // Recode a coefficient into radix-4 digits
+  // Digit k of -2 to 2 is kept as its sign, a two and a one, so that each product selects five rows of
+  // its operand and no longer decodes the static coefficient behind the operand stage.
+  function [DIGITS*3-1:0] recode;
+    input [7:0] value;
+    reg   [10:0] padded;
+    reg   [2:0]  group;
+    integer      digit;
+    begin
+      padded = {2'b00, value, 1'b0};
+      for (digit = 0; digit < DIGITS; digit = digit + 1) begin
+        group = padded[2*digit+2 -: 3];
+        recode[digit*3]   = group[1] ^ group[0];
+        recode[digit*3+1] = group == 3'b011 || group == 3'b100;
+        recode[digit*3+2] = group[2] && !(group[1] && group[0]);
+      end
+    end
+  endfunction
+
+  // Multiply an operand by a recoded coefficient, modulo 2^21
+  function [20:0] product;
+    input [DIGITS*3-1:0] digits;
+    input [11:0]         operand;
+    reg   [12:0]         magnitude;
+    reg   [20:0]         row;
+    integer              digit;
+    begin
+      product = 21'd0;
+      for (digit = 0; digit < DIGITS; digit = digit + 1) begin
+        magnitude = digits[digit*3] ? {1'b0, operand} : (digits[digit*3+1] ? {operand, 1'b0} : 13'd0);
+        row = ({21{digits[digit*3+2]}} ^ {8'd0, magnitude}) + {20'd0, digits[digit*3+2]};
+        product = product + (row << (2 * digit));
+      end
+    end
+  endfunction
+
+  wire [TAPS*DIGITS*3-1:0] digit_set;
+
+  generate
+    for (k = 0; k < TAPS; k = k + 1) begin : recoded
+      assign digit_set[k*DIGITS*3 +: DIGITS*3] = recode(coefficient_set[k*8 +: 8]);
+    end
+  endgenerate
 
   // Load coefficients when the template or its taps change
 
@@ -88,7 +133,7 @@ module matched_filter #(
   );
 
   always @(posedge stage_clk) begin
-    coefficient_stage <= coefficient_set;
+    digit_stage <= digit_set;
     stage_template <= in_template;
   end
 
@@ -121,20 +166,20 @@ module matched_filter #(
 
   generate
     for (k = 0; k < PAIRS; k = k + 1) begin : pair
-      wire [7:0]  near = coefficient_stage[2*k*8 +: 8];
+      wire [DIGITS*3-1:0] near = digit_stage[2*k*DIGITS*3 +: DIGITS*3];
       wire [11:0] lower_near = operand_stage[2*k*12 +: 12];
       wire [11:0] upper_near = operand_stage[(2*k+1)*12 +: 12];
 
       if (2 * k + 1 < TAPS) begin : both
         reg  [20:0] lower_sum;
         reg  [20:0] upper_sum;
-        wire [7:0]  far = coefficient_stage[(2*k+1)*8 +: 8];
+        wire [DIGITS*3-1:0] far = digit_stage[(2*k+1)*DIGITS*3 +: DIGITS*3];
         wire [11:0] lower_far = operand_stage[(2*k+1)*12 +: 12];
         wire [11:0] upper_far = operand_stage[(2*k+2)*12 +: 12];
 
         always @(posedge clk) begin
-          lower_sum <= {13'd0, near} * {9'd0, lower_near} + {13'd0, far} * {9'd0, lower_far};
-          upper_sum <= {13'd0, near} * {9'd0, upper_near} + {13'd0, far} * {9'd0, upper_far};
+          lower_sum <= product(near, lower_near) + product(far, lower_far);
+          upper_sum <= product(near, upper_near) + product(far, upper_far);
         end
 
         assign lower_pairs[k*21 +: 21] = lower_sum;
@@ -142,10 +187,12 @@ module matched_filter #(
       end else begin : single
         reg  [19:0] lower_product;
         reg  [19:0] upper_product;
+        wire [20:0] lower_full = product(near, lower_near);
+        wire [20:0] upper_full = product(near, upper_near);
 
         always @(posedge clk) begin
-          lower_product <= {12'd0, near} * {8'd0, lower_near};
-          upper_product <= {12'd0, near} * {8'd0, upper_near};
+          lower_product <= lower_full[19:0];
+          upper_product <= upper_full[19:0];
         end
 
         assign lower_pairs[k*21 +: 21] = {1'b0, lower_product};
