@@ -323,6 +323,47 @@ each is kept in the README.
      - ``make power-budget`` and its fifth bad input in ``make power-budget-bad``;
        the sign-off's power check on the release layouts.
 
+   * - 32
+     - At 10.20 ns the subtraction loop's tap select (``pending_word_2`` through the
+       add of ``tap_base``, thirteen compares and the thirteen-way select into
+       ``remove_low``) was expected to fail by about 1.4 ns, and a register on it would
+       move the write to edge 6, outside the five-write scoreboard.
+     - serious
+     - ``tap_hit_2`` decodes the tap under each word from ``pending_word_1`` and
+       ``tap_base`` and is registered at edge 2, so only the select remains before
+       edge 3. No stage is added, and the read, subtract and write-back keep their
+       five cycles. Release 2.0's RTL laid out at 10.20 ns had +0.749 ns on this
+       family (run 28, trial t0), so the loss foreseen did not occur.
+     - Sign-off setup at ss on both outlines of release 3.0. The locked bench's
+       ``workload``, ``hidden`` and ``alternate`` runs at 6, 8 and 12 taps. The
+       residual-update model's edges are unchanged, and ``make model`` passed again
+       (15 of 15).
+   * - 33
+     - Release 2.0's power scaled to 10.20 ns is 55.8 to 56.0 mW, and a filter split
+       after the products at 12 taps adds 480 flip-flops (2.7 mW), which uses up a
+       ceiling of 58.3 mW.
+     - serious
+     - The cuts get a budget of 300 flip-flops and the ceiling is 60.0 mW. Release 3.0
+       adds the cuts of the specification's section Fast grade, which fit the budget.
+       The split after the products, with the products in place of the pair sums, was
+       laid out (run 28, trial t1) and not kept: it added 242 registers and 0.6 mW and
+       moved the family's slack by less than 0.05 ns, because the pair add was already
+       merged into the multiplier's tree.
+     - The sign-off's power goal on both outlines, and ``make power-budget``, whose
+       table ``registers.rst`` counts the registers by unit against release 2.0's run
+       25 (``runs/r25_registers.tsv``).
+   * - 34
+     - A cut in the CFAR rank network reads the context registers a cycle late, since
+       they hold word n's values only in the cycle after they load, so the statistic
+       comes from the next word's window, two cells on.
+     - serious
+     - No register is added in the rank network. Both cells are ranked side by side
+       and ``use_lower`` picks the hit after the counts, which took its fan-out out of
+       the path. The late read is kept as a fault of the RTL
+       (``tests/cases/faults/cfar_late_statistic.patch``).
+     - ``make bench-bad``: the locked bench on the faulty RTL fails 7, 6 and 10 of 12
+       runs at 6, 8 and 12 taps, with wrong records and an early overflow ``irq``.
+
 Rows 14 to 16 come from a second review of the plan's subtraction loop, and rows 17 to
 20 from the review of the revised loop. The cases of rows 14 to 16 were run on the
 model and the RTL as they then stood and failed on both. The case of row 17 failed on
@@ -334,7 +375,9 @@ from release 1.1, which changed reset values while ``INFO`` stayed the same. Row
 release 2.0. The case of row 29 and the ``irq`` part of row 28 were written as faults of
 the RTL and fail in the second bench. The rest of row 28 was read from the RTL, and the
 locked bench's runs, every one of which sends configuration packets, pass with the fix.
-Rows 30 and 31 were read from the layouts and the estimate.
+Rows 30 and 31 were read from the layouts and the estimate. Rows 32 to 34 come from a
+review of the fast grade's plan, and each was settled on layouts at 10.20 ns (run 28)
+and the fault of row 34.
 
 The reviewers found these sound: the macro area (1.91 mm2) and the estimated outline
 at 42.3% (A) and 47.4% (B), the macro rows with their halos, pin counts against edge

@@ -486,18 +486,38 @@ the next first pass (520 cycles) with any of them. A stage may therefore be adde
 the filter, the CFAR or peak selection when timing needs it, and each one is counted
 here:
 
-========================================== =========== ===================
-Change for 10.20 ns                         Stages      Cycles a histogram
-========================================== =========== ===================
-Release 2.0 at 10.20 ns                     (none)      694
-Subtraction loop: tap decode a cycle early  0           694
-Record FIFO count: two sums ahead of        0           694
-``rec_ready``
-========================================== =========== ===================
+============================================ ====== ========= ===================
+Change for 10.20 ns                          Stages Registers Cycles a histogram
+============================================ ====== ========= ===================
+Release 2.0 at 10.20 ns                      (none) (none)    694
+Subtraction loop: tap decoded from           0      +14       694
+``pending_word_1`` at edge 2
+Subtraction loop: scale fraction and its     0      +17       694
+complement copied beside the multipliers
+CFAR: both cells ranked side by side,        0      0         694
+``use_lower`` after the counts
+Record FIFO: fill kept as a thermometer      0      +4        694
+Filter: coefficients held as radix-4 digits  0      +84       694
+(sign, two, one), loaded with the template
+============================================ ====== ========= ===================
 
-The subtraction loop and the fit run beside the detection datapath on other banks,
-so their pipelines do not enter this count. The residual word is still read, reduced
-and written back within five cycles, with its saturating subtract in one cycle.
+Each change answers a failing or near-failing path family of release 2.0's RTL laid
+out at 10.20 ns (run 28), and none adds a stage, so the 694 cycles stand. The 119 added
+registers come to about 0.7 mW of the budget below at 5.7 uW each, and the filter's
+digit registers load only with a template, so they cost less. The subtraction loop and the fit run
+beside the detection datapath on other banks, so their pipelines do not enter the
+count. The residual word is still read, reduced and written back within five cycles,
+with its saturating subtract in one cycle.
+
+The filter was also laid out with its products registered in place of its pair sums.
+That added 242 registers and 0.6 mW and moved the filter's slack by less than
+0.05 ns, since synthesis had already merged each pair add into the multipliers' tree,
+so it was not kept. What limited the multiply was the decode of the coefficient and the
+rows behind it. The coefficient changes only with the template, so it is recoded into
+five radix-4 digits as the stage loads, and each product adds five rows that select
+the operand, twice the operand or nothing, each with a sign. The filter's multiply
+stage went from -0.068 ns to +0.186 ns on outline B, for 4,300 more cells in the
+filter (11,485 against 7,148 synthesized) and 0.9 mW on outline A.
 
 At 10.20 ns the port delays leave less time inside the block on the core clock. Each
 budget below is the period less the delay outside the block and the 0.40 ns setup
