@@ -7,7 +7,9 @@ outline B is 220.32 um lower (2,799 by 2,131.68 um, 5,966,572.32 um2) for the
 builder's B stepping. Release 1.0 was built from the frozen RTL, and releases 1.1 and
 1.2 by ECOs on the routed databases of the release before them. Release 2.0 is built
 from the RTL again, with ECOs 1 and 3 folded into its sources and the spare cells
-placed by the flow. Each earlier release is built from its own commit.
+placed by the flow. Release 3.0 is the fast grade, 98 MHz in place of 84 MHz, built from
+the RTL with the changes of the specification's section Fast grade. Each earlier
+release is built from its own commit.
 
 ======= =========== =================================== ==========================================
 Release Commit      Change                              Sign-off configurations
@@ -18,16 +20,19 @@ Release Commit      Change                              Sign-off configurations
                                                         ``signoff/rainfall_hdp_b_eco1.toml`` (B)
 1.2     ``49efb01`` ECO 2, spare cells, and ECO 3, the  ``signoff/rainfall_hdp_eco3.toml`` (A),
                     block revision 0x12 in ``INFO``     ``signoff/rainfall_hdp_b_eco3.toml`` (B)
-2.0     the head    A new netlist with the reset        ``signoff/rainfall_hdp.toml`` (A),
-                    values, revision 0x20 and spare     ``signoff/rainfall_hdp_b.toml`` (B)
-                    cells placed by the flow
+2.0     ``9571884`` A new netlist with the reset        ``signoff/rainfall_hdp.toml`` (A),
+                    values, revision 0x20, spare cells  ``signoff/rainfall_hdp_b.toml`` (B)
+                    placed by the flow and the power
+                    recovery, at 84 MHz
+3.0     the head    The fast grade, ``clk_core`` at     ``signoff/rainfall_hdp.toml`` (A),
+                    10.20 ns                            ``signoff/rainfall_hdp_b.toml`` (B)
 ======= =========== =================================== ==========================================
 
-The configurations of releases 1.0 to 1.2 are those of their own commits. All of them
+The configurations of releases 1.0 to 2.0 are those of their own commits. All of them
 share ``signoff/rainfall_hdp.common.toml`` and the specification's limits in
 ``signoff/rainfall_hdp.limits.toml``.
 
-Building release 2.0
+Building release 3.0
 --------------------
 
 Every landing runs the checks of::
@@ -36,28 +41,29 @@ Every landing runs the checks of::
 
 That runs the reference model's checks, the four-state reset check and its bad case,
 the testbench with mutants and coverage through the sign-off command, the second
-testbench's fault cases (``make extra-bench-bad``), synthesis and
+testbench's fault cases (``make extra-bench-bad``), the locked testbench's CFAR fault
+(``make bench-bad``), synthesis and
 the spare check's small case with its bad copy. Then, for outline A and then outline
 B, it runs the layout flow through global placement and the floorplan and scan check
 of that layout, followed by the revision tie check on outline A's placed netlist with
 its bad case, and the bad cases of the pin comparison, the floorplan check and the
 abstract check. It ends, again for each outline, with the equivalence check of
 the globally placed netlist against the RTL and the early sign-off of that layout, and
-prints a count of passed and failed steps (20 steps). Outline B is placed after
+prints a count of passed and failed steps (21 steps). Outline B is placed after
 outline A because it stitches its scan chains by outline A's chain table. The model's
 checks print ``test_model: FAIL, ..., 0 failed, 1 known miss``, because the test of
 design-review finding 1 stays in as a known miss. CI passes that step when nothing
 else fails and the miss is listed in ``signoff/pending``.
 
-To sign off release 2.0 and hand it off, run from a fresh clone::
+To sign off release 3.0 and hand it off, run from a fresh clone::
 
     make signoff SIGNOFF_ARGS=--record
     signoff run signoff/rainfall_hdp.toml --release
     signoff run signoff/rainfall_hdp_b.toml --release
     make handoff HANDOFF_RUN=rNN
 
-``make signoff`` first runs both benches at 6 and 8 taps and the second bench's
-faults. It then synthesizes the RTL, lays out outline A and then outline B to GDS,
+``make signoff`` first runs both benches at 6 and 8 taps, the locked bench's CFAR fault
+and the second bench's faults. It then synthesizes the RTL, lays out outline A and then outline B to GDS,
 runs the spare check and its bad case, the project's own checks and the whole
 sign-off of each outline, and compares the pins of the two. ``SIGNOFF_ARGS`` goes to
 both sign-off runs. With ``--record`` a run writes its figures into
@@ -93,6 +99,10 @@ Target                 Commit      Commands run in the exported tree
                                    ``signoff/rainfall_hdp_eco3.toml`` and
                                    ``signoff/rainfall_hdp_b_eco3.toml`` with
                                    ``--release``, then ``make eco3-handoff``
+``make release-2.0``   ``9571884`` ``make bench-taps extra-bench-taps``, ``make
+                                   signoff-outline SIGNOFF_ARGS=--record`` for outline
+                                   A and then B, ``make compare-pins
+                                   compare-pins-bad``, then ``make handoff``
 ====================== =========== ======================================================
 
 ``HANDOFF_RUN=rNN`` names the run in the hand-off manifests. ``RELEASE_COMMAND`` runs
@@ -111,14 +121,20 @@ the tree's own ``.ci/run`` sets them. Variables that you give on the target's co
 line do not reach the tree's make.
 
 Two things differ from a run in a clone of the commit. The sign-off's ``lock`` check
-reports N/A, because the exported tree has no locked copy beside it. This is expected
-and harmless, since the limits file has not changed since before release 1.0. The hand-off
+reports N/A, because the exported tree has no locked copy beside it. This is expected,
+since each release is judged by its own commit's limits: release 2.0's hold
+``clk_core`` at 11.9 ns and its power at 54.0 mW. The hand-off
 manifest reports its commit as unknown, because the tree is no Git work tree, so the
 commit must be taken from ``build/release/VERSION.commit``.
 
 Commit ``49efb01`` holds no recorded figures of release 1.2, which were written to
 ``runs/signoff.csv`` in a later commit. The target therefore records them in the tree
 first and then applies the release bars, as run 18 did when it signed off release 1.2.
+Commit ``9571884`` holds the figures of release 2.0's baseline (run 22), so
+``make release-2.0`` records each outline, as run 25 did. Its ``make signoff`` would
+start with ``make extra-bench-bad``, whose faults take their base RTL from the Git
+history, which the exported tree lacks, so the target names the other steps itself.
+The faults still run from the head's ``make signoff``.
 
 Release 1.2's bench on release 2.0
 ----------------------------------
