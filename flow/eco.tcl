@@ -1,10 +1,10 @@
 # Routed database ECO
 
 # List the macro pins to drive from a buffer beside them, by outline
-# Sign-off's antenna check flags these pins, which the router's own check passes: a long met4 run
-# reaches them with no diffusion of its own. A buffer at the pin gives the last wire a driver.
+# Sign-off's antenna check flags these pins, which the router's own check passes: a long met3 or met4
+# run reaches them with no diffusion of its own. A buffer at the pin gives the last wire a driver.
 set eco_pins [dict create \
-  a {} \
+  a {u_walk.u_walk/addr1[6]} \
   b {u_walk.u_walk/din0[4]}]
 set pins [dict get $eco_pins $::env(OUTLINE)]
 
