@@ -10,6 +10,15 @@ read_def $::env(STAGE_DEF)
 # The picture's router stops after ten rounds. With the clock nets kept on met4 and met5 it spent all
 # 50 rounds, about 15 minutes, on edges that the flow's own route had cleared.
 source $::env(FLOW_DIR)/global_route.tcl
+
+# Route the clock nets without their wide rules
+# With the clocks on met4 and met5, the picture's router stopped on a clock net of outline b with
+# GRT-0183 (heap underflow) while it held the tree's non-default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] == "CLOCK" } {
+    $net setNonDefaultRule NULL
+  }
+}
 global_route -allow_congestion -congestion_iterations 10 -verbose
 
 # Draw the congestion over the cells alone
