@@ -8,8 +8,9 @@ four-state:
 
 # The same check on RTL whose record valid flop has lost its reset must fail
 four-state-bad:
-	@if bash tools/four_state.sh build/sim/four_state_bad tests/cases/faults/record_valid_no_reset.patch; then \
-	  echo "four-state: the check passed RTL without the record valid reset"; exit 1; fi
+	@bash tools/four_state.sh build/sim/four_state_bad tests/cases/faults/record_valid_no_reset.patch; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "four-state: the check passed RTL without the record valid reset"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "four-state: the bad case did not reach the check"; exit 1; fi
 	@echo "four-state: the bad case failed as it must"
 
 # Every chain of the final netlist must shift at 25 MHz with the routed delays
