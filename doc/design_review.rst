@@ -334,7 +334,8 @@ each is kept in the README.
        edge 3. No stage is added, and the read, subtract and write-back keep their
        five cycles. Release 2.0's RTL laid out at 10.20 ns had +0.749 ns on this
        family (run 28, trial t0), so the loss foreseen did not occur.
-     - Sign-off setup at ss on both outlines of release 3.0. The locked bench's
+     - Sign-off setup at ss on both outlines of release 3.0 (run 30, +0.184 and
+       +0.095 ns). The locked bench's
        ``workload``, ``hidden`` and ``alternate`` runs at 6, 8 and 12 taps. The
        residual-update model's edges are unchanged, and ``make model`` passed again
        (15 of 15).
@@ -351,7 +352,8 @@ each is kept in the README.
        merged into the multiplier's tree.
      - The sign-off's power goal on both outlines, and ``make power-budget``, whose
        table ``registers.rst`` counts the registers by unit against release 2.0's run
-       25 (``runs/r25_registers.tsv``).
+       25 (``runs/r25_registers.tsv``). Run 30: 56.554 and 57.357 mW, and 119
+       functional registers added.
    * - 34
      - A cut in the CFAR rank network reads the context registers a cycle late, since
        they hold word n's values only in the cycle after they load, so the statistic

@@ -24,7 +24,7 @@ Release Commit      Change                              Sign-off configurations
                     values, revision 0x20, spare cells  ``signoff/rainfall_hdp_b.toml`` (B)
                     placed by the flow and the power
                     recovery, at 84 MHz
-3.0     the head    The fast grade, ``clk_core`` at     ``signoff/rainfall_hdp.toml`` (A),
+3.0     ``1e1163e`` The fast grade, ``clk_core`` at     ``signoff/rainfall_hdp.toml`` (A),
                     10.20 ns                            ``signoff/rainfall_hdp_b.toml`` (B)
 ======= =========== =================================== ==========================================
 
@@ -73,6 +73,12 @@ with nothing open, and their reports replace the first runs' in ``build/signoff/
 ``make handoff`` then builds the hand-off of both outlines in ``build/handoff/`` from
 those layouts and the release runs' reports. The thread count of
 every layout step is pinned, so the same commit gives the same layout.
+
+The sign-off's ``lock`` check compares the project's copies of the specification's
+limits with the locked copy beside the clone, and reports N/A where there is none, so
+make the clone where that copy sits beside it. Run 30 signed off release 3.0 this way
+from commit ``1e1163e``. Later commits change the four-state check's bad case, records
+and documents, and leave the RTL, constraints, flow and limits as they are.
 
 ``build/`` holds every result. It may be a link to a cache folder, and a clean
 checkout starts without it. The flow's own timing reports

@@ -771,9 +771,43 @@ draws less.
 The release figures are from run 24's third trial, whose layouts release 2.0
 reproduces (run 25).
 
+**At 10.20 ns.** Release 3.0 builds its trees with the same scripts and settings: the
+gate groups are made again on the new netlist, and the slew aim, the skew limit and
+the buffer list are unchanged, since none of them depends on the period. Two things
+around the trees changed. The clock nets are routed on met4 and met5 alone
+(``flow/global_route.tcl``), because at 10.20 ns their trunks and doubled spacing took
+the last met3 tracks in the band under the top banks, where the datapath's buses run
+east and west, and left two global route edges a track short. The repair after the
+tree aims at 0.1 ns of setup slack (``SETUP_SLACK_MARGIN`` in ``flow/route.mk``) in
+place of zero. In run 28 outline A's worst slack went from +0.029 to +0.158 ns with
+this margin and the RTL changes of trial t5 together. The trees of release 3.0 (run 30) came out deeper on outline A and longer on
+outline B:
+
+========================= =========== =========== =========== ===========
+Figure                    Release 2.0 Release 3.0 Release 2.0 Release 3.0
+                          A           A           B           B
+========================= =========== =========== =========== ===========
+clk_core buffers          776         712         738         709
+clk_core inverters        472         653         515         620
+clk_core levels           11-16       13-19       12-16       10-16
+clk_core tree wire (mm)   209.1       214.6       206.3       227.8
+clk_core tree power (mW)  8.057       9.933       7.918       10.296
+clk_hist tree power (mW)  0.437       0.432       0.449       0.397
+Clock network power (mW)  8.495       10.365      8.367       10.693
+Clock slew, typical (ps)  140.6       131.0       135.7       135.8
+Port skew (ns)            0.085       0.185       0.104       0.231
+========================= =========== =========== =========== ===========
+
+At the faster clock the same tree draws 11.90 / 10.20 times the power, so release
+2.0's clock networks would draw 9.911 and 9.762 mW. Release 3.0's draw 0.454 and
+0.931 mW more. Outline A's tree gained 181 inverters and three levels at its deepest
+registers, and outline B's 21.5 mm of wire. Why the builder chose more inverter pairs
+on outline A was not traced. The port skew stays within the 300 ps window of the
+section Constraints, and the slew within 150 ps.
+
 The clock tree step warns when the clock paths of two registers differ in more than
 16 cells. Release 2.0's trees give 18 cells on outline A and 20 on outline B, against
-24 and 22 in run 22. The project's sign-off times by the tables, which have no such
+24 and 22 in run 22, and release 3.0's give 21 and 18 (run 30). The project's sign-off times by the tables, which have no such
 rule, and the slack check passed on both outlines. ``make power-clock-paths`` reads
 the step's DEF and the final DEF, which agree on both outlines:
 
@@ -796,6 +830,11 @@ both outlines, here or in run 22, so the step's count is not a pair of the final
 trees that the DEFs show, and its log names none. The spread itself comes from the
 gated branches: a register behind two gates is up to 16 cells from the port, and one
 behind no gate or one gate as few as 11 or 12.
+
+On release 3.0's trees a FIFO word against ``u_link.beat_data`` gives the count on both
+outlines (21 on A and 18 on B, ``make power-clock-paths`` in run 30), but release 2.0's
+trees gave 20 for that pair on outline A against a count of 18, so the reading is not
+settled.
 
 Floorplan
 ~~~~~~~~~
@@ -894,6 +933,48 @@ Release 2.0 is measured against its baseline, the layouts of run 22 (commit
 The first subsection gives the two side by side. The breakdown after it is the
 baseline's, from run 22, broken down in run 23 (``runs/r23_power_budget.rst``), and it
 is what the measures were chosen from.
+
+Release 3.0 against release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 runs the same workload in 10.20 ns cycles, so at the same energy a
+histogram every part of the power but the SRAMs' fixed 28 mW grows by 11.90 / 10.20.
+The columns "at 10.20 ns" give release 2.0's figures of run 25 scaled so, and the
+last columns what release 3.0 draws above them (run 30):
+
+============== ========== ========== ========== ========== ========== ==========
+Group (mW)     2.0, A at  3.0, A     Above      2.0, B at  3.0, B     Above
+               10.20 ns                         10.20 ns
+============== ========== ========== ========== ========== ========== ==========
+Clock network  9.911      10.365     +0.454     9.762      10.693     +0.931
+Sequential     8.476      8.383      -0.093     8.560      8.542      -0.018
+Combinational  5.656      6.086      +0.430     5.916      6.402      +0.486
+SRAMs          31.739     31.720     -0.019     31.740     31.720     -0.020
+Total          55.782     56.554     +0.772     55.978     57.357     +1.379
+============== ========== ========== ========== ========== ========== ==========
+
+Both outlines stay within the 1.7 mW that the section Fast grade allows above release
+2.0's energy a histogram, and within the ceiling of 60.0 mW. The combinational share
+comes mostly from the filter's radix-4 products, which added about 4,300 cells. The
+clock network grew more on outline B, whose clk_core tree has 13 mm more wire than outline A's
+(section Clock trees). ``make power-budget`` counts the registers by unit against
+release 2.0 (``runs/r25_registers.tsv``, written from run 25 by
+``make power-registers-base``):
+
+===================== =========== =========== ===== ===================================
+Unit                  Release 2.0 Release 3.0 Added Change
+===================== =========== =========== ===== ===================================
+``u_subtract``        1,733       1,764       +31   tap decoded at edge 2 (14), scale
+                                                    fraction and complement copies (17)
+``u_detect.u_filter`` 868         952         +84   coefficients held as radix-4 digits
+``u_record``          515         519         +4    FIFO fill as a thermometer
+spares                154         156         +2    one more spare cluster on outline A
+other units           4,411       4,411       0
+total                 7,681       7,802       +121
+===================== =========== =========== ===== ===================================
+
+The counts are those of outline A. The 119 added functional registers are within the
+budget of 300, and no change needed a saving elsewhere.
 
 Release 2.0 against its baseline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -55,6 +55,16 @@ r25   sign-off and     12     +0.351 (A) 0          +0.050 0        0     28,073
       release 2.0
 r26   CI, release 1.2  12     n/a        n/a        n/a    n/a      n/a   n/a           n/a
       from its commit
+r27   sign-off, A, B,  12     +0.351 (A) 0          +0.050 0        0     28,073        41.97% (A)
+      release 2.0             +0.883 (B)            +0.088                              46.75% (B)
+      from its commit
+r28   trial layouts,   12     +0.184 (A) 0          +0.062 0        0     32,927        n/a
+      10.20 ns, A, B          +0.095 (B)            +0.092
+r29   sign-off, A,     12     n/a        n/a        n/a    n/a      n/a   32,927        n/a
+      antenna failed
+r30   sign-off and     12     +0.184 (A) 0          +0.062 0        0     32,927        42.63% (A)
+      release bars,           +0.095 (B)            +0.092                              47.53% (B)
+      release 3.0
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -73,9 +83,11 @@ release 1.0's cells but for five registers.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the
 figures that its ``record`` check compares later runs with. It holds both outlines of
-release 2.0 from run 25. The row of r24 gives its third trial, whose layouts run 25
-reproduced. The figures of releases 1.0 to 1.2 stay in their own
-commits (runs 14, 16 and 18).
+release 3.0 from run 30, at 10.20 ns. The row of r24 gives its third trial, whose layouts run 25
+reproduced, and the row of r28 its last trial (t6), whose slack, hold and power run 30 reproduced. Run 29 stopped
+at outline A's antenna check and left no other figure on record. The figures of releases
+1.0 to 1.2 stay in their own commits (runs 14, 16 and 18), and those of release 2.0 in
+commit ``9571884`` (run 25).
 The slack of r17 is sign-off's for ECO 2 on outline A; r17's other runs were partial
 or were made again. The cells of r18 are those of release 1.2's synthesized netlist;
 its layouts keep release 1.1's cells and add 1,080 (A) and 1,062 (B) spares.
@@ -90,10 +102,13 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r14_clean_checkout.rst``, ``r15_release_1_0_again.rst``, ``r16_eco1.rst``,
 ``r17_spares_revision.rst``, ``r18_release_1_2.rst``, ``r19_make_signoff.rst``,
 ``r20_bench_2_0.rst``, ``r21_releases_from_commits.rst``, ``r22_signoff_2_0.rst``, ``r23_power_budget.rst``,
-``r24_power_trials.rst``, ``r25_release_2_0.rst``, ``r26_release_1_2_ci.rst``. The
+``r24_power_trials.rst``, ``r25_release_2_0.rst``, ``r26_release_1_2_ci.rst``,
+``r27_release_2_0_again.rst``, ``r28_fast_grade_trials.rst``, ``r30_release_3_0.rst``
+(which also describes run 29). The
 pictures ``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png``
 and ``congestion_b.png`` show the layouts of run 14, ``routed_a_eco1.png`` outline
 A of release 1.1 in run 16, with the five replaced registers ringed, and
 ``routed_a_1_2.png`` outline A of release 1.2 in run 18, with the spare clusters and
 the spares in use marked. ``routed_a_2_0.png`` is outline A of release 2.0 in run 25,
-as the flow draws it (``flow/picture.tcl``).
+and ``routed_a_3_0.png`` outline A of release 3.0 in run 30, as the flow draws them
+(``flow/picture.tcl``).
