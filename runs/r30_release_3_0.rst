@@ -157,6 +157,14 @@ setup item is +3.286 ns on A and +1.740 ns on B. At 11.90 ns the same budget lef
 
    u_subtract.u_gate.u_cell/SCE (sky130_fd_sc_hd__sdlclkp_4)   11.084   11.400   -0.316 (VIOLATED)
 
+CI, ``.ci/run`` in a fresh clone of ``9e4aa18`` with an empty ``HOME``, passed 21 of
+21 steps in 12 minutes, the four-state bad case among them:
+
+.. code-block:: text
+
+   four-state: reset_core FAILED: BENCH FAIL: rec_valid = x, irq = 0000 during the power-up reset (core cycle 0, 1.000 ns)
+   four-state: the bad case failed as it must
+
 What was not run: the ``lock`` check on outline A's recording run (the release run
 checked it), and the second bench's passing runs at 12 taps (``make extra-bench``),
 whose faults ran at 12 taps.
