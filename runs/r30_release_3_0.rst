@@ -1,5 +1,5 @@
-Run 30: release 3.0 signed off, released and handed off
-=======================================================
+Runs 30 and 31: release 3.0 signed off, released and handed off
+================================================================
 
 Run 30 built release 3.0, the 10.20 ns grade, from a fresh clone of commit
 ``1e1163e``, with ``build/`` linked to an empty folder, and ran::
@@ -168,3 +168,22 @@ CI, ``.ci/run`` in a fresh clone of ``9e4aa18`` with an empty ``HOME``, passed 2
 What was not run: the ``lock`` check on outline A's recording run (the release run
 checked it), and the second bench's passing runs at 12 taps (``make extra-bench``),
 whose faults ran at 12 taps.
+
+Run 31
+------
+
+Run 31 ran ``make signoff`` without ``--record`` in a fresh clone of ``dbb8dfa``, the
+head after the four-state fix and these records, with the locked copy beside the
+clone. Each outline was therefore held to run 30's recorded figures. It took 64
+minutes and passed on both, with the same figures and every bad case failing in its
+check, the four-state one included:
+
+.. code-block:: text
+
+   four-state: reset_core FAILED: BENCH FAIL: rec_valid = x, irq = 0000 during the power-up reset (core cycle 0, 1.000 ns)
+   four-state: the bad case failed as it must
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rainfall_hdp-a: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rainfall_hdp-b: 31 passed; not applicable: rebuilt, levels, faults
+   ok   signal pins: 22 west, 4 south, 66 east unchanged; 36 north moved down by the band

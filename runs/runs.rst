@@ -65,6 +65,8 @@ r29   sign-off, A,     12     n/a        n/a        n/a    n/a      n/a   32,927
 r30   sign-off and     12     +0.184 (A) 0          +0.062 0        0     32,927        42.63% (A)
       release bars,           +0.095 (B)            +0.092                              47.53% (B)
       release 3.0
+r31   sign-off, A, B,  12     +0.184 (A) 0          +0.062 0        0     32,927        42.63% (A)
+      against run 30          +0.095 (B)            +0.092                              47.53% (B)
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -104,7 +106,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r20_bench_2_0.rst``, ``r21_releases_from_commits.rst``, ``r22_signoff_2_0.rst``, ``r23_power_budget.rst``,
 ``r24_power_trials.rst``, ``r25_release_2_0.rst``, ``r26_release_1_2_ci.rst``,
 ``r27_release_2_0_again.rst``, ``r28_fast_grade_trials.rst``, ``r30_release_3_0.rst``
-(which also describes run 29). The
+(which also describes runs 29 and 31). The
 pictures ``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png``
 and ``congestion_b.png`` show the layouts of run 14, ``routed_a_eco1.png`` outline
 A of release 1.1 in run 16, with the five replaced registers ringed, and
