@@ -245,15 +245,16 @@ Block revision
 --------------
 
 Your firmware can tell the releases apart by ``INFO[23:16]`` (address 0x052). It reads
-0x20 in release 2.0 and 0x12 in release 1.2, with the major release in the high nibble
+0x30 in release 3.0, 0x20 in release 2.0 and 0x12 in release 1.2, with the major release in the high nibble
 and the minor release in the low one, and 0x01 in releases 1.0 and 1.1. Both outlines
 of a release read the same value. To tell release 1.0 from 1.1, read ``CFAR_RANK``
 before you program it, which resets to 0x4 in release 1.0 and to 0xC from release 1.1
 on. The specification gives the numbering (section Block revision).
 
-Release 2.0 is a new netlist on all masks, with the function of release 1.2. Its
-revision comes from eight tie cells, one a bit, so a minor release of 2.0 changes
-only the wires at the tie cells of the bits that change. Its spare cells, placed by
+Releases 2.0 and 3.0 are each a new netlist on all masks, 2.0 with the function of
+release 1.2 and 3.0 with that of 2.0 at the faster core clock. The revision comes
+from eight tie cells, one a bit, so a minor release changes only the wires at the
+tie cells of the bits that change. Its spare cells, placed by
 the flow, serve other metal-only changes. Release 1.2 was release 1.1 with two ECOs on
 its routed databases: ECO 2 placed the spare cells into filler sites, and ECO 3 mapped
 the revision onto spare gates and tie cells. The layout flow writes each outline's

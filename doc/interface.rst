@@ -204,7 +204,8 @@ Address       Name             Bits  Reset      Meaning
 0x051         ``IRQ_STATUS``   4     0x0        Interrupt status. Writing 1 clears a bit
 0x052         ``INFO``         24    see below  Read only: bits 23:16 the block revision
                                                 (0x01 in releases 1.0 and 1.1, 0x12 in
-                                                1.2, 0x20 in 2.0), bits 15:8 ``T`` and
+                                                1.2, 0x20 in 2.0, 0x30 in 3.0), bits
+                                                15:8 ``T`` and
                                                 bits 7:0 ``G``. Writes are ignored
                                                 without error
 0x400-0x7FF   ``WALK``         8     0x00       Walk correction for intensity index

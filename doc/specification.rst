@@ -263,10 +263,11 @@ Release         ``INFO[23:16]``
 1.0 and 1.1     0x01
 1.2             0x12
 2.0             0x20
+3.0             0x30
 =============== ===============
 
 From release 1.2 on, the high nibble is the major release and the low nibble the
-minor release. A minor release of 2.0 reads 0x21, 0x22 and so on, and a new netlist on
+minor release. A minor release of 3.0 reads 0x31, 0x32 and so on, and a new netlist on
 all masks takes the next major release. The value 0x01 predates this scheme and cannot
 be one of its values, because no release 0.1 exists. It stands for release 1.0 or 1.1.
 Firmware that must tell these two apart reads the reset value of ``CFAR_RANK``,

@@ -34,8 +34,8 @@ ADDRESS_IRQ_STATUS = 0x051
 ADDRESS_INFO = 0x052
 ADDRESS_WALK = 0x400
 
-# Block revision in INFO: release 2.0
-REVISION = 0x20
+# Block revision in INFO: release 3.0
+REVISION = 0x30
 
 RESET_TEMPLATE = 0x10
 RESET_CFAR_RANK = 0xC

@@ -73,7 +73,7 @@ def test_reset_values():
         0x040: 0xC, 0x041: 0x20, 0x042: 0x003000,
         0x044: 0x001000, 0x045: 0x004000, 0x046: 0x010000,
         0x048: 0x02000, 0x04B: 0x02000, 0x04C: 0xB,
-        0x050: 0xF, 0x051: 0x0, 0x052: 0x200803,
+        0x050: 0xF, 0x051: 0x0, 0x052: 0x300803,
         0x400: 0, 0x7FF: 0,
     }
     for address, value in expected.items():
@@ -83,7 +83,7 @@ def test_reset_values():
 
 
 def test_info_follows_parameters():
-    for taps, guard, value in ((6, 0, 0x200600), (12, 3, 0x200C03)):
+    for taps, guard, value in ((6, 0, 0x300600), (12, 3, 0x300C03)):
         model = hdp.HdpModel(taps, guard)
         assert read(model, 0x052) == (0, value)
         assert read(model, taps - 1) == (0, 0x10)
@@ -105,7 +105,7 @@ def test_ignored_and_unmapped_writes():
     model = hdp.HdpModel(8, 3)
     assert write(model, 0x008, 0x55) == (0, 0)
     assert model.template[0] == [0x10] * 8
-    assert write(model, 0x052, 0x123456) == (0, 0x200803)
+    assert write(model, 0x052, 0x123456) == (0, 0x300803)
     before = copy.deepcopy(vars(model))
     assert write(model, 0x043, 0x1) == (1, 0)
     assert write(model, 0x900, 0x1) == (1, 0)

@@ -42,7 +42,7 @@ module config_regs #(
 
   // Block revision, major release in the high nibble and minor in the low one. Each bit comes
   // from a tie cell of its own, so that a minor revision moves one connection a changed bit.
-  localparam [7:0] REVISION = 8'h20;
+  localparam [7:0] REVISION = 8'h30;
 
   // The reset gain matches the flat reset template: 2^24 / (T * 16^2)
   localparam [19:0] RESET_GAIN = 65536 / TAPS;

@@ -63,8 +63,8 @@ module rainfall_hdp_tb;
   localparam int REG_INFO = 4;
   localparam int REG_WALK = 5;
 
-  // Block revision in INFO, release 2.0
-  localparam logic [7:0] REVISION = 8'h20;
+  // Block revision in INFO, release 3.0
+  localparam logic [7:0] REVISION = 8'h30;
 
   // Control register slots, address minus 0x040
   localparam int SLOT_MIN_LEVEL = 2;

@@ -41,7 +41,7 @@ module rainfall_hdp_extra_tb;
   localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h050;
   localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h051;
   localparam logic [11:0] ADDRESS_INFO = 12'h052;
-  localparam logic [7:0] REVISION = 8'h20;
+  localparam logic [7:0] REVISION = 8'h30;
   localparam logic [7:0] RESET_TEMPLATE = 8'h10;
 
   // Design under test
