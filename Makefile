@@ -101,6 +101,11 @@ extra-bench-bad:
 	  -p tests/cases/faults/irq_one_cycle_late.patch -f irq_follow 6 8 12
 	bash scripts/extra_bench.sh -o build/extra_bench/mutant_19 \
 	  -p tests/cases/faults/mutant_19_walk_select_active.patch -f scan_walk_hold 6 8 12
+	bash scripts/extra_bench.sh -o build/extra_bench/parser_hold_without_hunt \
+	  -p tests/cases/faults/parser_hold_without_hunt.patch \
+	  -f hunt_write -f hunt_read -f hunt_full -f hunt_late -f echo_once 6 8 12
+	bash scripts/extra_bench.sh -o build/extra_bench/link_reset_asynchronous \
+	  -p tests/cases/faults/link_reset_asynchronous.patch -f reset_edges 6 8 12
 
 # Layout up to placement
 place: flow-place

@@ -160,11 +160,15 @@ Reset asserted alone      Effect                             First access after 
                           received packet without a record   start with its header, and a
                           or flag and frees its bank.        packet cut by the reset must be
                           Histograms already received        sent again whole. The
-                          complete and are reported.         configuration stays in force.
+                          complete and are reported, and a   configuration stays in force.
+                          configuration packet already
+                          received is applied and echoed
+                          once.
 ========================= ================================== ==================================
 
-``hist_ready`` stays 0 until both resets have been released and synchronized in both
-domains, and the first beat that you offer while it is 1 is accepted.
+``hist_ready`` stays 0 until both resets have been released and both sides of the
+link FIFO have been emptied, and the first beat that you offer while it is 1 is
+accepted.
 
 Port budgets
 ------------

@@ -279,10 +279,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer
-in each domain that it clears. ``rst_core_n`` has its own in the core, and the two
-sides of the link FIFO each have one fed by both reset pins, so either reset empties
-both sides at once. ``scan_mode`` = 1 bypasses every synchronizer. A reset pulse of any
-width is seen by the parser.
+in each domain that it clears. ``rst_core_n`` clears the core, and both reset pins
+clear the builder side of the link FIFO. The core side learns of a builder reset
+through a synchronizer and empties itself at its own clock edges, so no core register
+sees an asynchronous edge from ``rst_hist_n``. After either reset both sides of the
+link FIFO are emptied before either runs again. ``scan_mode`` = 1 bypasses every
+synchronizer. A reset pulse of any width is seen on both sides.
 
 ``rst_core_n`` asserted
     The whole core is idle. ``rec_valid`` and ``irq`` are 0. The link FIFO is
@@ -294,10 +296,11 @@ width is seen by the parser.
 ``rst_hist_n`` asserted
     The link FIFO is emptied on both sides and ``hist_ready`` is 0. The core
     discards a partly received packet without a record or flag and frees its bank.
-    Histograms already received complete and are reported. The parser hunts.
+    Histograms already received complete and are reported. A configuration packet
+    already received is applied and echoed once. The parser hunts.
 
-``hist_ready`` rises only when both resets have been released and synchronized in
-both domains. The first beat offered while ``hist_ready`` is 1 after a reset is
+``hist_ready`` rises only when both resets have been released and both sides of the
+link FIFO have been emptied. The first beat offered while ``hist_ready`` is 1 after a reset is
 accepted. The first record after a core reset is presented at the earliest after the
 walk table has been cleared.
 

@@ -583,14 +583,31 @@ Clock        Port        Period    Registers
 ============ =========== ========= ==============================================
 Core         clk_core    10.20 ns  Everything but the link receiver
 Builder      clk_hist    10.00 ns  Link input register, FIFO write side and
-                                   storage, ``hist_ready``, its reset synchronizer
+                                   storage, ``hist_ready``, its reset synchronizer,
+                                   the write side of the flush handshake
 ============ =========== ========= ==============================================
 
 The two clocks are asynchronous. The link FIFO passes Gray-coded pointers through
 ``sync_cell`` synchronizers. Each reset is asserted asynchronously and released
-through a ``sync_cell`` in its own domain, and a synchronized copy of each reset
-empties the other side of the FIFO. In the ``scan`` mode both clock pins carry the
-25 MHz shift clock and ``scan_mode`` bypasses the reset synchronizers.
+through a ``sync_cell`` in each domain that it clears. ``rst_core_n`` clears the
+core, and both reset pins clear the FIFO's write side on ``clk_hist``, so
+``hist_ready`` is 0 while either reset is asserted. No core register is cleared by
+``rst_hist_n``.
+
+After either reset a flush handshake empties both sides of the FIFO. The write side
+comes out of its reset with ``hist_fresh`` set. The core side, on its own reset or on
+seeing ``hist_fresh``, holds both sides empty and raises ``flush_request``. The write
+side answers with ``flush_done`` and clears ``hist_fresh``, the core side then drops
+its request, and each side runs again once the other has answered. Each of the three
+flags crosses through its own ``sync_cell`` and holds until it is answered, so a reset
+pulse of any width is seen on both sides, and ``link_reset`` and every register that
+feeds the parser change only at ``clk_core`` edges. ``link_reset`` is 1 from the
+moment the core side sees ``hist_fresh`` until the handshake ends. A configuration
+packet that the parser holds whole when it rises is applied once and echoed once, and
+the parser hunts after it.
+
+In the ``scan`` mode both clock pins carry the 25 MHz shift clock, which the
+constraints time as one clock, and ``scan_mode`` bypasses the reset synchronizers.
 
 Constraints
 ~~~~~~~~~~~

@@ -989,11 +989,132 @@ def make_scan_walk_hold(taps, log):
     return [first, last]
 
 
+# Builder resets while a configuration packet waits at the barrier
+HUNT_VARIANTS = ("write", "read", "full", "late")
+HUNT_SCALE = 0x24
+STRAY_BEAT = 0x00000123
+FILL_READS = (hdp.ADDRESS_CFAR_RANK, hdp.ADDRESS_CFAR_SCALE, hdp.ADDRESS_MIN_LEVEL, hdp.rate_address(0),
+              hdp.rate_address(1), hdp.rate_address(2), hdp.gain_address(0), hdp.ADDRESS_COLUMN_LAST,
+              hdp.ADDRESS_IRQ_ENABLE)
+
+
+def make_hunt(taps, log, variant):
+    rng = random.Random(9500 + 20 * HUNT_VARIANTS.index(variant) + taps)
+    model = hdp.HdpModel(taps, GUARD)
+
+    # Hold the packet behind a histogram, or in "full" behind nine echoes. With rec_ready at 0
+    # these fill the record FIFO's eight entries and the output register, so the write's echo
+    # waits for room.
+    first = Case(f"hunt_{variant}_a", model)
+    if variant == "full":
+        for address in FILL_READS:
+            first.read(address)
+    else:
+        configure(first)
+        draw = checked(first, lambda: draw_pair_histogram(rng, taps, 1))
+        first.histogram(3, draw.bins)
+    if variant == "read":
+        first.read(hdp.ADDRESS_CFAR_RANK)
+    else:
+        first.write(hdp.ADDRESS_CFAR_SCALE, HUNT_SCALE)
+
+    # The builder reset leaves the parser hunting, which drops the stray beat without a flag
+    model.reset_hist()
+    middle = Case(f"hunt_{variant}_b", model)
+    middle.sequence = first.sequence
+    middle.send([STRAY_BEAT])
+    assert not middle.records and model.irq_status == 0
+
+    last = Case(f"hunt_{variant}_c", model)
+    last.sequence = middle.sequence
+    last.read(hdp.ADDRESS_IRQ_STATUS)
+    last.read(hdp.ADDRESS_CFAR_SCALE)
+    log(f"  records a {len(first.records)}, b {len(middle.records)}, c {len(last.records)},"
+        f" {first.rejected} draws rejected")
+    return [first, middle, last]
+
+
+# Builder resets right behind single configuration packets, cycling through three kinds
+ECHO_PACKETS = 39
+
+
+def make_echo_once(taps, log):
+    case = Case("echo_once", hdp.HdpModel(taps, GUARD))
+    for n in range(ECHO_PACKETS):
+        if n % 3 == 0:
+            case.read(hdp.ADDRESS_CFAR_RANK)
+        elif n % 3 == 1:
+            case.write(hdp.ADDRESS_CFAR_SCALE, 0x40 + n)
+        else:
+            case.write(hdp.ADDRESS_IRQ_STATUS, 0xF)
+        case.model.reset_hist()
+    log(f"  {len(case.records)} echoes")
+    return [case]
+
+
+# Builder and core resets at many phases of the other clock, with a MIN_LEVEL read behind each
+RESET_EDGE_PAIRS = 10
+RESET_EDGE_CUT = 100
+IDLE_PULSES = 6
+CORE_PULSES = 4
+
+
+def make_reset_edges(taps, log):
+    rng = random.Random(9700 + taps)
+    model = hdp.HdpModel(taps, GUARD)
+
+    first = Case("reset_edges_a", model)
+    configure(first)
+    first.histogram(1, checked(first, lambda: draw_pair_histogram(rng, taps, 1)).bins)
+
+    # Follow a read with a whole histogram and one that the bench cuts short with rst_hist_n.
+    # The cut histogram gives no record wherever the reset falls, so the model takes a fixed
+    # part of it.
+    middle = Case("reset_edges_b", model)
+    middle.sequence = first.sequence
+    for n in range(RESET_EDGE_PAIRS):
+        middle.read(hdp.ADDRESS_MIN_LEVEL)
+        draw = checked(middle, lambda: draw_isolated_histogram(rng, taps, n % 4, 2))
+        middle.histogram(n % 8 + 1, draw.bins)
+        packet = hdp.histogram_packet(n % 8 + 2, middle.next_sequence(), draw_isolated_histogram(rng, taps, 0, 2).bins)
+        middle.beats += packet
+        assert not model.run(packet[:1 + RESET_EDGE_CUT] + [hdp.RESET_HIST])
+
+    # Read MIN_LEVEL after each idle pulse of rst_hist_n, then send a histogram
+    last = Case("reset_edges_c", model)
+    last.sequence = middle.sequence
+    for _ in range(IDLE_PULSES):
+        model.reset_hist()
+        last.read(hdp.ADDRESS_MIN_LEVEL)
+    last.histogram(9, checked(last, lambda: draw_isolated_histogram(rng, taps, 2, 3)).bins)
+    last.read(hdp.ADDRESS_IRQ_STATUS)
+    assert model.irq_status == 0
+
+    # Read the reset MIN_LEVEL after each pulse of rst_core_n, then send a histogram
+    final = Case("reset_edges_d", model)
+    final.sequence = last.sequence
+    for _ in range(CORE_PULSES):
+        model.reset_core()
+        final.read(hdp.ADDRESS_MIN_LEVEL)
+    final.histogram(4, accepted(final, lambda: draw_isolated_histogram(rng, taps, 0, 2).bins,
+                                lambda result: result.entries and not result.overflow))
+    final.read(hdp.ADDRESS_IRQ_STATUS)
+    log(f"  records a {len(first.records)}, b {len(middle.records)}, c {len(last.records)},"
+        f" d {len(final.records)}, {first.rejected + middle.rejected + last.rejected + final.rejected} draws rejected")
+    return [first, middle, last, final]
+
+
 EXTRA_MAKERS = {
     "template_rewrite": make_template_rewrite,
     "reset_core_reuse": make_reset_core_reuse,
     "irq_follow": make_irq_follow,
     "scan_walk_hold": make_scan_walk_hold,
+    "hunt_write": lambda taps, log: make_hunt(taps, log, "write"),
+    "hunt_read": lambda taps, log: make_hunt(taps, log, "read"),
+    "hunt_full": lambda taps, log: make_hunt(taps, log, "full"),
+    "hunt_late": lambda taps, log: make_hunt(taps, log, "late"),
+    "echo_once": make_echo_once,
+    "reset_edges": make_reset_edges,
 }
 
 

@@ -575,10 +575,12 @@ def test_case_files_current():
 
 def test_case_file_format():
     beats_files = sorted(CASES.rglob("*.beats.hex"))
-    assert len(beats_files) == 3 * (15 + 7), len(beats_files)
+    assert len(beats_files) == 3 * (15 + 7 + 17), len(beats_files)
     for path in beats_files:
         beats = read_hex(path, 8)
-        assert beats and beats[0] >> 31, path
+        # The b-segment of a hunt run is the stray data beat alone
+        stray = path.name.startswith("hunt_") and path.name.endswith("_b.beats.hex")
+        assert beats and (beats[0] >> 31 or stray), path
         read_hex(path.with_name(path.name.replace(".beats.", ".records.")), 16)
 
 
@@ -702,6 +704,76 @@ def test_extra_scan_walk_hold():
         used = {hdp.ADDRESS_WALK + (r["intensity"] >> 2) for r in returns}
         assert len(returns) == 3 and used <= set(written), taps
 
+
+
+def echoes(records, address, write=None):
+    return [r for r in records if r["type"] == hdp.RECORD_ECHO and r["address"] == address
+            and (write is None or r["write"] == write)]
+
+
+def test_extra_hunt():
+    for taps in make_cases.TAPS_LIST:
+        folder = EXTRA / f"t{taps}"
+        for variant in make_cases.HUNT_VARIANTS:
+            name = f"hunt_{variant}"
+            before = [hdp.decode_record(r) for r in read_hex(folder / f"{name}_a.records.hex", 16)]
+            stray = read_hex(folder / f"{name}_b.beats.hex", 8)
+            after = [hdp.decode_record(r) for r in read_hex(folder / f"{name}_c.records.hex", 16)]
+            assert stray == [make_cases.STRAY_BEAT] and not read_hex(folder / f"{name}_b.records.hex", 16), name
+
+            # The waiting packet is answered once, as the last record before the reset
+            held = before[-1]
+            address = hdp.ADDRESS_CFAR_RANK if variant == "read" else hdp.ADDRESS_CFAR_SCALE
+            assert held["type"] == hdp.RECORD_ECHO and held["address"] == address, (taps, name)
+            assert held["write"] == (variant != "read"), (taps, name)
+            if variant == "full":
+                assert len(before) == len(make_cases.FILL_READS) + 1, (taps, name)
+                assert len(echoes(before, address, 1)) == 1, (taps, name)
+            else:
+                assert before[-2]["type"] == hdp.RECORD_SUMMARY, (taps, name)
+
+            # The stray beat raises no flag and the write stands
+            assert [r["value"] for r in echoes(after, hdp.ADDRESS_IRQ_STATUS)] == [0], (taps, name)
+            scale = hdp.RESET_CFAR_SCALE if variant == "read" else make_cases.HUNT_SCALE
+            assert [r["value"] for r in echoes(after, hdp.ADDRESS_CFAR_SCALE)] == [scale], (taps, name)
+
+
+def test_extra_echo_once():
+    for taps in make_cases.TAPS_LIST:
+        folder = EXTRA / f"t{taps}"
+        beats = read_hex(folder / "echo_once.beats.hex", 8)
+        records = [hdp.decode_record(r) for r in read_hex(folder / "echo_once.records.hex", 16)]
+        headers = [beat for beat in beats if beat >> 31]
+        assert len(headers) == len(records) == make_cases.ECHO_PACKETS, taps
+        assert all(r["type"] == hdp.RECORD_ECHO and not r["error"] for r in records), taps
+        assert [r["sequence"] for r in records] == [(h >> 17) & 0xFF for h in headers], taps
+        assert {r["address"] for r in records} == {hdp.ADDRESS_CFAR_RANK, hdp.ADDRESS_CFAR_SCALE,
+                                                   hdp.ADDRESS_IRQ_STATUS}, taps
+
+
+def test_extra_reset_edges():
+    for taps in make_cases.TAPS_LIST:
+        folder = EXTRA / f"t{taps}"
+        segments = {part: [hdp.decode_record(r) for r in read_hex(folder / f"reset_edges_{part}.records.hex", 16)]
+                    for part in "abcd"}
+        beats = read_hex(folder / "reset_edges_b.beats.hex", 8)
+        pairs = make_cases.RESET_EDGE_PAIRS
+        stride = 1 + 2 * 513
+        assert len(beats) == pairs * stride, taps
+        assert len(histograms_in(beats)) == 2 * pairs, taps
+
+        # Only the first histogram of each pair is reported
+        summaries = [r for r in segments["b"] if r["type"] == hdp.RECORD_SUMMARY]
+        assert [r["sequence"] for r in summaries] == [(beats[n * stride + 1] >> 17) & 0xFF for n in range(pairs)], taps
+        assert all(r["count"] >= 1 for r in summaries), taps
+
+        # MIN_LEVEL stands through the builder resets and returns to its reset value after each core reset
+        levels = {part: [r["value"] for r in echoes(segments[part], hdp.ADDRESS_MIN_LEVEL, 0)] for part in "bcd"}
+        assert levels["b"] == [make_cases.MIN_LEVEL] * pairs, taps
+        assert levels["c"] == [make_cases.MIN_LEVEL] * make_cases.IDLE_PULSES, taps
+        assert levels["d"] == [hdp.reset_min_level(taps)] * make_cases.CORE_PULSES, taps
+        assert [r["value"] for part in "cd" for r in echoes(segments[part], hdp.ADDRESS_IRQ_STATUS)] == [0, 0], taps
+        assert any(r["type"] == hdp.RECORD_RETURN for r in segments["d"]), taps
 
 # Run every check
 

@@ -19,13 +19,13 @@ module hist_link_rx (
 
   localparam DEPTH = 8;
 
-  // reset both sides of the FIFO from either pin
-  // Either reset empties both sides at once, so that the pointers never disagree after a reset of one domain.
+  // reset the builder side from either pin
+  // A core reset clears this side at once, because hist_ready must be 0 while either reset is asserted.
+  // The registers that this reset clears feed only each other, the FIFO words, input_data and the
+  // synchronizers of the core side, so the asynchronous edge stays within the link.
   wire link_pins_n = rst_hist_n & rst_core_n;
   wire write_reset_synced;
-  wire read_reset_synced;
   wire write_rst_n;
-  wire read_rst_n;
 
   sync_cell u_write_reset_sync (
     .clk(clk_hist),
@@ -34,58 +34,46 @@ module hist_link_rx (
     .q(write_reset_synced)
   );
 
-  sync_cell u_read_reset_sync (
-    .clk(clk_core),
-    .rst_n(link_pins_n),
-    .d(1'b1),
-    .q(read_reset_synced)
-  );
-
   assign write_rst_n = scan_mode ? link_pins_n : write_reset_synced;
-  assign read_rst_n = scan_mode ? link_pins_n : read_reset_synced;
 
-  // tell the parser that the link was reset
-  // Sample the read side's own reset as data, so that the parser never sees an asynchronous edge. That
-  // reset stays low for two clk_core edges after any pulse on either pin, so even a short pulse is seen.
-  wire hist_running;
+  // flush handshake across the clocks
+  // Only the core reset clears the core side. A builder reset reaches it as hist_fresh through a
+  // synchronizer, and the core side then requests a flush of both sides, so that the parser never sees
+  // an asynchronous edge. Each flag holds until the other side answers, so a reset of any width is seen.
+  reg hist_fresh;
+  reg flush_done;
+  reg flush_request;
+  reg read_running;
+  wire request_in_hist;
+  wire fresh_in_core;
+  wire done_in_core;
 
-  sync_cell u_hist_reset_sample (
-    .clk(clk_core),
-    .rst_n(core_rst_n),
-    .d(read_rst_n),
-    .q(hist_running)
-  );
-
-  assign link_reset = ~hist_running;
-
-  // tell the builder side that the core side is out of reset
-  reg read_alive;
-  wire read_alive_in_hist;
-  wire fifo_filled;
-
-  // clock the core side only while beats wait
-  wire read_clk;
-
-  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
-  clock_gate u_read_gate (
-    .clk(clk_core),
-    .enable(~read_rst_n | ~read_alive | fifo_filled | beat_valid),
-    .scan_en(scan_en),
-    .gated_clk(read_clk)
-  );
-
-  always @(posedge read_clk or negedge read_rst_n)
-    if (!read_rst_n)
-      read_alive <= 1'b0;
-    else
-      read_alive <= 1'b1;
-
-  sync_cell u_read_alive_sync (
+  sync_cell u_request_sync (
     .clk(clk_hist),
     .rst_n(write_rst_n),
-    .d(read_alive),
-    .q(read_alive_in_hist)
+    .d(flush_request),
+    .q(request_in_hist)
   );
+
+  sync_cell u_fresh_sync (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .d(hist_fresh),
+    .q(fresh_in_core)
+  );
+
+  sync_cell u_done_sync (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .d(flush_done),
+    .q(done_in_core)
+  );
+
+  // Hold both sides empty from a reset or a flush request until the handshake has run
+  wire write_clear = hist_fresh | flush_done | request_in_hist;
+  wire read_clear = ~read_running | fresh_in_core;
+
+  assign link_reset = read_clear;
 
   // FIFO storage, written on the builder clock
   reg [31:0] storage [0:DEPTH-1];
@@ -106,16 +94,28 @@ module hist_link_rx (
   // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
   clock_gate u_write_gate (
     .clk(clk_hist),
-    .enable(~write_rst_n | hist_valid | input_valid | (ready_next != hist_ready)),
+    .enable(write_clear | hist_valid | input_valid | (ready_next != hist_ready)),
     .scan_en(scan_en),
     .gated_clk(write_clk)
   );
+
+  // step the builder side of the handshake
+  always @(posedge write_clk or negedge write_rst_n)
+    if (!write_rst_n) begin
+      hist_fresh <= 1'b1;
+      flush_done <= 1'b0;
+    end else if (request_in_hist) begin
+      hist_fresh <= 1'b0;
+      flush_done <= 1'b1;
+    end else if (!hist_fresh) begin
+      flush_done <= 1'b0;
+    end
 
   always @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n)
       input_valid <= 1'b0;
     else
-      input_valid <= accept;
+      input_valid <= accept & ~write_clear;
 
   always @(posedge write_clk)
     if (accept)
@@ -147,6 +147,9 @@ module hist_link_rx (
 
   always @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n) begin
+      write_pointer <= 4'd0;
+      write_gray <= 3'd0;
+    end else if (write_clear) begin
       write_pointer <= 4'd0;
       write_gray <= 3'd0;
     end else begin
@@ -186,7 +189,7 @@ module hist_link_rx (
   wire room_held = occupancy_held <= DEPTH - 2;
   wire room_taken = (occupancy_held <= DEPTH - 3) | (occupancy_held == 4'd15);
 
-  assign ready_next = read_alive_in_hist & (accept ? room_taken : room_held);
+  assign ready_next = ~write_clear & (accept ? room_taken : room_held);
 
   always @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n)
@@ -202,7 +205,7 @@ module hist_link_rx (
     for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_write_sync
       sync_cell u_sync (
         .clk(clk_core),
-        .rst_n(read_rst_n),
+        .rst_n(core_rst_n),
         .d(write_code[bit_index]),
         .q(write_gray_in_core[bit_index])
       );
@@ -214,13 +217,47 @@ module hist_link_rx (
   assign write_pointer_in_core[1] = write_pointer_in_core[2] ^ write_gray_in_core[1];
   assign write_pointer_in_core[0] = write_pointer_in_core[1] ^ write_gray_in_core[0];
 
+  // clock the core side only while beats wait or the handshake runs
+  wire fifo_filled = write_pointer_in_core != read_pointer;
+  wire read_clk;
+
+  // Run the clock in reset too, since a simulator applies the asynchronous reset only at an edge.
+  clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(read_clear | fifo_filled | beat_valid),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  // step the core side of the handshake
+  always @(posedge read_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      flush_request <= 1'b1;
+      read_running <= 1'b0;
+    end else if (fresh_in_core) begin
+      flush_request <= 1'b1;
+      read_running <= 1'b0;
+    end else if (flush_request) begin
+      if (done_in_core)
+        flush_request <= 1'b0;
+    end else if (!read_running) begin
+      if (!done_in_core)
+        read_running <= 1'b1;
+    end
+
   // load the output register
-  assign fifo_filled = write_pointer_in_core != read_pointer;
+  // A builder reset moves the write pointer and raises hist_fresh together, and the two may cross a
+  // core edge apart. A beat loaded in that cycle is never taken, since link_reset rises with
+  // fresh_in_core, and the clear removes it at the next edge.
   wire load = fifo_filled & (~beat_valid | beat_take);
   wire [3:0] read_pointer_next = read_pointer + {3'b000, load};
 
-  always @(posedge read_clk or negedge read_rst_n)
-    if (!read_rst_n) begin
+  always @(posedge read_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      read_pointer <= 4'd0;
+      read_gray <= 3'd0;
+      beat_valid <= 1'b0;
+    end else if (read_clear) begin
       read_pointer <= 4'd0;
       read_gray <= 3'd0;
       beat_valid <= 1'b0;
@@ -239,7 +276,7 @@ module hist_link_rx (
 
   // check the FIFO never overflows
   always @(posedge clk_hist)
-    if (write_rst_n)
+    if (write_rst_n && !write_clear)
       assert (!(input_valid && (write_pointer - read_pointer_in_hist) == DEPTH));
 
 endmodule

@@ -39,6 +39,7 @@ module packet_parser (
 
   reg [2:0] state;
   reg [8:0] beat_count;
+  reg hunt_after_hold;
 
   // decode the beat
   wire header = beat_data[31];
@@ -74,17 +75,24 @@ module packet_parser (
       fill_valid <= 1'b0;
       fill_abort <= 1'b0;
       packet_error <= 1'b0;
+      hunt_after_hold <= 1'b0;
     end else begin
       fill_start <= 1'b0;
       fill_valid <= 1'b0;
       fill_abort <= 1'b0;
       packet_error <= 1'b0;
 
+      // A packet that has arrived whole is applied once through a link reset, and the hunt follows it.
       if (link_reset) begin
         if (state == HISTOGRAM)
           fill_abort <= 1'b1;
         if (state != CONFIG_HOLD)
           state <= HUNT;
+        else if (config_done) begin
+          hunt_after_hold <= 1'b0;
+          state <= HUNT;
+        end else
+          hunt_after_hold <= 1'b1;
       end else begin
         case (state)
           HUNT,
@@ -138,8 +146,10 @@ module packet_parser (
           end
 
           CONFIG_HOLD: begin
-            if (config_done)
-              state <= IDLE;
+            if (config_done) begin
+              hunt_after_hold <= 1'b0;
+              state <= hunt_after_hold ? HUNT : IDLE;
+            end
           end
 
           default: begin

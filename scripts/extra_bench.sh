@@ -35,7 +35,7 @@ if [ -n "$patch" ] && [ ! -f "$patch" ]; then
   exit 2
 fi
 
-runs="template_rewrite reset_core_reuse irq_follow scan_walk_hold"
+runs="template_rewrite reset_core_reuse irq_follow scan_walk_hold hunt_write hunt_read hunt_full hunt_late echo_once reset_edges"
 for run in $must_fail; do
   case " $runs " in *" $run "*) ;; *) echo "extra-bench: no run named $run"; exit 2 ;; esac
 done
@@ -114,7 +114,7 @@ for taps in "$@"; do
         if [ "$verdict" = passed ]; then
           echo "extra-bench: $taps taps, $run passed in $seconds s"
           passed=$((passed + 1))
-        elif [ -n "$patch" ] && [ "$verdict" = failed ]; then
+        elif [ -n "$must_fail" ] && [ "$verdict" = failed ]; then
           echo "extra-bench: $taps taps, $run also failed in $seconds s: $(grep -m1 '^BENCH FAIL' "$log")"
         else
           echo "extra-bench: $taps taps, $run $verdict in $seconds s, see $log"
@@ -124,8 +124,8 @@ for taps in "$@"; do
   done
 done
 
-# With a patch, only the named runs are judged, and each must fail in the bench
-if [ -n "$patch" ]; then
+# With runs that must fail, only those are judged, and each must fail in the bench
+if [ -n "$must_fail" ]; then
   echo "extra-bench: $caught failed as they must, $missed did not"
   [ "$missed" -eq 0 ] && [ "$failed" -eq 0 ]
 else

@@ -50,12 +50,12 @@ modes = ["scan"]
 output_ns = [0.0, 6.5]
 load_ff = 20
 
-# Second testbench, with the runs that the power measures' hazards need. The sign-off runs it in
-# coverage and mutants.
+# Second testbench, with the runs that the power measures' hazards and the link resets need. The sign-off
+# runs it in coverage and mutants.
 [[extra_bench]]
 top = "rainfall_hdp_extra_tb"
 files = ["tb_extra/rainfall_hdp_extra_tb.sv"]
-plusargs = ["+test=template_rewrite", "+test=reset_core_reuse", "+test=irq_follow", "+test=scan_walk_hold"]
+plusargs = ["+test=template_rewrite", "+test=reset_core_reuse", "+test=irq_follow", "+test=scan_walk_hold", "+test=hunt_write", "+test=hunt_read", "+test=hunt_full", "+test=hunt_late", "+test=echo_once", "+test=reset_edges"]
 timescale = "1ns/1ps"
 
 # SRAM abstracts with a gate area on every input pin, the copies that the layout was made with, and
@@ -83,9 +83,17 @@ reason = "The flow swaps the flip-flops for scan flip-flops and stitches nine ch
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_hist_n"]
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.*", "u_link.u_write_reset_sync.*"]
 modes = ["func"]
-reason = "Each reset is asserted at once and released through a two-stage synchroniser in each domain that it clears: rst_core_n through the core's own, and the AND of both pins through one on each side of the link FIFO."
+reason = "rst_core_n is asserted at once and released through a two-stage synchroniser in each domain that it clears: the core's own, and the one of the link FIFO's builder side, which must hold hist_ready at 0 while either reset is asserted."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_hist_n"]
+to = ["u_link.u_write_reset_sync.*"]
+modes = ["func"]
+reason = "rst_hist_n clears only the link FIFO's builder side, through its two-stage synchroniser. The core side learns of it from the flag hist_fresh, through a synchroniser of its own, and flushes synchronously."
 
 [[crossing]]
 scheme = "other"
@@ -96,10 +104,10 @@ reason = "scan_mode bypasses the reset synchronisers, so the tester drives every
 # Link FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.write_gray*", "u_link.read_gray*", "u_link.write_pointer[3]", "u_link.read_pointer[3]", "u_link.read_alive"]
-reason = "Gray-coded pointers of the link FIFO, and the flag that the read side is out of reset, each bit through its own sync_cell. The top Gray bit equals the top bit of the binary pointer, and synthesis keeps one register for both."
+from = ["u_link.write_gray*", "u_link.read_gray*", "u_link.write_pointer[3]", "u_link.read_pointer[3]", "u_link.flush_request", "u_link.hist_fresh", "u_link.flush_done"]
+reason = "Gray-coded pointers of the link FIFO, and the three flags of its flush handshake, each bit through its own sync_cell. Each flag holds until the other side answers. The top Gray bit equals the top bit of the binary pointer, and synthesis keeps one register for both."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_link.storage*"]
-reason = "FIFO words are written a clk_hist cycle before the write pointer moves and read only once the synchronised pointer shows them."
+reason = "A FIFO word changes at the clk_hist edge at which the write pointer passes it, and the read side selects it only once the pointer has passed both clk_core stages of its synchroniser, at least two core periods (20.4 ns) later, against the 10 ns bound on the crossing. A flush clears both pointers before either side runs again."

@@ -19,6 +19,22 @@ module rainfall_hdp_extra_tb;
   localparam int HOLD_CYCLES = 10000;
   localparam int NEVER = 1 << 30;
 
+  // Builder and core reset runs
+  localparam int HIST_RESET_CYCLES = 4;
+  localparam int FILL_ECHOES = 9;
+  localparam int SETTLE_CYCLES = 100;
+  localparam int LATE_BEAT_CYCLES = 3000;
+  localparam int PORT_RELEASE_CYCLES = 200;
+  localparam int ECHO_GAP_CYCLES = 24;
+  localparam int ECHO_WAIT_CYCLES = 500;
+  localparam int HISTOGRAM_BEATS = 513;
+  localparam int CUT_FIRST_BEATS = 40;
+  localparam int CUT_STEP_BEATS = 37;
+  localparam int ECHO_DELAYS = 13;
+  localparam int RESET_PHASES = 10;
+  localparam int IDLE_PULSES = 6;
+  localparam int CORE_PULSES = 4;
+
   // Parser states
   localparam int HUNTING = 0;
   localparam int IDLE = 1;
@@ -112,6 +128,8 @@ module rainfall_hdp_extra_tb;
   logic source_hold = 1'b0;
   int held_beat_reported = -1;
   int histograms_sent = 0;
+  realtime last_transfer_time = 0.0;
+  int parser_beats = 0;
 
   // Link samples
   logic sampled_hist_valid = 1'b0;
@@ -174,6 +192,15 @@ module rainfall_hdp_extra_tb;
   logic hold_done = 1'b0;
   int hold_start = 0;
   logic [3:0] hold_irq = 4'h0;
+  logic port_held = 1'b0;
+
+  // Reset timing of echo_once and reset_edges, in ns
+  real echo_delay [0:ECHO_DELAYS - 1] = '{42.2, 43.7, 45.2, 46.7, 48.2, 49.7, 51.2, 52.7, 54.2, 55.7, 57.2, 58.7, 59.8};
+  real edge_lead [0:RESET_PHASES - 1] = '{0.05, 0.15, 0.3, 0.6, 1.2, 2.5, 4.0, 5.1, 7.0, 9.5};
+  real pulse_width [0:RESET_PHASES - 1] = '{0.3, 0.6, 0.9, 1.7, 3.3, 7.1, 10.2, 23.5, 41.0, 55.0};
+  real core_pulse_lag [0:CORE_PULSES - 1] = '{0.1, 2.6, 4.6, 9.8};
+  real core_pulse_width [0:CORE_PULSES - 1] = '{0.4, 2.9, 12.5, 37.0};
+  logic edge_rules = 1'b0;
 
   // Report a failure and stop
   function automatic void fail(input string reason);
@@ -206,6 +233,10 @@ module rainfall_hdp_extra_tb;
   task automatic drive_core_clock();
     forever begin
       #(core_period / 2.0);
+
+      // Count the parser's beats just before the edge that takes them
+      if (dut.u_link.beat_valid && dut.u_link.beat_take)
+        parser_beats++;
       core_rise_time = $realtime;
       clk_core = 1'b1;
       #(core_period / 2.0);
@@ -373,6 +404,11 @@ module rainfall_hdp_extra_tb;
     plan_packet(KIND_RESET, 32'h0, 24'h0);
     plan_state = HUNTING;
     last_status_access = 0;
+  endfunction
+
+  // A builder reset drops a partial packet without a flag and leaves the parser hunting
+  function automatic void plan_hist_reset();
+    plan_state = HUNTING;
   endfunction
 
   // Tie every packet to its summary or echo and work out the interrupt state after it
@@ -568,16 +604,17 @@ module rainfall_hdp_extra_tb;
       if (source_next >= source_end)
         fail($sformatf("beat %0d was taken beyond the end of what was offered", source_next));
       if (!info_probe_pending) begin
-        packets_taken = beat_packets_after[source_next];
-        malformed_taken = beat_malformed_after[source_next];
-        if (source_next > 0 && beat_packets_after[source_next] > beat_packets_after[source_next - 1]
-            && packet_kind[beat_packets_after[source_next]] == KIND_HISTOGRAM) begin
+        if (beat_packets_after[source_next] > packets_taken && packet_kind[beat_packets_after[source_next]] == KIND_HISTOGRAM)
+        begin
           histograms_sent++;
           $display("histogram %0d sent at core cycle %0d", histograms_sent, core_cycle);
         end
+        packets_taken = beat_packets_after[source_next];
+        malformed_taken = beat_malformed_after[source_next];
       end
       source_next++;
       last_progress_cycle = core_cycle;
+      last_transfer_time = $realtime;
     end
     #(hist_period * 0.2);
     drive_link();
@@ -592,7 +629,33 @@ module rainfall_hdp_extra_tb;
   always @(hist_ready) begin
     if (checks_armed && $realtime != hist_rise_time && $realtime != reset_assert_time)
       fail($sformatf("hist_ready changed at %t, away from any clk_hist edge", $realtime));
+    if (edge_rules && rst_hist_n && rst_core_n && $realtime != hist_rise_time)
+      fail($sformatf("hist_ready changed to %b at %t, away from any clk_hist edge and with both resets released",
+                     hist_ready, $realtime));
   end
+
+  // Signals handed to the parser change only at a clk_core edge or while rst_core_n is asserted
+  function automatic void check_core_edge(input string name);
+    if (edge_rules && rst_core_n && $realtime != core_rise_time)
+      fail($sformatf("dut.u_link.%s changed at %t, %0.3f ns after the last clk_core edge, with rst_core_n released",
+                     name, $realtime, $realtime - core_rise_time));
+  endfunction
+
+  always @(dut.u_link.beat_valid)
+    check_core_edge("beat_valid");
+
+  always @(dut.u_link.beat_data)
+    check_core_edge("beat_data");
+
+  always @(dut.u_link.link_reset)
+    check_core_edge("link_reset");
+
+  // Name a record shown again
+  function automatic string repeated_note();
+    if (records_checked > 0 && rec_data === expected_records[records_checked - 1])
+      return $sformatf(", a second copy of %s", record_name(records_checked - 1));
+    return "";
+  endfunction
 
   // Check the record shown at the port
   function automatic void check_shown_record();
@@ -606,10 +669,10 @@ module rainfall_hdp_extra_tb;
       return;
     end
     if (records_checked >= expected_total)
-      fail($sformatf("record %016h is shown beyond the %0d expected", rec_data, expected_total));
+      fail($sformatf("record %016h is shown beyond the %0d expected%s", rec_data, expected_total, repeated_note()));
     if (rec_data !== expected_records[records_checked])
-      fail($sformatf("%s: expected %016h, shown %016h", record_name(records_checked), expected_records[records_checked],
-                     rec_data));
+      fail($sformatf("%s: expected %016h, shown %016h%s", record_name(records_checked), expected_records[records_checked],
+                     rec_data, repeated_note()));
     if (record_packet[records_checked] > packets_shown)
       packets_shown = record_packet[records_checked];
   endfunction
@@ -684,7 +747,7 @@ module rainfall_hdp_extra_tb;
       hold_irq = irq;
       $display("rec_ready held at 0 at %s from core cycle %0d", record_name(hold_record), core_cycle);
     end
-    rec_ready = !holding;
+    rec_ready = !holding && !port_held;
   endtask
 
   // Take record transfers, watch progress and drive rec_ready
@@ -1064,6 +1127,324 @@ module rainfall_hdp_extra_tb;
     check_final_irq("after scan_walk_hold_b");
   endtask
 
+  // Pulse the builder reset, cutting off the beats still to be offered
+  task automatic pulse_hist_reset(input real width);
+    source_end = source_next;
+    source_hold = 1'b0;
+    hist_valid = 1'b0;
+    reset_assert_time = $realtime;
+    rst_hist_n = 1'b0;
+    hist_reset_since_sample = 1'b1;
+    #(width);
+    rst_hist_n = 1'b1;
+    hist_release_pending = 1'b1;
+    last_progress_cycle = core_cycle;
+  endtask
+
+  // Pulse the core reset with the link idle
+  task automatic pulse_core_reset(input real width, input int reset_packet);
+    reset_assert_time = $realtime;
+    rst_core_n = 1'b0;
+    tracking = 1'b0;
+    core_reset_since_sample = 1'b1;
+    hist_reset_since_sample = 1'b1;
+    #(width);
+    packets_taken = reset_packet;
+    malformed_taken = after_dropped[reset_packet];
+    start_tracking(reset_packet);
+    rst_core_n = 1'b1;
+    no_record_until = core_cycle + WALK_CLEAR_CYCLES;
+    no_record_reason = "within 1,024 core cycles of rst_core_n's release, before the walk table is cleared";
+    last_progress_cycle = core_cycle;
+  endtask
+
+  // Send a case segment whole and wait until its last beat is taken
+  task automatic send_segment(input string name, input int first, input int count);
+    start_source(first, count, 1'b0);
+    wait (source_next == source_end);
+    $display("%s: all %0d beats sent at core cycle %0d", name, count, core_cycle);
+  endtask
+
+  // Reset the builder side while the last packet of the a-segment waits, then send a stray data beat
+  task automatic run_hunt(input string variant);
+    string prefix;
+    int first [0:2];
+    int beats [0:2];
+    int records [0:2];
+    int held;
+    prefix = {"hunt_", variant};
+    load_beats({prefix, "_a"}, first[0], beats[0]);
+    load_beats({prefix, "_b"}, first[1], beats[1]);
+    load_beats({prefix, "_c"}, first[2], beats[2]);
+    require_header({prefix, "_a"}, first[0]);
+    require_header({prefix, "_c"}, first[2]);
+    if (beats[1] != 1 || beat_memory[first[1]][31])
+      fail($sformatf("%s_b must hold exactly one data beat", prefix));
+    load_records({prefix, "_a"}, records[0]);
+    load_records({prefix, "_b"}, records[1]);
+    load_records({prefix, "_c"}, records[2]);
+    plan_beats(first[0], beats[0]);
+    held = packets_planned;
+    plan_hist_reset();
+    plan_beats(first[1], beats[1]);
+    plan_beats(first[2], beats[2]);
+    plan_interrupts();
+
+    // The waiting packet must be a configuration packet behind a histogram, or behind nine echoes in hunt_full
+    if (packet_kind[held] == KIND_HISTOGRAM || records[1] != 0 || malformed_planned != 0)
+      fail($sformatf("the %s case must end its a-segment with a configuration packet and expect no record of its b-segment",
+                     prefix));
+    if (variant == "full" ? held <= FILL_ECHOES : packet_kind[held - 1] != KIND_HISTOGRAM)
+      fail($sformatf("the %s case does not hold its last packet back", prefix));
+    start_tracking(0);
+
+    // Send the a-segment, with the record port held in hunt_full
+    if (variant == "full") begin
+      port_held = 1'b1;
+      $display("rec_ready held at 0 from core cycle %0d", core_cycle);
+    end
+    send_segment({prefix, "_a"}, first[0], beats[0]);
+    repeat (SETTLE_CYCLES) @(posedge clk_core);
+    if (records_checked > packet_record[held] || (rec_valid && records_checked == packet_record[held]))
+      fail($sformatf("%s was shown before rst_hist_n was asserted, so packet %0d did not wait", record_name(packet_record[held]),
+                     held));
+
+    // Pulse rst_hist_n while the packet waits
+    #(core_period * 0.3);
+    $display("rst_hist_n asserted for %0d core cycles at core cycle %0d, with packet %0d waiting", HIST_RESET_CYCLES,
+             core_cycle, held);
+    pulse_hist_reset(HIST_RESET_CYCLES * core_period);
+    if (variant == "late") begin
+      repeat (LATE_BEAT_CYCLES) @(posedge clk_core);
+      last_progress_cycle = core_cycle;
+      if (records_checked <= packet_record[held])
+        fail($sformatf("packet %0d still waits %0d core cycles after the reset", held, LATE_BEAT_CYCLES));
+    end
+
+    // Send the stray beat once hist_ready is 1
+    wait (hist_ready);
+    $display("hist_ready is 1 again at core cycle %0d", core_cycle);
+    send_segment({prefix, "_b"}, first[1], beats[1]);
+    if (variant == "full") begin
+      repeat (PORT_RELEASE_CYCLES) @(posedge clk_core);
+      port_held = 1'b0;
+      last_progress_cycle = core_cycle;
+      $display("rec_ready released at core cycle %0d", core_cycle);
+    end
+
+    // Read IRQ_STATUS and the register behind the packet
+    send_segment({prefix, "_c"}, first[2], beats[2]);
+    await_records(expected_total, DRAIN_CYCLES);
+    check_final_irq({"after ", prefix, "_c"});
+  endtask
+
+  // Pulse rst_hist_n right behind each configuration packet
+  // A packet whose last beat is still in the link FIFO at the reset is emptied with the FIFO, so the
+  // bench counts the parser's beats and expects one echo only of a packet that the parser took whole.
+  task automatic run_echo_once();
+    int first;
+    int beats;
+    int records;
+    int count;
+    int packet_end [0:PACKET_CAPACITY - 1];
+    int next;
+    int taken;
+    int waited;
+    int lost;
+    real delay;
+    load_beats("echo_once", first, beats);
+    require_header("echo_once", first);
+    load_records("echo_once", records);
+    count = 0;
+    for (int i = first; i < first + beats; i++) begin
+      plan_beat(i);
+      if (packets_planned > count) begin
+        packet_end[count] = i + 1;
+        count++;
+        plan_hist_reset();
+      end
+    end
+    plan_interrupts();
+    if (count == 0 || malformed_planned != 0 || packet_end[count - 1] != first + beats)
+      fail("the echo_once case must hold whole configuration packets only");
+    for (int k = 1; k <= count; k++)
+      if (packet_kind[k] == KIND_HISTOGRAM || after_status[k] != 4'h0)
+        fail("the echo_once case must hold configuration packets only, none of which raises a flag");
+    start_tracking(0);
+
+    next = first;
+    lost = 0;
+    for (int k = 0; k < count; k++) begin
+
+      // Send one packet and pulse rst_hist_n behind its last beat
+      taken = parser_beats;
+      start_source(next, packet_end[k] - next, 1'b0);
+      wait (source_next == source_end);
+      delay = echo_delay[k % ECHO_DELAYS];
+      #(last_transfer_time + delay - $realtime);
+      $display("packet %0d: rst_hist_n asserted %0.1f ns after its last beat, %0.3f ns after a clk_core edge, at core cycle %0d",
+               k + 1, delay, $realtime - core_rise_time, core_cycle);
+      pulse_hist_reset(HIST_RESET_CYCLES * core_period);
+      wait (hist_ready);
+
+      // Skip the echo of a packet that the reset caught in the link FIFO
+      if (parser_beats - taken < packet_end[k] - next) begin
+        if (records_checked > packet_record[k + 1] || (rec_valid && records_checked == packet_record[k + 1]))
+          fail($sformatf("packet %0d is answered, but the parser took only %0d of its %0d beats", k + 1,
+                         parser_beats - taken, packet_end[k] - next));
+        $display("packet %0d was emptied with the link FIFO after %0d of its %0d beats, and its echo is skipped", k + 1,
+                 parser_beats - taken, packet_end[k] - next);
+        records_checked++;
+        lost++;
+      end
+
+      // Wait for the echo, and long enough after it for a second copy to show
+      waited = 0;
+      while (records_checked <= packet_record[k + 1]) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > ECHO_WAIT_CYCLES)
+          fail($sformatf("no echo of packet %0d within %0d core cycles, though the parser took it whole", k + 1,
+                         ECHO_WAIT_CYCLES));
+      end
+      repeat (ECHO_GAP_CYCLES) @(posedge clk_core);
+      next = packet_end[k];
+    end
+    if (2 * lost > count)
+      fail($sformatf("%0d of %0d packets were emptied with the link FIFO, too many for the run to test the echo", lost, count));
+    await_records(expected_total, DRAIN_CYCLES);
+    check_final_irq("after echo_once");
+  endtask
+
+  // Send one read and wait for its echo
+  task automatic read_after_reset(input string name, input int index);
+    int packet;
+    packet = beat_packets_after[index];
+    wait (hist_ready);
+    start_source(index, 1, 1'b0);
+    wait (source_next == source_end);
+    wait (records_checked > packet_record[packet]);
+    $display("%s read answered at core cycle %0d", name, core_cycle);
+  endtask
+
+  // Pulse both resets at many phases of the other domain's clock, and check every edge of the link's hand-over
+  task automatic run_reset_edges();
+    int first [0:3];
+    int beats [0:3];
+    int records [0:3];
+    int pairs;
+    int start;
+    int cut;
+    int reset_packet [0:CORE_PULSES - 1];
+    real lead;
+    real width;
+    load_beats("reset_edges_a", first[0], beats[0]);
+    load_beats("reset_edges_b", first[1], beats[1]);
+    load_beats("reset_edges_c", first[2], beats[2]);
+    load_beats("reset_edges_d", first[3], beats[3]);
+    require_header("reset_edges_a", first[0]);
+    load_records("reset_edges_a", records[0]);
+    load_records("reset_edges_b", records[1]);
+    load_records("reset_edges_c", records[2]);
+    load_records("reset_edges_d", records[3]);
+
+    // Each step of the b-segment is a read, a whole histogram and a histogram that is cut short
+    pairs = beats[1] / (1 + 2 * HISTOGRAM_BEATS);
+    if (pairs == 0 || beats[1] != pairs * (1 + 2 * HISTOGRAM_BEATS))
+      fail($sformatf("reset_edges_b holds %0d beats, not a whole number of steps", beats[1]));
+    for (int p = 0; p < pairs; p++) begin
+      start = first[1] + p * (1 + 2 * HISTOGRAM_BEATS);
+      if (beat_memory[start][31:29] != {1'b1, 2'(KIND_READ)} || beat_memory[start + 1][31:29] != {1'b1, 2'(KIND_HISTOGRAM)}
+          || beat_memory[start + 1 + HISTOGRAM_BEATS][31:29] != {1'b1, 2'(KIND_HISTOGRAM)})
+        fail($sformatf("reset_edges_b step %0d is not a read and two histograms", p));
+    end
+    if (CUT_FIRST_BEATS + CUT_STEP_BEATS * (pairs - 1) + 16 >= HISTOGRAM_BEATS - 1)
+      fail($sformatf("reset_edges_b holds %0d steps, too many to cut each histogram short", pairs));
+    for (int i = 0; i < IDLE_PULSES; i++)
+      if (beat_memory[first[2] + i][31:29] != {1'b1, 2'(KIND_READ)})
+        fail($sformatf("reset_edges_c must begin with %0d reads", IDLE_PULSES));
+    for (int i = 0; i < CORE_PULSES; i++)
+      if (beat_memory[first[3] + i][31:29] != {1'b1, 2'(KIND_READ)})
+        fail($sformatf("reset_edges_d must begin with %0d reads", CORE_PULSES));
+
+    // Plan every cut histogram up to its last data beat, which is never offered
+    plan_beats(first[0], beats[0]);
+    for (int p = 0; p < pairs; p++) begin
+      start = first[1] + p * (1 + 2 * HISTOGRAM_BEATS);
+      plan_beats(start, 1 + HISTOGRAM_BEATS);
+      plan_beats(start + 1 + HISTOGRAM_BEATS, HISTOGRAM_BEATS - 1);
+      plan_hist_reset();
+    end
+    for (int i = 0; i < IDLE_PULSES; i++) begin
+      plan_hist_reset();
+      plan_beats(first[2] + i, 1);
+    end
+    plan_beats(first[2] + IDLE_PULSES, beats[2] - IDLE_PULSES);
+    for (int i = 0; i < CORE_PULSES; i++) begin
+      plan_core_reset();
+      reset_packet[i] = packets_planned;
+      plan_beats(first[3] + i, 1);
+    end
+    plan_beats(first[3] + CORE_PULSES, beats[3] - CORE_PULSES);
+    plan_interrupts();
+    if (malformed_planned != 0)
+      fail("the reset_edges case must hold no malformed packet");
+    start_tracking(0);
+    edge_rules = 1'b1;
+    $display("edge rules armed at core cycle %0d", core_cycle);
+
+    // Configure and send the first histogram
+    send_segment("reset_edges_a", first[0], beats[0]);
+
+    // Cut each second histogram with rst_hist_n a set time before a clk_core edge at which the parser takes a beat
+    for (int p = 0; p < pairs; p++) begin
+      start = first[1] + p * (1 + 2 * HISTOGRAM_BEATS);
+      cut = start + 1 + HISTOGRAM_BEATS;
+      send_segment($sformatf("reset_edges_b step %0d, read and whole histogram", p + 1), start, 1 + HISTOGRAM_BEATS);
+      start_source(cut, HISTOGRAM_BEATS - 1, 1'b0);
+      wait (source_next >= cut + CUT_FIRST_BEATS + CUT_STEP_BEATS * p);
+      lead = edge_lead[p % RESET_PHASES];
+      width = pulse_width[(3 * p) % RESET_PHASES];
+      do begin
+        @(posedge clk_core);
+        #(core_period - lead);
+      end while (!dut.u_link.beat_valid);
+      $display("rst_hist_n asserted for %0.1f ns, %0.2f ns before a clk_core edge, after %0d beats of the cut histogram, at core cycle %0d",
+               width, lead, source_next - cut, core_cycle);
+      pulse_hist_reset(width);
+    end
+    await_records(records[0] + records[1], 0);
+
+    // Pulse rst_hist_n with the link idle, and read MIN_LEVEL after each pulse
+    for (int i = 0; i < IDLE_PULSES; i++) begin
+      wait (hist_ready);
+      repeat (8) @(posedge clk_core);
+      lead = edge_lead[(7 * i + 3) % RESET_PHASES];
+      width = pulse_width[(3 * i + 1) % RESET_PHASES];
+      #(core_period - lead);
+      $display("rst_hist_n asserted for %0.1f ns, %0.2f ns before a clk_core edge, with the link idle, at core cycle %0d",
+               width, lead, core_cycle);
+      pulse_hist_reset(width);
+      read_after_reset("reset_edges_c", first[2] + i);
+    end
+    send_segment("reset_edges_c", first[2] + IDLE_PULSES, beats[2] - IDLE_PULSES);
+    await_records(records[0] + records[1] + records[2], 0);
+
+    // Pulse rst_core_n between clk_hist edges with hist_ready at 1, and read MIN_LEVEL after each pulse
+    for (int i = 0; i < CORE_PULSES; i++) begin
+      wait (hist_ready);
+      @(posedge clk_hist);
+      #(core_pulse_lag[i]);
+      $display("rst_core_n asserted for %0.1f ns, %0.1f ns after a clk_hist edge, at core cycle %0d", core_pulse_width[i],
+               core_pulse_lag[i], core_cycle);
+      pulse_core_reset(core_pulse_width[i], reset_packet[i]);
+      read_after_reset("reset_edges_d", first[3] + i);
+    end
+    send_segment("reset_edges_d", first[3] + CORE_PULSES, beats[3] - CORE_PULSES);
+    await_records(expected_total, DRAIN_CYCLES);
+    check_final_irq("after reset_edges_d");
+  endtask
+
   // Main sequence
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -1081,6 +1462,12 @@ module rainfall_hdp_extra_tb;
       run_reset_reuse();
     else if (test_name == "scan_walk_hold")
       run_scan_walk_hold();
+    else if (test_name == "hunt_write" || test_name == "hunt_read" || test_name == "hunt_full" || test_name == "hunt_late")
+      run_hunt(test_name.substr(5, test_name.len() - 1));
+    else if (test_name == "echo_once")
+      run_echo_once();
+    else if (test_name == "reset_edges")
+      run_reset_edges();
     else
       fail($sformatf("unknown test %s", test_name));
     $display("%0d histograms sent, %0d reported, %0d records checked, %0d packets and %0d malformed packets planned",
