@@ -64,14 +64,3 @@ set resets [get_ports {rst_core_n rst_hist_n}]
 set_max_delay 10.0 -ignore_clock_latency -from $resets
 # The synchronisers take the release, so no hold is checked from the reset pins.
 set_false_path -hold -from $resets
-
-# Crossings between clk_hist and clk_core
-# Only the link FIFO's Gray pointers, its words, its ready flag and the reset copies cross, each into a
-# sync_cell or under a synchronised pointer, and where scan_en and scan_mode are timed they reach the other
-# clock's registers here too. The 10 ns bound, one clk_hist period, lets at most one pointer bit change
-# within a sampling window.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_hist] -to [get_clocks clk_core]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_hist]
-# The two clocks are asynchronous, so hold between their trees means nothing at a synchroniser.
-set_false_path -hold -from [get_clocks clk_hist] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_hist]

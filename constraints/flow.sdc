@@ -5,6 +5,13 @@ create_clock -name clk_hist -period 10.00 [get_ports clk_hist]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# Crossings between clk_hist and clk_core
+# Setup across the clocks takes the functional bound. Hold across them stays timed, because in the scan
+# mode one tester clock drives both pins, and the repair must meet that hold. With periods of 10.00 and
+# 10.20 ns some edges of the two clocks coincide, so the hold check is the scan mode's.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_hist] -to [get_clocks clk_core]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_hist]
+
 # Test controls
 # scan_en stays free here, unlike in the sign-off modes, so that the shift paths and the scan enable tree are
 # timed and repaired together with the functional paths.

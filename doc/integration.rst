@@ -192,8 +192,9 @@ Ports                          Clock     Outside the block  Kept by the block
 ============================== ========= ================== ====================
 
 The shift clock is the 40 ns clock of the scan mode on both pins. Chains 0 to 7 take
-it on ``clk_core`` and chain 8 on ``clk_hist``, and ``scan_en`` carries the budget
-against each of them. For hold, every external delay is 0 ns. An input must not change
+it on ``clk_core`` and chain 8 on ``clk_hist``. Its edge reaches the clk_hist registers
+first, so the budget of ``scan_en`` counts from the mean clk_core arrival, the later
+one, and the block times capture between the two domains as one clock. For hold, every external delay is 0 ns. An input must not change
 before the clock edge has reached the block's registers, and an output can change as
 soon as that edge has passed.
 

@@ -622,10 +622,11 @@ Mode     Clocks                       Test controls
 ======== ============================ ===================================================
 ``func`` clk_core 10.20 ns,           ``scan_mode`` and ``scan_en`` held at 0
          clk_hist 10.00 ns
-``scan`` 40.0 ns on both clock pins   ``scan_mode`` held at 1, ``scan_en`` timed as an
-                                      input of both clocks (6.0 ns)
-flow     as ``func``                  ``scan_en`` timed as in ``scan``, ``scan_mode``
-                                      timed with no input delay
+``scan`` 40.0 ns on both clock pins,  ``scan_mode`` held at 1, ``scan_en`` timed as an
+         clk_hist as a copy of        input (6.0 ns) from the mean clk_core arrival
+         clk_core
+flow     as ``func``                  ``scan_en`` timed as an input of each clock,
+                                      ``scan_mode`` timed with no input delay
 ======== ============================ ===================================================
 
 Every mode has 0.40 ns of setup and 0.05 ns of hold uncertainty, 5% derates on cells
@@ -636,54 +637,50 @@ registers: 4.0 ns on the link (``hist_*``, in and out), 5.0 ns on the record por
 6.0 ns of its 10.0 ns period inside the block, less setup and uncertainty.
 
 No exception relaxes a path that starts and ends on one clock. Each of the
-exceptions below starts at a reset pin, which has no clock, crosses between the two
-asynchronous clocks, or bounds ``scan_en`` more tightly than its clock would. The
-endpoints are those that each exception covers in outline A at the slow corner, of
-18,447 timed endpoints in ``func`` and 27,187 in ``scan``, as the sign-off timing
-audit of run 14 counts them.
+exceptions below starts at a reset pin, which has no clock, or crosses between the
+two clocks where they are asynchronous. In ``scan`` the tester drives one clock into
+both pins, so that mode times setup and hold between the two domains like any other
+paths, each side with its own tree latency. The layout flow keeps hold between them
+timed too, so that its repair meets the scan mode's. The endpoints are those that each
+exception covers in outline A at the slow corner, of 17,540 timed endpoints in
+``func`` and 25,804 in ``scan``, as the sign-off timing audit of run 32 counts them.
 
 =========== ==================================================== ========== ============ ==========================================
 Mode        Exception                                            Endpoints  Effect       Reason
 =========== ==================================================== ========== ============ ==========================================
-both        ``set_max_delay 10.0 -ignore_clock_latency`` from    13 func,   adds a bound The resets have no clock, so they carry no
-            ``rst_core_n`` and ``rst_hist_n``                    1,238 scan              input delay. The bound keeps each release
+both        ``set_max_delay 10.0 -ignore_clock_latency`` from    6 func,    adds a bound The resets have no clock, so they carry no
+            ``rst_core_n`` and ``rst_hist_n``                    1,245 scan              input delay. The bound keeps each release
                                                                                          within one clk_hist cycle at every
                                                                                          synchronizer. In ``scan`` the bypass
                                                                                          takes the pins to every clear.
-both        ``set_false_path -hold`` from the reset pins         13 func,   removes hold The synchronizers take the release, and in
-                                                                 1,238 scan              ``scan`` the tester holds the resets
+both        ``set_false_path -hold`` from the reset pins         6 func,    removes hold The synchronizers take the release, and in
+                                                                 1,245 scan              ``scan`` the tester holds the resets
                                                                                          steady through shift and capture.
-both        ``set_max_delay 10.0 -ignore_clock_latency`` from    36 func,   bounds a     The two clocks are asynchronous. Only
-            clk_hist to clk_core                                 8,461 scan crossing     the FIFO's Gray pointers, its words and
-                                                                                         the reset copies cross, into
-                                                                                         ``sync_cell`` or under a synchronized
-                                                                                         pointer. One clk_hist period lets at
-                                                                                         most one pointer bit change within a
-                                                                                         sampling window.
-both        The same from clk_core to clk_hist                   5 func,    bounds a     As above
-                                                                 315 scan   crossing
-both        ``set_false_path -hold`` from clk_hist to clk_core   36 func,   removes hold Hold between asynchronous clock trees
-                                                                 8,461 scan              means nothing at a synchronizer.
-both        The same from clk_core to clk_hist                   5 func,    removes hold As above
-                                                                 315 scan
+``func``    ``set_max_delay 10.0 -ignore_clock_latency`` from    38         bounds a     The two clocks are asynchronous. Only
+            clk_hist to clk_core                                            crossing     the FIFO's Gray pointers, its words and
+                                                                                         the flags of its flush handshake cross,
+                                                                                         into ``sync_cell`` or under a
+                                                                                         synchronized pointer. One clk_hist period
+                                                                                         lets at most one pointer bit change
+                                                                                         within a sampling window.
+``func``    The same from clk_core to clk_hist                   5          bounds a     As above
+                                                                            crossing
+``func``    ``set_false_path -hold`` from clk_hist to clk_core   38         removes hold Hold between asynchronous clock trees
+                                                                                         means nothing at a synchronizer.
+``func``    The same from clk_core to clk_hist                   5          removes hold As above
 ``func``    ``set_case_analysis 0`` on ``scan_mode`` and         all        holds a test Scan is idle in operation.
             ``scan_en``                                                     input
 ``scan``    ``set_case_analysis 1`` on ``scan_mode``             all        holds a test ``scan_mode`` is static for the whole
                                                                             input        test and bypasses the reset
                                                                                          synchronizers.
-``scan``    ``set_max_delay 20.0 -ignore_clock_latency`` from    310        tightens     The two clock trees are not balanced
-            ``scan_en`` to clk_hist                                                      against each other, so ``scan_en`` gets
-                                                                                         half the 40 ns period into each domain
-                                                                                         in place of the full period.
-``scan``    The same to clk_core                                 8,425      tightens     As above
 =========== ==================================================== ========== ============ ==========================================
 
-In ``scan`` the crossing exceptions cover far more endpoints than in ``func``,
-because ``scan_en`` carries an input delay against both clocks, so its paths into
-one domain count as launched by the other. For those paths the ``scan_en`` bound of
-20 ns applies, which is the more specific, and the hold check against the
-endpoint's own clock stays. No path in this table starts and ends on one clock
-except the ``scan_en`` paths, whose bound is tighter than the period.
+The scan mode defines ``clk_hist`` as a copy of ``clk_core`` at its own pin with no
+offset, because the tester's one clock reaches both pins at once. The shift clock
+reaches the clk_hist registers about 2 ns before the clk_core ones at the slow corner,
+so ``scan_en`` counts its budget from the later clk_core arrival. In run 32 the worst
+hold between the domains in ``scan`` at the fast corner is +0.433 ns on outline A and
++0.469 ns on outline B, from a FIFO word into ``u_link.beat_data``.
 
 Clock gating and test
 ~~~~~~~~~~~~~~~~~~~~~
