@@ -15,7 +15,7 @@ include flow/spares.mk
 include releases.mk
 include scripts/power.mk
 
-.PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps bench-bad extra-bench extra-bench-taps extra-bench-bad place early early-gpl eq-place eq-gpl ci signoff signoff-outline signoff-both signoff-only
+.PHONY: handoff handoff-a handoff-b check-views check-views-bad compare-pins compare-pins-bad runs-picture help setup cases model-test bench bench-ci bench-mutants bench-taps bench-bad latency extra-bench extra-bench-taps extra-bench-bad place early early-gpl eq-place eq-gpl ci signoff signoff-outline signoff-both signoff-only
 
 help:
 	@echo "make setup        install the Debian packages that the project uses"
@@ -24,6 +24,7 @@ help:
 	@echo "make bench        run the testbench on the RTL through the sign-off command"
 	@echo "make bench-taps   run the testbench at 6 and 8 taps"
 	@echo "make bench-bad    the testbench at 6, 8 and 12 taps on RTL whose CFAR statistic is read a cycle late, which must fail"
+	@echo "make latency      the worst link, summary and echo latency of the RTL at 6, 8 and 12 taps"
 	@echo "make extra-bench  run the second testbench (tb_extra) at 12 taps, extra-bench-taps at 6 and 8"
 	@echo "make extra-bench-bad  the second testbench on RTL with each fault of tests/cases/faults that it must catch"
 	@echo "make model        check the protocol models (outside CI)"
@@ -83,6 +84,10 @@ bench-taps:
 # The fault is applied to a copy of the RTL, and at every length at least one run must fail
 bench-bad:
 	bash scripts/bench_taps.sh -o build/bench_bad -p tests/cases/faults/cfar_late_statistic.patch 6 8 12
+
+# Worst link, summary and echo latency of the RTL, with each packet sent alone
+latency:
+	bash scripts/latency.sh 6 8 12
 
 # Second testbench, with the runs that the power measures' hazards need
 extra-bench:

@@ -130,8 +130,9 @@ Clocks and resets
 ``clk_core`` runs at 98 MHz (10.2 ns) in release 3.0, the fast grade, and at 84 MHz
 (11.9 ns) in release 2.0. ``clk_hist`` runs at 100 MHz (10.0 ns) in both. The two
 clocks are asynchronous to each other, and the link FIFO passes data between them through
-synchronizers. In the scan mode both clock pins carry the same
-25 MHz shift clock.
+synchronizers. Either clock may run slower than its rated frequency, at any ratio to
+the other, and may stop and resume at any time. The throughput then scales with
+``clk_core``. In the scan mode both clock pins carry the same 25 MHz shift clock.
 
 ``rst_core_n`` and ``rst_hist_n`` are asynchronous and active low. Each is asserted
 asynchronously and released through a two-stage synchronizer in each domain that it
@@ -163,7 +164,12 @@ Reset asserted alone      Effect                             First access after 
                           complete and are reported, and a   configuration stays in force.
                           configuration packet already
                           received is applied and echoed
-                          once.
+                          once. A packet counts as
+                          received once the core has taken
+                          its last beat from the link FIFO,
+                          at most 7 core cycles after the
+                          link takes that beat when no
+                          packet waits ahead of it.
 ========================= ================================== ==================================
 
 ``hist_ready`` stays 0 until both resets have been released and both sides of the

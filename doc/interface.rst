@@ -49,8 +49,8 @@ or drop ``hist_valid`` at any edge. Every output is driven by a flip-flop, and n
 runs from an input port to an output port.
 
 ``hist_ready`` is registered. It is 1 only while the link FIFO has room for two more
-beats after the beats already accepted, so a beat sent in the cycle after it falls is
-never lost. ``rec_ready`` drives the load enable of the output register directly, so
+beats after the beats already accepted. A beat offered while ``hist_ready`` is 0 is not
+taken, and the sender holds it. ``rec_ready`` drives the load enable of the output register directly, so
 a record is never lost or sent twice when back-pressure starts.
 
 Chains 0 to 7 are clocked by ``clk_core`` and chain 8 by ``clk_hist``. In the RTL the
@@ -176,7 +176,7 @@ Registers
 ---------
 
 Addresses are 12 bits. A write takes bits 23:0 of its data beat, of which each
-register keeps the bits given below. Every register reads back what it holds,
+register keeps its low bits, as many as given below. Every register reads back what it holds,
 zero-extended.
 
 ============= ================ ===== ========== ==========================================
@@ -227,7 +227,11 @@ Interrupts
 
 ``irq[k]`` is ``IRQ_STATUS[k] & IRQ_ENABLE[k]``, registered. A status bit is set by
 its event and stays set until a write of 1 to it. If an event and a clearing write
-fall in the same cycle, the event wins.
+fall in the same cycle, the event wins. ``irq[k]`` follows its status bit one core
+cycle later. A summary's bit rises no later than the edge at which that summary
+record is first presented, and a packet error's before any record of a later packet.
+A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` changes ``irq`` no later than the edge at
+which its echo is first presented.
 
 === ================ =============================================================
 Bit Name             Set when
@@ -272,7 +276,10 @@ Detection datapath slots                     The refilter window has priority. T
                                              first pass takes the other slots.
 Record FIFO entry                            Records and echoes cannot meet: an
                                              echo is queued only when no
-                                             histogram is in flight.
+                                             histogram is in flight. An echo
+                                             waits for room in the output FIFO,
+                                             and the parser takes no beat behind
+                                             its packet meanwhile.
 ============================================ =====================================
 
 Resets
@@ -297,7 +304,9 @@ synchronizer. A reset pulse of any width is seen on both sides.
     The link FIFO is emptied on both sides and ``hist_ready`` is 0. The core
     discards a partly received packet without a record or flag and frees its bank.
     Histograms already received complete and are reported. A configuration packet
-    already received is applied and echoed once. The parser hunts.
+    already received is applied and echoed once. A packet counts as received once
+    the core has taken its last beat from the link FIFO, at most 7 core cycles after
+    the link takes that beat when no packet waits ahead of it. The parser hunts.
 
 ``hist_ready`` rises only when both resets have been released and both sides of the
 link FIFO have been emptied. The first beat offered while ``hist_ready`` is 1 after a reset is

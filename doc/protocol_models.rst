@@ -170,7 +170,8 @@ The models needed the following rules, which the block must follow.
 #. A histogram cut short at the end of traffic keeps its bank until the next
    header arrives.
 #. A configuration packet that has arrived whole is applied even if the builder is
-   reset before the barrier clears. A partial one is dropped.
+   reset before the barrier clears. A partial one is dropped. A packet has arrived
+   once the core has taken its last beat from the link FIFO.
 #. The parser holds a configuration packet, and takes no beat behind it, until the
    barrier clears. Every later histogram is therefore filled, and its template
    chosen, with the new values.

@@ -247,8 +247,9 @@ Configuration
 
 A configuration packet is a barrier. It is applied once the summary record of every
 histogram ahead of it on the link has entered the output FIFO, so no histogram sees
-part of a change, and its echo is queued right then. Every histogram behind the
-packet uses the new values.
+part of a change, and its echo is queued right then. An echo waits for room in the
+output FIFO, and the parser takes no beat behind its packet meanwhile. Every
+histogram behind the packet uses the new values.
 
 Block revision
 ~~~~~~~~~~~~~~
@@ -465,6 +466,12 @@ Each guard cell widens a window by four bins, so G is limited to 3: at T = 12 an
 G = 4 the windows grow to 43 words and the total to about 709 cycles. The
 fill of the next bank (512 words at one a cycle), the subtraction's own reads and
 writes, and the fit run beside the detection datapath on other banks and units.
+
+With ``rec_ready`` at 1 and nothing else in flight, a histogram's summary record is
+presented within 952 core cycles of its last beat, and an echo within 12 core cycles
+of its packet's last beat. ``make latency`` sends each packet of the locked cases
+alone and measures 949.9 and 10.9 cycles at most (12 taps, four returns, run 32), and
+each figure allows one more cycle for the link's synchronizer to resolve late.
 
 Fast grade
 ~~~~~~~~~~
