@@ -77,10 +77,10 @@ for taps in "$@"; do
   sed -i -E "s/parameter TAPS( *)= *[0-9]+/parameter TAPS\1= $taps/" "$top"
   grep -q "parameter TAPS *= *$taps" "$top" || { echo "extra-bench: TAPS not set in the copy"; exit 2; }
 
-  # Build the bench once for this length
+  # Build the bench once for this length, with its probes of the link's hand-over to the parser
   echo "extra-bench: building at $taps taps"
   files=$(for file in $sources; do echo "$dir/src/$file"; done)
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 +define+LINK_PROBES \
     --top-module rainfall_hdp_extra_tb --Mdir "$dir/obj" -o bench $files tb/models/*.v \
     tb_extra/rainfall_hdp_extra_tb.sv > "$dir/build.log" 2>&1 \
     || { tail -20 "$dir/build.log"; echo "extra-bench: the build failed at $taps taps"; exit 2; }
