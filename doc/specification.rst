@@ -601,13 +601,18 @@ core, and both reset pins clear the FIFO's write side on ``clk_hist``, so
 ``hist_ready`` is 0 while either reset is asserted. No core register is cleared by
 ``rst_hist_n``.
 
-After either reset a flush handshake empties both sides of the FIFO. The write side
-comes out of its reset with ``hist_fresh`` set. The core side, on its own reset or on
-seeing ``hist_fresh``, holds both sides empty and raises ``flush_request``. The write
-side answers with ``flush_done`` and clears ``hist_fresh``, the core side then drops
-its request, and each side runs again once the other has answered. Each of the three
-flags crosses through its own ``sync_cell`` and holds until it is answered, so a reset
-pulse of any width is seen on both sides, and ``link_reset`` and every register that
+After either reset a four-phase flush handshake empties both sides of the FIFO. The
+write side comes out of its reset with ``hist_fresh`` set. The core side, on its own
+reset or on seeing ``hist_fresh``, holds its side empty and raises ``flush_request``
+once the last answer has fallen. The write side echoes the request as ``flush_done``
+and clears ``hist_fresh`` on a request that it has not answered yet. The core side
+drops its request on the answer, and each side runs again once both flags have
+fallen and no ``hist_fresh`` is pending. Only the core reset clears ``flush_done`` and
+the write side's copy of the request, through a ``clk_hist`` synchronizer of its own,
+so a builder reset during a handshake never makes the write side answer an old
+request as a new one. Each of the three flags crosses through its own ``sync_cell``
+and holds until it is answered, so a reset pulse of any width is seen on both sides,
+at any ratio of the two clocks, and ``link_reset`` and every register that
 feeds the parser change only at ``clk_core`` edges. ``link_reset`` is 1 from the
 moment the core side sees ``hist_fresh`` until the handshake ends. A configuration
 packet that the parser holds whole when it rises is applied once and echoed once, and

@@ -36,10 +36,26 @@ module hist_link_rx (
 
   assign write_rst_n = scan_mode ? link_pins_n : write_reset_synced;
 
+  // reset the builder side of the handshake from the core pin only
+  // flush_done and the request synchronizer keep their state through rst_hist_n, so that an answer given
+  // before that reset is never taken for one after it.
+  wire handshake_reset_synced;
+  wire handshake_rst_n;
+
+  sync_cell u_handshake_reset_sync (
+    .clk(clk_hist),
+    .rst_n(rst_core_n),
+    .d(1'b1),
+    .q(handshake_reset_synced)
+  );
+
+  assign handshake_rst_n = scan_mode ? rst_core_n : handshake_reset_synced;
+
   // flush handshake across the clocks
   // Only the core reset clears the core side. A builder reset reaches it as hist_fresh through a
-  // synchronizer, and the core side then requests a flush of both sides, so that the parser never sees
-  // an asynchronous edge. Each flag holds until the other side answers, so a reset of any width is seen.
+  // synchronizer, so the parser never sees an asynchronous edge. The core side's request and the builder
+  // side's echo of it form a four-phase handshake, and each flag holds until it is answered, so a reset of
+  // any width is seen.
   reg hist_fresh;
   reg flush_done;
   reg flush_request;
@@ -50,7 +66,7 @@ module hist_link_rx (
 
   sync_cell u_request_sync (
     .clk(clk_hist),
-    .rst_n(write_rst_n),
+    .rst_n(handshake_rst_n),
     .d(flush_request),
     .q(request_in_hist)
   );
@@ -100,16 +116,19 @@ module hist_link_rx (
   );
 
   // step the builder side of the handshake
+  // Clear hist_fresh on a request that has not been answered yet, and echo the request as flush_done.
+  // flush_done takes the clock pin, because the enable of u_write_gate changes with an asynchronous reset.
   always @(posedge write_clk or negedge write_rst_n)
-    if (!write_rst_n) begin
+    if (!write_rst_n)
       hist_fresh <= 1'b1;
-      flush_done <= 1'b0;
-    end else if (request_in_hist) begin
+    else if (request_in_hist && !flush_done)
       hist_fresh <= 1'b0;
-      flush_done <= 1'b1;
-    end else if (!hist_fresh) begin
+
+  always @(posedge clk_hist or negedge handshake_rst_n)
+    if (!handshake_rst_n)
       flush_done <= 1'b0;
-    end
+    else
+      flush_done <= request_in_hist;
 
   always @(posedge write_clk or negedge write_rst_n)
     if (!write_rst_n)
@@ -230,19 +249,20 @@ module hist_link_rx (
   );
 
   // step the core side of the handshake
+  // Raise a request only once the last answer has fallen, and drop it on the answer.
   always @(posedge read_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      flush_request <= 1'b1;
-      read_running <= 1'b0;
-    end else if (fresh_in_core) begin
       flush_request <= 1'b1;
       read_running <= 1'b0;
     end else if (flush_request) begin
       if (done_in_core)
         flush_request <= 1'b0;
-    end else if (!read_running) begin
+    end else if (done_in_core || fresh_in_core) begin
       if (!done_in_core)
-        read_running <= 1'b1;
+        flush_request <= 1'b1;
+      read_running <= 1'b0;
+    end else begin
+      read_running <= 1'b1;
     end
 
   // load the output register

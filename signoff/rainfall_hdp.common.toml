@@ -84,9 +84,9 @@ reason = "The flow swaps the flip-flops for scan flip-flops and stitches nine ch
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.*", "u_link.u_write_reset_sync.*"]
+to = ["u_core_reset_sync.*", "u_link.u_write_reset_sync.*", "u_link.u_handshake_reset_sync.*"]
 modes = ["func"]
-reason = "rst_core_n is asserted at once and released through a two-stage synchroniser in each domain that it clears: the core's own, and the one of the link FIFO's builder side, which must hold hist_ready at 0 while either reset is asserted."
+reason = "rst_core_n is asserted at once and released through a two-stage synchroniser in each domain that it clears: the core's own, the one of the link FIFO's builder side, which must hold hist_ready at 0 while either reset is asserted, and the one of the builder side's half of the flush handshake."
 
 [[crossing]]
 scheme = "reset"
