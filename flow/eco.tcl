@@ -14,11 +14,19 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
-if { [llength $pins] == 0 } {
-  puts "ECO: nothing listed for outline $::env(OUTLINE)"
-  write_db $::env(ECO_DB)
-  exit
-}
+
+# Time the functional mode on the routed wires, as sign-off does at the slow corner, before any edit
+# Sign-off extracts with the kit's maximum RC at ss, where paths with long wires end up to 0.1 ns later than
+# the flow's nominal extraction showed the repair.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef $::env(REPORTS_DIR)/eco_slow.spef
+read_spef $::env(REPORTS_DIR)/eco_slow.spef
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+set_propagated_clock [all_clocks]
+puts "ECO: functional timing at the slow corner before sizing"
+report_worst_slack -max -digits 3
+
 
 # Clear the rows around the edits
 set fillers {}
@@ -65,10 +73,37 @@ foreach pin $pins {
   incr k
 }
 
-# Legalize the new buffers alone
+# Size up cells on the paths within 0.05 ns of failing
+# Sizing alone keeps every net as routed, so only the sized cells move. Registers keep their cells, so that
+# no clock net is routed again.
+set_dont_touch [all_registers -cells]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 0.05 -sequence size -few_cells -skip_size_down -skip_last_gasp -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_cell_moves
+set sized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    lappend sized $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend touched [$net getName]
+      }
+    }
+  }
+}
+puts "ECO: [llength $sized] cells sized"
+report_worst_slack -max -digits 3
+
+# Legalize the new buffers and the sized cells alone
 set moved {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![string match "eco_pin_buffer*" [$inst getName]] } {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![string match "eco_pin_buffer*" [$inst getName]]
+       && [lsearch -exact $sized $inst] < 0 } {
     $inst setPlacementStatus LOCKED
     lappend moved $inst
   }
