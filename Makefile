@@ -111,6 +111,8 @@ extra-bench-bad:
 	  -f hunt_write -f hunt_read -f hunt_full -f hunt_late -f echo_once 6 8 12
 	bash scripts/extra_bench.sh -o build/extra_bench/link_reset_asynchronous \
 	  -p tests/cases/faults/link_reset_asynchronous.patch -f reset_edges 6 8 12
+	bash scripts/extra_bench.sh -o build/extra_bench/flush_answer_kept \
+	  -p tests/cases/faults/flush_answer_kept.patch -f reset_twice 6 8 12
 
 # Layout up to placement
 place: flow-place

@@ -365,6 +365,67 @@ each is kept in the README.
        (``tests/cases/faults/cfar_late_statistic.patch``).
      - ``make bench-bad``: the locked bench on the faulty RTL fails 7, 6 and 10 of 12
        runs at 6, 8 and 12 taps, with wrong records and an early overflow ``irq``.
+   * - 35
+     - A histogram, then a ``CFAR_SCALE`` write waiting at the barrier, then
+       ``rst_hist_n`` for four core cycles, then one data beat and an
+       ``IRQ_STATUS`` read: the write is applied, but the parser goes idle instead of
+       hunting and flags the beat as a packet error. With no histogram in flight, a
+       reset 42 to 60 ns after a packet's last beat has its echo sent two or three
+       times.
+     - serious
+     - The parser honours ``config_done`` while the link is reset, and a packet held
+       through a link reset is applied once and followed by the hunt.
+     - Second bench runs ``hunt_write``, ``hunt_read``, ``hunt_full``, ``hunt_late``
+       and ``echo_once``, and the fault ``parser_hold_without_hunt.patch``
+       (``make extra-bench-bad``).
+   * - 36
+     - ``rst_hist_n`` falls a fraction of a nanosecond before the ``clk_core`` edge at
+       which the parser takes a beat. A reset synchronizer fed by both pins cleared
+       ``beat_valid`` at once, so the parser's registers could load a mix of old and
+       new values: ``fill_start`` without a histogram (the link hangs) or
+       ``MIN_LEVEL`` loaded from an old beat.
+     - serious
+     - Only the core reset clears the core side of the link FIFO. A builder reset
+       reaches it as ``hist_fresh`` through a synchronizer, and a flush handshake
+       empties both sides. The reset crossing entries name the synchronizers that each
+       pin may reach.
+     - Second bench run ``reset_edges`` with its probes, the fault
+       ``link_reset_asynchronous.patch``, and the sign-off's crossing check, which
+       fails on release 3.0's first netlist with these entries.
+   * - 37
+     - In the scan mode one tester clock drives both clock pins, but hold between
+       ``clk_hist`` and ``clk_core`` was cut as between asynchronous clocks. The
+       ``clk_core`` tree is about 1 ns later at ff, so the first stage of the write
+       pointer synchronizer and ``u_link.beat_data`` capture the new value in a
+       capture cycle.
+     - serious
+     - The scan mode takes ``clk_hist`` as a copy of ``clk_core`` and times setup and
+       hold between the domains, and the layout flow times that hold so that its
+       repair meets it.
+     - Sign-off slack in ``scan`` on both outlines: 36 endpoints ended 2.388 ns short
+       at ss on release 3.0's first layout, and none on the present one.
+   * - 38
+     - The crossing entry of the link FIFO's words gave a reason that the RTL
+       contradicts: a word changes at the same ``clk_hist`` edge as the write
+       pointer, not a cycle earlier.
+     - moderate
+     - The reason now says what makes the crossing safe: the pointer passes two
+       ``clk_core`` stages, at least 20.4 ns, before the word is selected, against
+       the 10 ns bound.
+     - The sign-off's crossing check, which passes on the words as qualified.
+   * - 39
+     - With ``clk_core`` three times slower than ``clk_hist``, ``rst_hist_n`` asserted
+       twice, the second time while the builder's answer to the first flush was
+       still crossing. The builder answered the first flush's request again, so the
+       two sides fell one round apart: beats accepted after ``hist_ready`` rose were
+       flushed, or the core ran while the builder still flushed and old FIFO words
+       reached the parser.
+     - serious
+     - The builder side's answer is a plain echo of the request, kept through
+       ``rst_hist_n`` and cleared only by the core reset through a synchronizer of its
+       own, and ``hist_fresh`` clears only on a request that has not been answered.
+       The core side raises a request only once the last answer has fallen.
+     - Second bench run ``reset_twice``.
 
 Rows 14 to 16 come from a second review of the plan's subtraction loop, and rows 17 to
 20 from the review of the revised loop. The cases of rows 14 to 16 were run on the
@@ -379,7 +440,10 @@ the RTL and fail in the second bench. The rest of row 28 was read from the RTL, 
 locked bench's runs, every one of which sends configuration packets, pass with the fix.
 Rows 30 and 31 were read from the layouts and the estimate. Rows 32 to 34 come from a
 review of the fast grade's plan, and each was settled on layouts at 10.20 ns (run 28)
-and the fault of row 34.
+and the fault of row 34. Rows 35 to 38 come from a review of release 3.0's first
+layout, and each case was run on it and failed there (run 32). Row 39 comes from a
+review of the flush handshake that answered rows 35 and 36, in which the case was run
+on that RTL.
 
 The reviewers found these sound: the macro area (1.91 mm2) and the estimated outline
 at 42.3% (A) and 47.4% (B), the macro rows with their halos, pin counts against edge

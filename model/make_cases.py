@@ -1104,6 +1104,42 @@ def make_reset_edges(taps, log):
     return [first, middle, last, final]
 
 
+# Two builder resets in a row, each behind CFAR_SCALE writes that fill the link FIFO
+TWICE_STEPS = 6
+TWICE_SCALES = (0x28, 0x30, 0x18)
+
+
+def make_reset_twice(taps, log):
+    rng = random.Random(9800 + taps)
+    model = hdp.HdpModel(taps, GUARD)
+
+    first = Case("reset_twice_a", model)
+    configure(first)
+    first.histogram(1, checked(first, lambda: draw_pair_histogram(rng, taps, 1)).bins)
+
+    # Leave write headers and values in every FIFO word, then read a register and send a
+    # histogram after the two pulses. The last write restores CFAR_SCALE, so each histogram
+    # runs under the configured settings.
+    middle = Case("reset_twice_b", model)
+    middle.sequence = first.sequence
+    for n in range(TWICE_STEPS):
+        for scale in TWICE_SCALES + (CFAR_SCALE,):
+            middle.write(hdp.ADDRESS_CFAR_SCALE, scale)
+        model.reset_hist()
+        middle.read(hdp.ADDRESS_CFAR_SCALE if n % 2 == 0 else hdp.ADDRESS_MIN_LEVEL)
+        draw = checked(middle, lambda: draw_isolated_histogram(rng, taps, n % 4, 2))
+        middle.histogram(n % 8 + 1, draw.bins)
+
+    last = Case("reset_twice_c", model)
+    last.sequence = middle.sequence
+    last.read(hdp.ADDRESS_IRQ_STATUS)
+    last.read(hdp.ADDRESS_MIN_LEVEL)
+    assert model.irq_status == 0
+    log(f"  records a {len(first.records)}, b {len(middle.records)}, c {len(last.records)},"
+        f" {first.rejected + middle.rejected} draws rejected")
+    return [first, middle, last]
+
+
 EXTRA_MAKERS = {
     "template_rewrite": make_template_rewrite,
     "reset_core_reuse": make_reset_core_reuse,
@@ -1115,6 +1151,7 @@ EXTRA_MAKERS = {
     "hunt_late": lambda taps, log: make_hunt(taps, log, "late"),
     "echo_once": make_echo_once,
     "reset_edges": make_reset_edges,
+    "reset_twice": make_reset_twice,
 }
 
 

@@ -575,7 +575,7 @@ def test_case_files_current():
 
 def test_case_file_format():
     beats_files = sorted(CASES.rglob("*.beats.hex"))
-    assert len(beats_files) == 3 * (15 + 7 + 17), len(beats_files)
+    assert len(beats_files) == 3 * (15 + 7 + 20), len(beats_files)
     for path in beats_files:
         beats = read_hex(path, 8)
         # The b-segment of a hunt run is the stray data beat alone
@@ -774,6 +774,34 @@ def test_extra_reset_edges():
         assert levels["d"] == [hdp.reset_min_level(taps)] * make_cases.CORE_PULSES, taps
         assert [r["value"] for part in "cd" for r in echoes(segments[part], hdp.ADDRESS_IRQ_STATUS)] == [0, 0], taps
         assert any(r["type"] == hdp.RECORD_RETURN for r in segments["d"]), taps
+
+
+def test_extra_reset_twice():
+    writes = len(make_cases.TWICE_SCALES) + 1
+    stride = 2 * writes + 1 + 513
+    for taps in make_cases.TAPS_LIST:
+        folder = EXTRA / f"t{taps}"
+        beats = read_hex(folder / "reset_twice_b.beats.hex", 8)
+        records = [hdp.decode_record(r) for r in read_hex(folder / "reset_twice_b.records.hex", 16)]
+        last = [hdp.decode_record(r) for r in read_hex(folder / "reset_twice_c.records.hex", 16)]
+        assert len(beats) == make_cases.TWICE_STEPS * stride, taps
+        assert len(histograms_in(beats)) == make_cases.TWICE_STEPS, taps
+
+        # Each step gives its write echoes, the read's echo and the histogram's records, each once
+        headers = [beat for beat in beats if beat >> 31]
+        answers = [r for r in records if r["type"] != hdp.RECORD_RETURN]
+        assert [r["sequence"] for r in answers] == [(h >> 17) & 0xFF for h in headers], taps
+        for n in range(make_cases.TWICE_STEPS):
+            step = answers[n * (writes + 2):(n + 1) * (writes + 2)]
+            assert [r["write"] for r in step[:writes]] == [1] * writes, (taps, n)
+            assert [r["value"] for r in step[:writes]] == list(make_cases.TWICE_SCALES) + [make_cases.CFAR_SCALE], (taps, n)
+            read = step[writes]
+            wanted = (hdp.ADDRESS_CFAR_SCALE, make_cases.CFAR_SCALE) if n % 2 == 0 else (hdp.ADDRESS_MIN_LEVEL,
+                                                                                         make_cases.MIN_LEVEL)
+            assert read["type"] == hdp.RECORD_ECHO and not read["write"], (taps, n)
+            assert (read["address"], read["value"]) == wanted, (taps, n)
+            assert step[-1]["type"] == hdp.RECORD_SUMMARY and step[-1]["count"] >= 1, (taps, n)
+        assert [r["value"] for r in echoes(last, hdp.ADDRESS_IRQ_STATUS)] == [0], taps
 
 # Run every check
 

@@ -35,7 +35,7 @@ if [ -n "$patch" ] && [ ! -f "$patch" ]; then
   exit 2
 fi
 
-runs="template_rewrite reset_core_reuse irq_follow scan_walk_hold hunt_write hunt_read hunt_full hunt_late echo_once reset_edges"
+runs="template_rewrite reset_core_reuse irq_follow scan_walk_hold hunt_write hunt_read hunt_full hunt_late echo_once reset_edges reset_twice"
 for run in $must_fail; do
   case " $runs " in *" $run "*) ;; *) echo "extra-bench: no run named $run"; exit 2 ;; esac
 done

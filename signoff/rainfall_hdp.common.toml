@@ -55,7 +55,7 @@ load_ff = 20
 [[extra_bench]]
 top = "rainfall_hdp_extra_tb"
 files = ["tb_extra/rainfall_hdp_extra_tb.sv"]
-plusargs = ["+test=template_rewrite", "+test=reset_core_reuse", "+test=irq_follow", "+test=scan_walk_hold", "+test=hunt_write", "+test=hunt_read", "+test=hunt_full", "+test=hunt_late", "+test=echo_once", "+test=reset_edges"]
+plusargs = ["+test=template_rewrite", "+test=reset_core_reuse", "+test=irq_follow", "+test=scan_walk_hold", "+test=hunt_write", "+test=hunt_read", "+test=hunt_full", "+test=hunt_late", "+test=echo_once", "+test=reset_edges", "+test=reset_twice"]
 timescale = "1ns/1ps"
 
 # SRAM abstracts with a gate area on every input pin, the copies that the layout was made with, and

@@ -34,6 +34,13 @@ module rainfall_hdp_extra_tb;
   localparam int RESET_PHASES = 10;
   localparam int IDLE_PULSES = 6;
   localparam int CORE_PULSES = 4;
+  localparam int TWICE_STEPS = 6;
+  localparam int TWICE_WRITES = 4;
+  localparam int TWICE_STEP_BEATS = 2 * TWICE_WRITES + 1 + HISTOGRAM_BEATS;
+  localparam int HISTOGRAM_WAIT_CYCLES = 5000;
+  localparam real SLOW_FACTOR = 3.0;
+  localparam real FIRST_PULSE_NS = 40.0;
+  localparam int ANSWER_EDGES = 4;
 
   // Parser states
   localparam int HUNTING = 0;
@@ -201,6 +208,10 @@ module rainfall_hdp_extra_tb;
   real core_pulse_lag [0:CORE_PULSES - 1] = '{0.1, 2.6, 4.6, 9.8};
   real core_pulse_width [0:CORE_PULSES - 1] = '{0.4, 2.9, 12.5, 37.0};
   logic edge_rules = 1'b0;
+
+  // Second pulse of reset_twice, in ns from the core edge that takes the answer to the first flush
+  real twice_offset [0:TWICE_STEPS - 1] = '{3.0, 7.5, 11.0, 15.0, 18.5, 22.0};
+  real twice_width [0:TWICE_STEPS - 1] = '{2.0, 0.3, 7.5, 1.2, 4.0, 0.6};
 
   // Report a failure and stop
   function automatic void fail(input string reason);
@@ -1472,6 +1483,119 @@ module rainfall_hdp_extra_tb;
     check_final_irq("after reset_edges_d");
   endtask
 
+  // Wait for the record that answers a packet, for at most a number of core cycles
+  task automatic await_answer(input int packet, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (records_checked <= packet_record[packet]) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("no answer to %s within %0d core cycles of its last beat, %0d records checked, %s expected", what,
+                       limit, records_checked, record_name(packet_record[packet])));
+    end
+  endtask
+
+  // Pulse rst_hist_n twice with clk_core slowed, the second time while the answer to the first flush crosses to the core
+  task automatic run_reset_twice();
+    int first [0:2];
+    int beats [0:2];
+    int records [0:2];
+    int start;
+    int read_packet;
+    real rated_period;
+    realtime edge_time;
+    realtime release_time;
+    load_beats("reset_twice_a", first[0], beats[0]);
+    load_beats("reset_twice_b", first[1], beats[1]);
+    load_beats("reset_twice_c", first[2], beats[2]);
+    require_header("reset_twice_a", first[0]);
+    require_header("reset_twice_c", first[2]);
+    load_records("reset_twice_a", records[0]);
+    load_records("reset_twice_b", records[1]);
+    load_records("reset_twice_c", records[2]);
+
+    // Each step of the b-segment is four writes, a read and a histogram
+    if (beats[1] != TWICE_STEPS * TWICE_STEP_BEATS)
+      fail($sformatf("reset_twice_b holds %0d beats, not %0d steps", beats[1], TWICE_STEPS));
+    for (int p = 0; p < TWICE_STEPS; p++) begin
+      start = first[1] + p * TWICE_STEP_BEATS;
+      for (int k = 0; k < TWICE_WRITES; k++)
+        if (beat_memory[start + 2 * k][31:29] != {1'b1, 2'(KIND_WRITE)})
+          fail($sformatf("reset_twice_b step %0d does not begin with %0d writes", p, TWICE_WRITES));
+      if (beat_memory[start + 2 * TWICE_WRITES][31:29] != {1'b1, 2'(KIND_READ)}
+          || beat_memory[start + 2 * TWICE_WRITES + 1][31:29] != {1'b1, 2'(KIND_HISTOGRAM)})
+        fail($sformatf("reset_twice_b step %0d does not end with a read and a histogram", p));
+    end
+
+    // Plan a builder reset behind the writes of each step
+    plan_beats(first[0], beats[0]);
+    for (int p = 0; p < TWICE_STEPS; p++) begin
+      start = first[1] + p * TWICE_STEP_BEATS;
+      plan_beats(start, 2 * TWICE_WRITES);
+      plan_hist_reset();
+      plan_beats(start + 2 * TWICE_WRITES, 1 + HISTOGRAM_BEATS);
+    end
+    plan_beats(first[2], beats[2]);
+    plan_interrupts();
+    if (malformed_planned != 0)
+      fail("the reset_twice case must hold no malformed packet");
+    start_tracking(0);
+
+    // Configure and send the first histogram at the rated clock
+    send_segment("reset_twice_a", first[0], beats[0]);
+    await_records(records[0], 0);
+
+    // Slow clk_core to a third of its rate
+    rated_period = core_period;
+    @(posedge clk_core);
+    core_period = SLOW_FACTOR * rated_period;
+    $display("clk_core slowed to %0.3f ns at core cycle %0d", core_period, core_cycle);
+
+    for (int p = 0; p < TWICE_STEPS; p++) begin
+      start = first[1] + p * TWICE_STEP_BEATS;
+
+      // Fill the FIFO words with writes and wait for their echoes
+      send_segment($sformatf("reset_twice_b step %0d, writes", p + 1), start, 2 * TWICE_WRITES);
+      await_answer(beat_packets_after[start + 2 * TWICE_WRITES - 1], ECHO_WAIT_CYCLES,
+                   $sformatf("the last write of step %0d", p + 1));
+      repeat (ECHO_GAP_CYCLES) @(posedge clk_core);
+
+      // Pulse rst_hist_n twice
+      // At this core period the RTL's core side takes the answer to the first flush at the fourth clk_core
+      // edge after the first pulse. Time the second pulse from that edge, so that it stays inside the core
+      // cycle in which the answer crosses when the rated period changes.
+      @(posedge clk_core);
+      edge_time = $realtime;
+      #(core_period * 0.3);
+      $display("rst_hist_n asserted for %0.1f ns at core cycle %0d", FIRST_PULSE_NS, core_cycle);
+      pulse_hist_reset(FIRST_PULSE_NS);
+      release_time = $realtime;
+      #(edge_time + ANSWER_EDGES * core_period + twice_offset[p] - $realtime);
+      $display("rst_hist_n asserted again for %0.1f ns, %0.1f ns after the release, at core cycle %0d", twice_width[p],
+               $realtime - release_time, core_cycle);
+      pulse_hist_reset(twice_width[p]);
+      wait (hist_ready);
+      $display("hist_ready is 1 again at core cycle %0d", core_cycle);
+
+      // Read a register, then send a whole histogram
+      read_packet = beat_packets_after[start + 2 * TWICE_WRITES];
+      send_segment($sformatf("reset_twice_b step %0d, read", p + 1), start + 2 * TWICE_WRITES, 1);
+      await_answer(read_packet, ECHO_WAIT_CYCLES, $sformatf("the read of step %0d", p + 1));
+      send_segment($sformatf("reset_twice_b step %0d, histogram", p + 1), start + 2 * TWICE_WRITES + 1, HISTOGRAM_BEATS);
+      await_answer(read_packet + 1, HISTOGRAM_WAIT_CYCLES, $sformatf("the histogram of step %0d", p + 1));
+      repeat (ECHO_GAP_CYCLES) @(posedge clk_core);
+    end
+
+    // Return to the rated clock and read IRQ_STATUS and MIN_LEVEL
+    @(posedge clk_core);
+    core_period = rated_period;
+    $display("clk_core back at %0.3f ns at core cycle %0d", core_period, core_cycle);
+    send_segment("reset_twice_c", first[2], beats[2]);
+    await_records(expected_total, DRAIN_CYCLES);
+    check_final_irq("after reset_twice_c");
+  endtask
+
   // Main sequence
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -1495,6 +1619,8 @@ module rainfall_hdp_extra_tb;
       run_echo_once();
     else if (test_name == "reset_edges")
       run_reset_edges();
+    else if (test_name == "reset_twice")
+      run_reset_twice();
     else
       fail($sformatf("unknown test %s", test_name));
     $display("%0d histograms sent, %0d reported, %0d records checked, %0d packets and %0d malformed packets planned",
