@@ -5,7 +5,7 @@
 # run reaches them with no diffusion of its own. A buffer at the pin gives the last wire a driver.
 set eco_pins [dict create \
   a {u_walk.u_walk/addr1[6]} \
-  b {u_walk.u_walk/din0[4]}]
+  b {u_walk.u_walk/din0[4] u_walk.u_walk/din0[3]}]
 set pins [dict get $eco_pins $::env(OUTLINE)]
 
 # Load the routed database
