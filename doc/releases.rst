@@ -24,8 +24,8 @@ Release Commit      Change                              Sign-off configurations
                     values, revision 0x20, spare cells  ``signoff/rainfall_hdp_b.toml`` (B)
                     placed by the flow and the power
                     recovery, at 84 MHz
-3.0     ``1e1163e`` The fast grade, ``clk_core`` at     ``signoff/rainfall_hdp.toml`` (A),
-                    10.20 ns                            ``signoff/rainfall_hdp_b.toml`` (B)
+3.0     ``6d0b3f7`` The fast grade, ``clk_core`` at     ``signoff/rainfall_hdp.toml`` (A),
+                    10.20 ns, revision 0x30             ``signoff/rainfall_hdp_b.toml`` (B)
 ======= =========== =================================== ==========================================
 
 The configurations of releases 1.0 to 2.0 are those of their own commits. All of them
@@ -76,9 +76,10 @@ every layout step is pinned, so the same commit gives the same layout.
 
 The sign-off's ``lock`` check compares the project's copies of the specification's
 limits with the locked copy beside the clone, and reports N/A where there is none, so
-make the clone where that copy sits beside it. Run 30 signed off release 3.0 this way
-from commit ``1e1163e``. Later commits change the four-state check's bad case, records
-and documents, and leave the RTL, constraints, flow and limits as they are.
+make the clone where that copy sits beside it. Run 32 signed off release 3.0 this way,
+outline A from commit ``ea2e3a6`` and outline B from ``6d0b3f7``, whose one change adds
+an antenna buffer to outline B's ECO and leaves outline A's layout the same. Later commits add records and documents, and leave the RTL,
+constraints, flow and limits as they are.
 
 ``build/`` holds every result. It may be a link to a cache folder, and a clean
 checkout starts without it. The flow's own timing reports

@@ -654,19 +654,19 @@ two clocks where they are asynchronous. In ``scan`` the tester drives one clock 
 both pins, so that mode times setup and hold between the two domains like any other
 paths, each side with its own tree latency. The layout flow keeps hold between them
 timed too, so that its repair meets the scan mode's. The endpoints are those that each
-exception covers in outline A at the slow corner, of 17,540 timed endpoints in
-``func`` and 25,804 in ``scan``, as the sign-off timing audit of run 32 counts them.
+exception covers in outline A at the slow corner, of 17,545 timed endpoints in
+``func`` and 25,809 in ``scan``, as the sign-off timing audit of run 32 counts them.
 
 =========== ==================================================== ========== ============ ==========================================
 Mode        Exception                                            Endpoints  Effect       Reason
 =========== ==================================================== ========== ============ ==========================================
-both        ``set_max_delay 10.0 -ignore_clock_latency`` from    6 func,    adds a bound The resets have no clock, so they carry no
-            ``rst_core_n`` and ``rst_hist_n``                    1,245 scan              input delay. The bound keeps each release
+both        ``set_max_delay 10.0 -ignore_clock_latency`` from    9 func,    adds a bound The resets have no clock, so they carry no
+            ``rst_core_n`` and ``rst_hist_n``                    1,247 scan              input delay. The bound keeps each release
                                                                                          within one clk_hist cycle at every
                                                                                          synchronizer. In ``scan`` the bypass
                                                                                          takes the pins to every clear.
-both        ``set_false_path -hold`` from the reset pins         6 func,    removes hold The synchronizers take the release, and in
-                                                                 1,245 scan              ``scan`` the tester holds the resets
+both        ``set_false_path -hold`` from the reset pins         9 func,    removes hold The synchronizers take the release, and in
+                                                                 1,247 scan              ``scan`` the tester holds the resets
                                                                                          steady through shift and capture.
 ``func``    ``set_max_delay 10.0 -ignore_clock_latency`` from    38         bounds a     The two clocks are asynchronous. Only
             clk_hist to clk_core                                            crossing     the FIFO's Gray pointers, its words and
@@ -691,8 +691,9 @@ The scan mode defines ``clk_hist`` as a copy of ``clk_core`` at its own pin with
 offset, because the tester's one clock reaches both pins at once. The shift clock
 reaches the clk_hist registers about 2 ns before the clk_core ones at the slow corner,
 so ``scan_en`` counts its budget from the later clk_core arrival. In run 32 the worst
-hold between the domains in ``scan`` at the fast corner is +0.433 ns on outline A and
-+0.469 ns on outline B, from a FIFO word into ``u_link.beat_data``.
+hold between the domains in ``scan`` at the fast corner is +0.427 ns on outline A, from
+a FIFO word into ``u_link.beat_data``, and +0.432 ns on outline B, from
+``u_link.flush_done`` into its synchronizer.
 
 Clock gating and test
 ~~~~~~~~~~~~~~~~~~~~~

@@ -67,6 +67,9 @@ r30   sign-off and     12     +0.184 (A) 0          +0.062 0        0     32,927
       release 3.0
 r31   sign-off, A, B,  12     +0.184 (A) 0          +0.062 0        0     32,927        42.63% (A)
       against run 30          +0.095 (B)            +0.092                              47.53% (B)
+r32   sign-off, A, B,  12     +0.163 (A) 0          +0.092 0        0     32,693        42.57% (A)
+      link resets,            +0.197 (B)            +0.085                              47.33% (B)
+      revision 0x30
 ===== ================ ====== ========== ========== ====== ======== ===== ============= ===========
 
 The WNS of r03 is 0 because no endpoint fails; its worst path between registers has
@@ -106,11 +109,11 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r20_bench_2_0.rst``, ``r21_releases_from_commits.rst``, ``r22_signoff_2_0.rst``, ``r23_power_budget.rst``,
 ``r24_power_trials.rst``, ``r25_release_2_0.rst``, ``r26_release_1_2_ci.rst``,
 ``r27_release_2_0_again.rst``, ``r28_fast_grade_trials.rst``, ``r30_release_3_0.rst``
-(which also describes runs 29 and 31). The
+(which also describes runs 29 and 31), ``r32_link_resets.rst``. The
 pictures ``placed_a.png``, ``routed_a.png``, ``routed_b.png``, ``congestion_a.png``
 and ``congestion_b.png`` show the layouts of run 14, ``routed_a_eco1.png`` outline
 A of release 1.1 in run 16, with the five replaced registers ringed, and
 ``routed_a_1_2.png`` outline A of release 1.2 in run 18, with the spare clusters and
 the spares in use marked. ``routed_a_2_0.png`` is outline A of release 2.0 in run 25,
-and ``routed_a_3_0.png`` outline A of release 3.0 in run 30, as the flow draws them
+and ``routed_a_3_0.png`` outline A of release 3.0 in run 32, as the flow draws them
 (``flow/picture.tcl``).
