@@ -168,8 +168,9 @@ Reset asserted alone      Effect                             First access after 
                           received once the core has taken
                           its last beat from the link FIFO,
                           at most 7 core cycles after the
-                          link takes that beat when no
-                          packet waits ahead of it.
+                          link takes that beat at the rated
+                          clocks when no packet waits ahead
+                          of it.
 ========================= ================================== ==================================
 
 ``hist_ready`` stays 0 until both resets have been released and both sides of the

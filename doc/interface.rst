@@ -306,7 +306,8 @@ synchronizer. A reset pulse of any width is seen on both sides.
     Histograms already received complete and are reported. A configuration packet
     already received is applied and echoed once. A packet counts as received once
     the core has taken its last beat from the link FIFO, at most 7 core cycles after
-    the link takes that beat when no packet waits ahead of it. The parser hunts.
+    the link takes that beat at the rated clocks when no packet waits ahead of it.
+    The parser hunts.
 
 ``hist_ready`` rises only when both resets have been released and both sides of the
 link FIFO have been emptied. The first beat offered while ``hist_ready`` is 1 after a reset is

@@ -467,9 +467,9 @@ G = 4 the windows grow to 43 words and the total to about 709 cycles. The
 fill of the next bank (512 words at one a cycle), the subtraction's own reads and
 writes, and the fit run beside the detection datapath on other banks and units.
 
-With ``rec_ready`` at 1 and nothing else in flight, a histogram's summary record is
-presented within 952 core cycles of its last beat, and an echo within 12 core cycles
-of its packet's last beat. ``make latency`` sends each packet of the locked cases
+At the rated clocks, with ``rec_ready`` at 1 and nothing else in flight, a histogram's
+summary record is presented within 952 core cycles of its last beat, and an echo within
+12 core cycles of its packet's last beat. ``make latency`` sends each packet of the locked cases
 alone and measures 949.9 and 10.9 cycles at most (12 taps, four returns, run 32), and
 each figure allows one more cycle for the link's synchronizer to resolve late.
 
